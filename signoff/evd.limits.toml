@@ -1,0 +1,92 @@
+# Oyapock-EVD sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeregfile_64x64 = 0.6
+
+[timing]
+max_delay_ns = 1.0
+
+# Clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.150]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.150]
+
+# Channel estimates
+[[timing.port]]
+name = "ce_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Report chain
+[[timing.port]]
+name = "north_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "south_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+# Register port
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan ports, and every port in shift
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Throughput
+[[goal]]
+figure = "bench_iteration_cycles"
+max = 400
+
+[[goal]]
+figure = "bench_report_cycles"
+max = 80000
+
+[[goal]]
+figure = "bench_lone_iteration_cycles"
+max = 400
