@@ -15,3 +15,6 @@ SIM ?= poppy sim
 
 # Equivalence: $(EQUIV) --config JOB.yaml
 EQUIV ?= eqcheck
+
+# Equivalence run: $(EQUIV_RUN) WORK NETLIST STAGES -- RTL files
+EQUIV_RUN ?= tools/eqcheck/run.sh
