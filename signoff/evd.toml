@@ -1,0 +1,50 @@
+include = "signoff/evd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/evd.v"
+def = "build/layout/evd_final.def"
+gds = "build/layout/evd_final.gds"
+
+# SRAM macros, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/evd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evd_shift.sdc"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously into its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift, and the tester drives the resets as inputs timed to their clocks"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout after the floorplan, and the RTL ties the scan outputs low"
+
+[[extra_bench]]
+top = "evd_chain4_tb"
+files = ["tb/evd_chain4_tb.sv"]
+plusargs = ["+seed=1"]
