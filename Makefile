@@ -43,7 +43,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
-	$(synth_env) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(call synth_env,$(SYNTH_DIR),$(SYNTH_THREADS),$(LANES)) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_mix.py $(SYNTH_NETLIST) --max-slvt 25
 
 # Cell counts for each accepted lane count, one thread each
@@ -70,16 +70,19 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(EQUIV_DIR) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages -- $(RTL_FILES)
 
 # Sign-off
+SIGNOFF_JOBS ?= 4
+SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
 .PHONY: signoff-ci early signoff
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci
 
 PLACED_DEF ?= $(BUILD)/layout/$(TOP)_placed.def
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 signoff:
-	signoff run $(CONFIG)
+	$(SIGNOFF)
 
 .PHONY: ci
 ci: signoff-ci synth

@@ -31,7 +31,7 @@
   "model": "model/evd_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/evd_func.sdc", "constraints/evd_shift.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/evd_func.sdc"]},
   "goal": {"figure": "bench_iteration_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
