@@ -389,3 +389,41 @@ Modes: ``func``, and ``shift`` with ``scan_mode`` and ``scan_en`` high, both
 clocks at 100 MHz, clock gates forced on and the reset synchronizers bypassed.
 Chains 0 to 6 hold the core flip-flops, balanced, and chain 7 the ``cfg_clk``
 flip-flops. No chain ends on a synchronizer's first stage.
+
+Reference model
+===============
+
+``model/evd_model.py`` is the bit-exact model of everything above, written in
+plain Python 3 with the standard library only. It holds the block state of one
+run (valid bits, stored vectors, previous K, sequence number) from a core reset
+on, and turns each report's settings and channel beats into its south words.
+The Gram-Schmidt step is a function of its own, ``gram_schmidt(y, columns)``,
+which takes one product Y as integer pairs and returns the new vector rows,
+the eigenvalue estimates L and the degenerate flags, so the unit can be tested
+alone.
+
+======================================== ===========================================================
+command                                  does
+======================================== ===========================================================
+``python3 model/gen_cases.py``           writes every case into ``tests/cases``
+``python3 model/evd_model.py run NAME``  replays a case and compares its words
+``python3 model/evd_model.py gs K FILE`` one Gram-Schmidt step on 16 rows of ``y_data`` in hex
+``python3 model/evd_model.py table``     prints the inverse square root table
+``python3 model/check_accuracy.py``      compares the model with a floating-point eigendecomposition
+======================================== ===========================================================
+
+A case is four files, all with one hex word a line after a comment line.
+``NAME.cfg.hex`` gives eight 32-bit words per report (S, N, K, iteration
+limit, tolerance, carrier, a pending cold start as 0 or 1, and a reserved 0),
+``NAME.in.hex`` the 128-bit channel beats of all reports in order,
+``NAME.out.hex`` the expected south words as 80 bits,
+``{7'b0, last, tag[7:0], data[63:0]}``, and ``NAME.len.hex`` the number of
+reports followed by the word count of each. Every case starts from a core
+reset. ``tests/cases/README.rst`` lists the cases.
+
+The accuracy check runs cold-started subbands with K = 4 and four iterations
+on covariances whose second eigenvalue is at most a quarter of the first,
+half of them block diagonal. It fails when the dominant eigenvector's sine
+error or the dominant eigenvalue's relative error passes its bound, which is
+the power-iteration term of the trial plus the rounding of the scaling, the
+product, the vectors and the inverse square root (about 2.0e-3 for each).
