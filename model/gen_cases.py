@@ -124,7 +124,7 @@ def case_degenerate(rng):
 
 
 def case_kchange(rng):
-    plan = [(2, 2, 0), (2, 2, 0), (2, 4, 0), (3, 4, 0), (2, 4, 1)]
+    plan = [(3, 2, 0), (2, 2, 0), (2, 4, 0), (3, 4, 0), (2, 4, 1)]
     reports = []
     for subbands, columns, cold in plan:
         settings = model.Settings(subbands, 4, columns, 1, 0, carrier=5, cold=cold)
