@@ -140,8 +140,11 @@ def case_crosspol(rng):
 
 
 def case_saturation(rng):
-    # full scale on every port and vector: the covariance and the scaling saturate
-    full = [[(-32768, -32768)] * PORTS for _ in range(64)]
+    # Full scale on every port and vector: the covariance and the scaling
+    # saturate. Port 1 makes the scaled entry (0, 1) -32768 in its imaginary
+    # part, whose conjugate below the diagonal saturates to 32767.
+    full = [[(-32768, -32768), (32767, -32768)] + [(-32768, -32768)] * (PORTS - 2)
+            for _ in range(64)]
 
     # a diagonal entry just under a power of two rounds up to 2^15 in the
     # scaling alone: 2^30 + 32767^2 + 255^2 = 2^31 - 510 on port 0
@@ -160,8 +163,15 @@ def case_saturation(rng):
     strong = [math.sqrt(1 - angle ** 2) * a + angle * b for a, b in zip(strong, weak)]
     steep = fit([strong, [0.5 * x for x in other]], 0.9) + [[(0, 0)] * PORTS for _ in range(62)]
 
+    # Port 5 has the imaginary part -32768 in every vector. Its entries differ
+    # when the build negates that part with saturation instead of exactly,
+    # and this seed shows the difference in the results.
+    local = random.Random(3)
+    floor = [[(local.randint(-20000, 20000), -32768 if p == 5 else local.randint(-20000, 20000))
+              for p in range(PORTS)] for _ in range(64)]
+
     settings = model.Settings(4, 64, 2, 2, 0, carrier=7)
-    return [(settings, [full, rounding, steep, dominant_channel(rng, 64, peak=0.5)])]
+    return [(settings, [full, rounding, steep, floor])]
 
 
 def case_small(rng):
@@ -234,6 +244,8 @@ def check(name, reports, results):
     if name == "saturation":
         assert [r.saturated for r in results[0].subbands] == [True, True, False, False]
         assert steep_inverse_saturates(reports[0])
+        cov = model.covariance(reports[0][1][0])
+        assert model.scale(cov, model.exponent(cov))[0][1][1] == -32768
     if name == "small":
         ended = [result.iterations < report.settings.iterations
                  for report in results for result in report.subbands]
