@@ -47,7 +47,8 @@ beat with ``ce_first``). They travel with that report through all three phases,
 so software may write the next report's settings at any time. A change of K
 from the previous report, or a cold-start command pending at that beat, makes
 every subband of the new report start cold. The cold start takes effect when
-the report's phase 2 begins.
+the report's phase 2 begins, and it clears all 18 valid bits, those of
+subbands beyond the report's S included.
 
 Channel estimates
 =================
@@ -91,7 +92,8 @@ integer x, a shift s >= 0 and a width w:
   parts separately.
 * ``bitlen(x)`` of x >= 0 is the number of bits up to its highest one
   (``bitlen(0) = 0``, ``bitlen(1) = 1``).
-* ``conj(a)`` of a stored 16-bit pair is (a.re, sat(-a.im, 16)).
+* ``conj(a)`` of a stored 16-bit pair is (a.re, sat(-a.im, 16)). Everywhere
+  else (the build, the Gram matrix and the factor) the conjugate is exact.
 
 Products of integers are exact, and sums are exact unless a width is given.
 
@@ -281,7 +283,9 @@ word kind. Bits [4:3] are zero.
 kind   name         data
 ====== ============ =========================================================
 0      header       [15:0] length in words, header included; [20:16] S;
-                    [23:21] K; [31:24] report sequence number; rest zero
+                    [23:21] K; [31:24] report sequence number (0 for the
+                    first report after a core reset, then plus one, modulo
+                    256); rest zero
 1      result       one per subband and column: [31:0] L[k]; [36:32] E;
                     [37] degenerate; [38] SAT; [41:40] k; [52:48] subband;
                     rest zero
