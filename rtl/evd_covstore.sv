@@ -425,21 +425,29 @@ module evd_covstore
     bank_wdata <= pair_data;
   end
 
-  // read, stage 2: bank and half select
-  logic        read_1;
-  logic [2:0]  bank_1;
-  logic        half_1;
-  logic        conj_1;
-  logic [4:0]  shift_1;
-  logic [4:0]  subband_1;
-  logic        read_2;
-  logic        conj_2;
-  logic [4:0]  shift_2;
-  logic [4:0]  subband_2;
-  logic [31:0] word_re;
-  logic [31:0] word_im;
-  logic        read_clk_1;
-  logic        read_clk_2;
+  // read, stage 2: the macros sample the address; stage 3: bank and half select
+  logic         read_1;
+  logic         read_2;
+  logic         read_3;
+  logic         read_4;
+  logic [2:0]   bank_1;
+  logic         half_1;
+  logic         conj_1;
+  logic [4:0]   shift_1;
+  logic [4:0]   subband_1;
+  logic [2:0]   bank_2;
+  logic         half_2;
+  logic         conj_2;
+  logic [4:0]   shift_2;
+  logic [4:0]   subband_2;
+  logic         conj_3;
+  logic [4:0]   shift_3;
+  logic [4:0]   subband_3;
+  logic [31:0]  word_re;
+  logic [31:0]  word_im;
+  logic         read_clk_1;
+  logic         read_clk_2;
+  logic         read_clk_3;
   logic [127:0] bank_word;
 
   evd_clock_gate u_read_gate_1 (
@@ -457,15 +465,6 @@ module evd_covstore
     subband_1 <= read_subband;
   end
 
-  always_comb begin
-    bank_word = bank_rdata[0];
-    for (int b = 1; b < 5; b++) begin
-      if (bank_1 == 3'(b)) begin
-        bank_word = bank_rdata[b];
-      end
-    end
-  end
-
   evd_clock_gate u_read_gate_2 (
     .clk     (clk),
     .enable  (read_1),
@@ -474,30 +473,53 @@ module evd_covstore
   );
 
   always_ff @(posedge read_clk_2) begin
-    word_re <= half_1 ? bank_word[95:64] : bank_word[31:0];
-    word_im <= half_1 ? bank_word[127:96] : bank_word[63:32];
+    bank_2 <= bank_1;
+    half_2 <= half_1;
     conj_2 <= conj_1;
     shift_2 <= shift_1;
     subband_2 <= subband_1;
   end
 
-  // read, stage 3: shift by the exponent, keep the rounding bits
+  always_comb begin
+    bank_word = bank_rdata[0];
+    for (int b = 1; b < 5; b++) begin
+      if (bank_2 == 3'(b)) begin
+        bank_word = bank_rdata[b];
+      end
+    end
+  end
+
+  evd_clock_gate u_read_gate_3 (
+    .clk     (clk),
+    .enable  (read_2),
+    .test_en (scan_en),
+    .gclk    (read_clk_3)
+  );
+
+  always_ff @(posedge read_clk_3) begin
+    word_re <= half_2 ? bank_word[95:64] : bank_word[31:0];
+    word_im <= half_2 ? bank_word[127:96] : bank_word[63:32];
+    conj_3 <= conj_2;
+    shift_3 <= shift_2;
+    subband_3 <= subband_2;
+  end
+
+  // read, stage 4: shift by the exponent, keep the rounding bits
   logic signed [31:0] shifted_re;
   logic signed [31:0] shifted_im;
   logic [31:0]        below_re;
   logic [31:0]        below_im;
   logic [31:0]        below_mask;
 
-  assign shifted_re = $signed(word_re) >>> shift_2;
-  assign shifted_im = $signed(word_im) >>> shift_2;
-  assign below_mask = ~(32'hffff_ffff << shift_2);
+  assign shifted_re = $signed(word_re) >>> shift_3;
+  assign shifted_im = $signed(word_im) >>> shift_3;
+  assign below_mask = ~(32'hffff_ffff << shift_3);
   assign below_re = word_re & below_mask;
   assign below_im = word_im & below_mask;
 
-  logic        read_3;
-  logic        conj_3;
-  logic [4:0]  subband_3;
-  logic        read_clk_3;
+  logic        conj_4;
+  logic [4:0]  subband_4;
+  logic        read_clk_4;
   logic [15:0] low_re;
   logic [15:0] low_im;
   logic        fits_re;
@@ -515,27 +537,27 @@ module evd_covstore
     return shift != 5'd0 && (below > half || (below == half && lsb));
   endfunction
 
-  evd_clock_gate u_read_gate_3 (
+  evd_clock_gate u_read_gate_4 (
     .clk     (clk),
-    .enable  (read_2),
+    .enable  (read_3),
     .test_en (scan_en),
-    .gclk    (read_clk_3)
+    .gclk    (read_clk_4)
   );
 
-  always_ff @(posedge read_clk_3) begin
+  always_ff @(posedge read_clk_4) begin
     low_re <= shifted_re[15:0];
     low_im <= shifted_im[15:0];
     fits_re <= shifted_re[31:15] == '0 || shifted_re[31:15] == '1;
     fits_im <= shifted_im[31:15] == '0 || shifted_im[31:15] == '1;
     sign_re <= shifted_re[31];
     sign_im <= shifted_im[31];
-    up_re <= round_up(below_re, shift_2, shifted_re[0]);
-    up_im <= round_up(below_im, shift_2, shifted_im[0]);
-    conj_3 <= conj_2;
-    subband_3 <= subband_2;
+    up_re <= round_up(below_re, shift_3, shifted_re[0]);
+    up_im <= round_up(below_im, shift_3, shifted_im[0]);
+    conj_4 <= conj_3;
+    subband_4 <= subband_3;
   end
 
-  // read, stage 4: round, saturate, conjugate
+  // read, stage 5: round, saturate, conjugate
   logic [15:0] scaled_re;
   logic [15:0] scaled_im;
   logic        sat_re;
@@ -560,15 +582,15 @@ module evd_covstore
     sat_im = 1'b0;
     if (!fits_im) begin
       sat_im = 1'b1;
-      if (conj_3) begin
+      if (conj_4) begin
         scaled_im = sign_im ? 16'h7fff : 16'h8001;
       end else begin
         scaled_im = sign_im ? 16'h8000 : 16'h7fff;
       end
     end else if (low_im == 16'h7fff && up_im) begin
       sat_im = 1'b1;
-      scaled_im = conj_3 ? 16'h8001 : 16'h7fff;
-    end else if (conj_3) begin
+      scaled_im = conj_4 ? 16'h8001 : 16'h7fff;
+    end else if (conj_4) begin
       if (low_im == 16'h8000 && !up_im) begin
         scaled_im = 16'h7fff;
       end else begin
@@ -579,18 +601,18 @@ module evd_covstore
     end
   end
 
-  logic read_clk_4;
+  logic read_clk_5;
 
-  evd_clock_gate u_read_gate_4 (
+  evd_clock_gate u_read_gate_5 (
     .clk     (clk),
-    .enable  (read_3),
+    .enable  (read_4),
     .test_en (scan_en),
-    .gclk    (read_clk_4)
+    .gclk    (read_clk_5)
   );
 
-  always_ff @(posedge read_clk_4) begin
+  always_ff @(posedge read_clk_5) begin
     scaled_entry <= {scaled_im, scaled_re};
-    scale_sat_subband <= subband_3;
+    scale_sat_subband <= subband_4;
   end
 
   always_ff @(posedge clk) begin
@@ -598,12 +620,14 @@ module evd_covstore
       read_1 <= 1'b0;
       read_2 <= 1'b0;
       read_3 <= 1'b0;
+      read_4 <= 1'b0;
       scale_sat <= 1'b0;
     end else begin
       read_1 <= read;
       read_2 <= read_1;
       read_3 <= read_2;
-      scale_sat <= read_3 && (sat_re || sat_im);
+      read_4 <= read_3;
+      scale_sat <= read_4 && (sat_re || sat_im);
     end
   end
 

@@ -1,6 +1,6 @@
 // Eigenvector store. Each bank port is registered, and the Gram-Schmidt row
 // writes win it over the scheduler, which never asks for a bank that a row
-// write is about to take. Rows read for a product pass the cold-start
+// write takes in the same cycle. Rows read for a product pass the cold-start
 // substitution and a broadcast register on their way to the lanes. Formatter
 // reads go straight to the macros, since they never meet the iterations.
 
@@ -38,36 +38,15 @@ module evd_eigstore
   input  logic [1:0][127:0] bank_rdata
 );
 
-  // row writes from the Gram-Schmidt unit
-  logic         row_valid;
-  logic         row_bank;
-  logic [7:0]   row_addr;
-  logic [127:0] row_data;
-  logic         row_clk;
-  logic [4:0]   row_subband;
+  // Row writes from the Gram-Schmidt unit go to the bank of their slot's
+  // subband, at word 16q + row.
+  logic [4:0] row_subband;
+  logic       row_bank;
+  logic [7:0] row_addr;
 
   assign row_subband = slot_subband[v_slot];
-
-  evd_clock_gate u_row_gate (
-    .clk     (clk),
-    .enable  (v_valid),
-    .test_en (scan_en),
-    .gclk    (row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    row_bank <= row_subband[0];
-    row_addr <= {row_subband[4:1], v_row};
-    row_data <= v_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_valid <= 1'b0;
-    end else begin
-      row_valid <= v_valid;
-    end
-  end
+  assign row_bank = row_subband[0];
+  assign row_addr = {row_subband[4:1], v_row};
 
   // bank ports
   logic [1:0]        port_ce;
@@ -80,7 +59,7 @@ module evd_eigstore
     logic take_request;
     logic port_clk;
 
-    assign take_row = row_valid && row_bank == 1'(b);
+    assign take_row = v_valid && row_bank == 1'(b);
     assign take_request = request && bank == 1'(b) && !take_row;
 
     always_ff @(posedge clk) begin
@@ -102,7 +81,7 @@ module evd_eigstore
 
     always_ff @(posedge port_clk) begin
       port_addr[b] <= take_row ? row_addr : addr;
-      port_wdata[b] <= take_row ? row_data : wdata;
+      port_wdata[b] <= take_row ? v_data : wdata;
     end
 
     // formatter reads bypass the port registers

@@ -283,22 +283,32 @@ module evd_sched
   assign read_b_now = build_issue && has_next && !next_diag && op == vector_ops - 3'd3;
   assign read_a_now = build_issue && has_next && op == vector_ops - 3'd2;
 
+  // read data arrive one cycle after the read
+  logic read_b_1;
+  logic read_a_1;
+  logic next_off_1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       build_read <= 1'b0;
+      read_b_1 <= 1'b0;
+      read_a_1 <= 1'b0;
       load_staged <= 1'b0;
       load_operands <= 1'b0;
     end else begin
       build_read <= read_b_now || read_a_now;
-      load_staged <= read_b_now;
-      load_operands <= read_a_now;
+      read_b_1 <= read_b_now;
+      read_a_1 <= read_a_now;
+      load_staged <= read_b_1;
+      load_operands <= read_a_1;
     end
   end
 
   always_ff @(posedge clk) begin
     build_read_buffer <= build_buffer;
     build_read_addr <= {next_vector, read_b_now ? pair_col(next_pair) : pair_row(next_pair)};
-    operands_off <= !next_diag;
+    next_off_1 <= !next_diag;
+    operands_off <= next_off_1;
   end
 
   // Block results drain one entry a cycle, so the last vector of a block
@@ -412,7 +422,7 @@ module evd_sched
                 && (slot_state[0] == SLOT_FREE || slot_state[1] == SLOT_FREE);
   assign fill_slot = slot_state[0] != SLOT_FREE;
 
-  // product issue
+  // product issue; the counters wrap to zero at the end of each product
   logic       product_active;
   logic       product_slot;
   logic [3:0] product_row;
@@ -423,6 +433,7 @@ module evd_sched
   logic       last_slot;
   logic       product_start;
   logic       start_slot;
+  logic       issue_slot;
   logic [4:0] product_subband;
   logic       bank_taken;
   logic       stall_product;
@@ -430,10 +441,6 @@ module evd_sched
   logic       product_end;
   logic [1:0] pending_products;
   logic [1:0] pending_slot;
-
-  assign product_subband = slot_subband[product_slot];
-  assign product_last_group = LANES >= 4 || report.cols <= 3'(LANES) || product_group;
-  assign bank_taken = v_valid && slot_subband[v_slot][0] == product_subband[0];
 
   always_comb begin
     start_slot = last_slot;
@@ -444,12 +451,19 @@ module evd_sched
 
   assign product_start = phase == PHASE_ITERATE && !product_active && !finishing
                          && (slot_state[0] == SLOT_READY || slot_state[1] == SLOT_READY);
+  assign issue_slot = product_active ? product_slot : start_slot;
+  assign product_subband = slot_subband[issue_slot];
+  assign product_last_group = LANES >= 4 || report.cols <= 3'(LANES) || product_group;
+
+  // A row write of the Gram-Schmidt unit takes the bank port in the next
+  // cycle, so a read of that bank waits.
+  assign bank_taken = v_valid && slot_subband[v_slot][0] == product_subband[0];
 
   // Row 0 of a product may not leave the lanes before its Gram accumulation
   // has been started.
   assign stall_product = bank_taken || finishing
                          || (product_row == 4'd0 && product_col == 4'd15 && product_last_group && !gram_started);
-  assign product_issue = product_active && !stall_product;
+  assign product_issue = (product_active || product_start) && !stall_product;
   assign product_end = product_issue && product_row == 4'd15 && product_col == 4'd15 && product_last_group;
 
   always_ff @(posedge clk) begin
@@ -468,11 +482,9 @@ module evd_sched
         product_active <= 1'b1;
         product_slot <= start_slot;
         last_slot <= start_slot;
-        product_row <= '0;
-        product_col <= '0;
-        product_group <= 1'b0;
         gram_started <= 1'b0;
-      end else if (product_issue) begin
+      end
+      if (product_issue) begin
         if (!product_last_group) begin
           product_group <= 1'b1;
         end else begin
@@ -482,11 +494,11 @@ module evd_sched
             product_row <= product_row + 4'd1;
           end
         end
-        if (product_end) begin
-          product_active <= 1'b0;
-        end
       end
-      if (product_active && !gram_started && gram_ready && pending_products == 2'd1 && !gram_start) begin
+      if (product_end) begin
+        product_active <= 1'b0;
+      end
+      if (product_active && !gram_started && gram_ready && pending_products == 2'd1) begin
         gram_started <= 1'b1;
         gram_start <= 1'b1;
       end
@@ -496,38 +508,16 @@ module evd_sched
   assign gram_slot = product_slot;
   assign gram_cols = report.cols;
 
-  // completion of an iteration
-  logic         done_1;
-  logic         done_slot_1;
-  logic [127:0] lambda_1;
-  logic [3:0]   degenerate_1;
-  logic         done_clk;
-  logic         done_2;
-  logic         done_slot_2;
-  logic         done_end_2;
-  logic [127:0] lambda_2;
-  logic [3:0]   degenerate_2;
+  // Convergence is decided in the cycle of the unit's done, so a lone
+  // subband loses no time between its iterations.
+  logic [3:0]   converged;
+  logic         all_converged;
+  logic [2:0]   iteration_count;
+  logic         subband_end;
+  logic [127:0] final_lambda;
+  logic [4:0]   done_subband;
 
-  evd_clock_gate u_done_gate (
-    .clk     (clk),
-    .enable  (gs_done || done_1),
-    .test_en (scan_en),
-    .gclk    (done_clk)
-  );
-
-  always_ff @(posedge done_clk) begin
-    done_slot_1 <= gs_done_slot;
-    lambda_1 <= gs_done_lambda;
-    degenerate_1 <= gs_done_degen;
-    done_slot_2 <= done_slot_1;
-    lambda_2 <= lambda_1;
-    degenerate_2 <= degenerate_1;
-  end
-
-  // convergence of each column
-  logic [3:0] converged;
-  logic       all_converged;
-  logic [2:0] iteration_count;
+  assign done_subband = slot_subband[gs_done_slot];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -535,28 +525,30 @@ module evd_sched
       logic [31:0] earlier;
       logic [31:0] change;
       logic [31:0] bound;
-      latest = lambda_1[32*k +: 32];
-      earlier = slot_previous[done_slot_1][k];
+      latest = gs_done_lambda[32*k +: 32];
+      earlier = slot_previous[gs_done_slot][k];
       change = latest >= earlier ? latest - earlier : earlier - latest;
       bound = latest >> report.tolerance;
-      converged[k] = degenerate_1[k] || 3'(k) >= report.cols
+      converged[k] = gs_done_degen[k] || 3'(k) >= report.cols
                      || (report.tolerance != '0 && change < bound);
     end
   end
 
   assign all_converged = converged == 4'hf;
-  assign iteration_count = slot_iteration[done_slot_1] + 3'd1;
+  assign iteration_count = slot_iteration[gs_done_slot] + 3'd1;
+  assign subband_end = all_converged || iteration_count == report.iters;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_1 <= 1'b0;
-      done_2 <= 1'b0;
-      done_end_2 <= 1'b0;
-    end else begin
-      done_1 <= gs_done;
-      done_2 <= done_1;
-      done_end_2 <= all_converged || iteration_count == report.iters;
-    end
+  logic lambda_clk;
+
+  evd_clock_gate u_lambda_gate (
+    .clk     (clk),
+    .enable  (gs_done && subband_end),
+    .test_en (scan_en),
+    .gclk    (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
+    final_lambda <= gs_done_lambda;
   end
 
   // result words of a finished subband, two writes
@@ -577,9 +569,9 @@ module evd_sched
       finish_slot <= 1'b0;
       finish_step <= 1'b0;
     end else begin
-      if (done_2 && done_end_2) begin
+      if (gs_done && subband_end) begin
         finishing <= 1'b1;
-        finish_slot <= done_slot_2;
+        finish_slot <= gs_done_slot;
         finish_step <= 1'b0;
       end else if (finish_issue) begin
         finish_step <= 1'b1;
@@ -628,15 +620,15 @@ module evd_sched
       end
 
       if (product_end) begin
-        slot_state[product_slot] <= SLOT_ORTHO;
+        slot_state[issue_slot] <= SLOT_ORTHO;
       end
 
-      if (done_2) begin
-        slot_iteration[done_slot_2] <= slot_iteration[done_slot_2] + 3'd1;
-        slot_cold[done_slot_2] <= 1'b0;
-        degenerate[slot_subband[done_slot_2]] <= degenerate_2;
-        if (!done_end_2) begin
-          slot_state[done_slot_2] <= SLOT_READY;
+      if (gs_done) begin
+        slot_iteration[gs_done_slot] <= iteration_count;
+        slot_cold[gs_done_slot] <= 1'b0;
+        degenerate[done_subband] <= gs_done_degen;
+        if (!subband_end) begin
+          slot_state[gs_done_slot] <= SLOT_READY;
         end
       end
 
@@ -650,75 +642,57 @@ module evd_sched
 
   // Lprev of each slot starts at zero with every subband.
   for (genvar z = 0; z < 2; z++) begin : g_previous
-    logic previous_clk;
+    logic             previous_clk;
+    logic             take_lambda;
+    logic [3:0][31:0] previous;
+
+    assign take_lambda = gs_done && gs_done_slot == 1'(z);
 
     evd_clock_gate u_previous_gate (
       .clk     (clk),
-      .enable  ((fill && fill_slot == 1'(z)) || (done_2 && done_slot_2 == 1'(z))),
+      .enable  ((fill && fill_slot == 1'(z)) || take_lambda),
       .test_en (scan_en),
       .gclk    (previous_clk)
     );
 
-    logic [3:0][31:0] previous;
-
     always_ff @(posedge previous_clk) begin
-      for (int k = 0; k < 4; k++) begin
-        previous[k] <= (done_2 && done_slot_2 == 1'(z)) ? lambda_2[32*k +: 32] : 32'd0;
-      end
+      previous <= take_lambda ? gs_done_lambda : '0;
     end
 
     assign slot_previous[z] = previous;
   end
 
-  // eigenvector bank requests: result words first, then product rows
+  // Bank requests go straight to the port registers of the two stores:
+  // result words first, then product reads.
   logic [3:0] start_cols;
-  logic [3:0] zero_cols;
 
-  assign start_cols = slot_cold[product_slot] ? 4'hf : degenerate[product_subband];
+  assign start_cols = slot_cold[issue_slot] ? 4'hf : degenerate[product_subband];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      zero_cols[k] = 3'(k) >= report.cols;
+      eig_zero_cols[k] = 3'(k) >= report.cols;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eig_request <= 1'b0;
-      eig_write <= 1'b0;
-      cov_read <= 1'b0;
-    end else begin
-      eig_request <= finish_issue || product_issue;
-      eig_write <= finish_issue;
-      cov_read <= product_issue;
-    end
-  end
+  assign eig_request = finish_issue || product_issue;
+  assign eig_write = finish_issue;
+  assign eig_bank = finish_issue ? finish_subband[0] : product_subband[0];
+  assign eig_start_cols = start_cols;
+  assign cov_read = product_issue;
+  assign cov_read_subband = product_subband;
+  assign cov_read_row = product_row;
+  assign cov_read_col = product_col;
 
-  logic request_clk;
-
-  evd_clock_gate u_request_gate (
-    .clk     (clk),
-    .enable  (finish_issue || product_issue),
-    .test_en (scan_en),
-    .gclk    (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  always_comb begin
     if (finish_issue) begin
-      eig_bank <= finish_subband[0];
-      eig_addr <= finish_step ? 8'd160 + 8'(finish_subband[4:1]) : 8'd144 + 8'(finish_subband[4:1]);
-      eig_wdata <= finish_step ? 128'({saturated[finish_subband], degenerate[finish_subband], exponent})
-                               : lambda_2;
+      eig_addr = finish_step ? 8'd160 + 8'(finish_subband[4:1]) : 8'd144 + 8'(finish_subband[4:1]);
     end else begin
-      eig_bank <= product_subband[0];
-      eig_addr <= {product_subband[4:1], product_col};
+      eig_addr = {product_subband[4:1], product_col};
     end
-    eig_start_cols <= start_cols;
-    eig_zero_cols <= zero_cols;
-    cov_read_subband <= product_subband;
-    cov_read_row <= product_row;
-    cov_read_col <= product_col;
   end
+
+  assign eig_wdata = finish_step ? 128'({saturated[finish_subband], degenerate[finish_subband], exponent})
+                                 : final_lambda;
 
   // the end of the iterations and the hand-off to the formatter
   assign iterations_over = ended_subbands == report.subbands;
@@ -953,13 +927,17 @@ module evd_sched
       .gclk    (column_clk)
     );
 
+    logic [31:0] column;
+
     always_ff @(posedge column_clk) begin
       if (3'(k) < report.cols) begin
-        y_column[k] <= {narrow_im[15:0], narrow_re[15:0]};
+        column <= {narrow_im[15:0], narrow_re[15:0]};
       end else begin
-        y_column[k] <= '0;
+        column <= '0;
       end
     end
+
+    assign y_column[k] = column;
 
     assign column_sat[k] = load && 3'(k) < report.cols && (narrow_re[16] || narrow_im[16]);
   end
