@@ -215,7 +215,8 @@ module evd
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     evd_lane #(
-      .ACCUMULATORS (ACCUMULATORS)
+      .ACCUMULATORS  (ACCUMULATORS),
+      .SELECT_OUTPUT (l == 0)
     ) u_lane (
       .clk        (core_clk),
       .rst_n      (core_reset_n),

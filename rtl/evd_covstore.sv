@@ -298,8 +298,8 @@ module evd_covstore
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_row
-    logic pending_clk;
-    logic carry_clk;
+    logic        pending_clk;
+    logic [63:0] pending_entry;
 
     evd_clock_gate u_pending_gate (
       .clk     (clk),
@@ -308,6 +308,21 @@ module evd_covstore
       .gclk    (pending_clk)
     );
 
+    always_ff @(posedge pending_clk) begin
+      pending_entry <= step_entry;
+    end
+
+    assign pending[r] = pending_entry;
+  end
+
+  // Only rows 2 and 3 of a row block start at an odd index.
+  assign carry[0] = '0;
+  assign carry[1] = '0;
+
+  for (genvar r = 2; r < 4; r++) begin : g_carry
+    logic        carry_clk;
+    logic [63:0] carry_entry;
+
     evd_clock_gate u_carry_gate (
       .clk     (clk),
       .enable  (step_valid && step_odd && step_diagonal && step_row == 2'(r)),
@@ -315,18 +330,10 @@ module evd_covstore
       .gclk    (carry_clk)
     );
 
-    logic [63:0] pending_entry;
-    logic [63:0] carry_entry;
-
-    always_ff @(posedge pending_clk) begin
-      pending_entry <= step_entry;
-    end
-
     always_ff @(posedge carry_clk) begin
       carry_entry <= step_entry;
     end
 
-    assign pending[r] = pending_entry;
     assign carry[r] = carry_entry;
   end
 

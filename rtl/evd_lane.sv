@@ -7,7 +7,8 @@
 // copies the finished value to the output register.
 
 module evd_lane #(
-  parameter int ACCUMULATORS = 4
+  parameter int ACCUMULATORS = 4,
+  parameter bit SELECT_OUTPUT = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -135,9 +136,10 @@ module evd_lane #(
 
   logic        combine_clk;
   logic        valid_3;
-  logic        first_3;
   logic        last_3;
   logic [2:0]  sel_3;
+  logic [ACCUMULATORS-1:0] select_3;
+  logic [ACCUMULATORS-1:0] add_3;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
@@ -157,9 +159,12 @@ module evd_lane #(
       product_re <= rr - ii;
       product_im <= ir + ri;
     end
-    first_3 <= first_2;
     last_3 <= last_2;
     sel_3 <= sel_2;
+    for (int m = 0; m < ACCUMULATORS; m++) begin
+      select_3[m] <= sel_2 == 3'(m);
+      add_3[m] <= sel_2 == 3'(m) && !first_2;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -170,7 +175,7 @@ module evd_lane #(
     end
   end
 
-  // stage 4: accumulate
+  // stage 4: accumulate, with the accumulator picked by one-hot selects
   logic signed [39:0] acc_re [ACCUMULATORS];
   logic signed [39:0] acc_im [ACCUMULATORS];
   logic signed [39:0] base_re;
@@ -182,10 +187,8 @@ module evd_lane #(
     base_re = '0;
     base_im = '0;
     for (int m = 0; m < ACCUMULATORS; m++) begin
-      if (sel_3 == 3'(m) && !first_3) begin
-        base_re = acc_re[m];
-        base_im = acc_im[m];
-      end
+      base_re = base_re | (acc_re[m] & {40{add_3[m]}});
+      base_im = base_im | (acc_im[m] & {40{add_3[m]}});
     end
   end
 
@@ -197,7 +200,7 @@ module evd_lane #(
 
     evd_clock_gate u_acc_gate (
       .clk     (clk),
-      .enable  (valid_3 && sel_3 == 3'(m)),
+      .enable  (valid_3 && select_3[m]),
       .test_en (scan_en),
       .gclk    (acc_clk)
     );
@@ -227,7 +230,15 @@ module evd_lane #(
   always_ff @(posedge result_clk) begin
     out_re <= sum_re;
     out_im <= sum_im;
-    out_sel <= sel_3;
+  end
+
+  // Only one lane tells which accumulator finished, since all run in step.
+  if (SELECT_OUTPUT) begin : g_select
+    always_ff @(posedge result_clk) begin
+      out_sel <= sel_3;
+    end
+  end else begin : g_no_select
+    assign out_sel = '0;
   end
 
   always_ff @(posedge clk) begin

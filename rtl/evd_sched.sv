@@ -160,7 +160,6 @@ module evd_sched
   logic       build_active;
   logic       build_buffer;
   logic [4:0] build_subband;
-  logic [6:0] build_vectors;
   logic       prologue;
   logic [3:0] pair;
   logic [5:0] vector;
@@ -188,7 +187,7 @@ module evd_sched
   logic       build_issue;
 
   assign current_diag = pair_row(pair) == pair_col(pair);
-  assign last_vector = vector == 6'(build_vectors - 7'd1);
+  assign last_vector = vector == 6'(report.vectors - 7'd1);
   assign has_next = prologue || !(pair == 4'(LAST_PAIR) && last_vector);
   assign next_pair = prologue ? 4'd0 : (last_vector ? pair + 4'd1 : pair);
   assign next_vector = (prologue || last_vector) ? 6'd0 : vector + 6'd1;
@@ -252,7 +251,6 @@ module evd_sched
 
   always_ff @(posedge subband_clk) begin
     build_subband <= next_info.subband;
-    build_vectors <= next_info.settings.vectors;
   end
 
   // lane operations of the build
