@@ -1,0 +1,253 @@
+# Shared steps of the layout scripts
+
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $results_dir $results_dir/reports
+
+proc library_files {corner_tag} {
+  global lib_dir vt_tags vt_names macro_masters
+  set files {}
+  foreach tag $vt_tags {
+    set vt [dict get $vt_names $tag]
+    dict for {group release} $::lib_releases {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${release}.lib*]
+    }
+  }
+  # The memories have one typical view for every corner
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+proc read_libraries {} {
+  global corners tech_lef platform_dir vt_tags macro_masters
+  define_corners {*}[dict keys $corners]
+  dict for {corner tag} $corners {
+    foreach file [library_files $tag] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_lef $tech_lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+proc read_timing_setup {} {
+  global sdc_file platform_dir dont_use_cells cts place
+  read_sdc $sdc_file
+  # The scan enable is left free in layout, so that its net gets a buffer
+  # tree and the shift paths get hold repair; sign-off's modes fix it.
+  unset_case_analysis [get_ports $place(scan_enable)]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layers $cts(wire_layers)
+  set_dont_use $dont_use_cells
+}
+
+# Each stage starts from the database of the one before
+proc load_stage {previous} {
+  global results_dir design
+  read_libraries
+  read_db $results_dir/${design}_$previous.odb
+  read_timing_setup
+}
+
+proc save_stage {stage} {
+  global results_dir design
+  write_db $results_dir/${design}_$stage.odb
+  write_def $results_dir/${design}_$stage.def
+}
+
+# Supply strap pairs that reach an edge on a pin layer, as {low high} in
+# um; the grid's offset is the centre line of the first strap
+proc strap_spans {strap length} {
+  set spans {}
+  set width [dict get $strap width]
+  set spacing [dict get $strap spacing]
+  set pitch [dict get $strap pitch]
+  for {set centre [dict get $strap offset]} {$centre < $length} {set centre [expr {$centre + $pitch}]} {
+    lappend spans [list [expr {$centre - $width / 2}] [expr {$centre + 1.5 * $width + $spacing}]]
+  }
+  return $spans
+}
+
+proc clear_of {position spans clearance} {
+  foreach span $spans {
+    if {$position > [lindex $span 0] - $clearance && $position < [lindex $span 1] + $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# West pins below the macro row, clear of the M6 straps
+proc place_west_pins {names} {
+  global pins pdn
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set macro_bottom [expr {[$die yMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == [$die yMax]} {
+      set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+    }
+  }
+  set top [expr {$macro_bottom - $pins(west_margin)}]
+  set_io_pin_constraint -pin_names $names -region [format "left:%.3f-%.3f" $pins(west_margin) $top]
+  set excluded {}
+  foreach span [strap_spans $pdn(m6) $top] {
+    lassign $span low high
+    lappend excluded -exclude [format "left:%.3f-%.3f" [expr {$low - 0.2}] [expr {$high + 0.2}]]
+  }
+  place_pins -hor_layers $pins(west_layers) -ver_layers $pins(chain_layer) {*}$excluded \
+    -exclude top:* -exclude bottom:* -exclude right:*
+}
+
+proc west_pin_names {} {
+  global pins
+  set names {}
+  foreach pattern $pins(west_patterns) {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsearch -all -inline -not -exact [lsort -unique $names] $pins(clock)]
+}
+
+# The layer boxes of a supply via, placed
+proc via_boxes {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getBlockVia]
+  }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box xMax] + $x}]]
+  }
+  return $boxes
+}
+
+# Wires and vias of the block on the top's M7 tracks; special nets or
+# signal nets
+proc reserved_track_clashes {special} {
+  global routing
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $routing(reserved_layer)]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set first [lindex $tracks $routing(reserved_index)]
+  set step [expr {([lindex $tracks 1] - [lindex $tracks 0]) * $routing(reserved_period)}]
+  set half [expr {[$layer getWidth] / 2}]
+  set boxes {}
+  foreach net [$block getNets] {
+    if {$special && [$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia]} {
+            lappend boxes {*}[via_boxes $shape]
+          } else {
+            lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape xMax]]
+          }
+        }
+      }
+    } elseif {!$special && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      foreach shape [[$net getWire] getShapes] {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  set clashes 0
+  foreach box $boxes {
+    lassign $box box_layer x0 x1
+    if {$box_layer eq "NULL" || [$box_layer getName] ne [$layer getName]} {
+      continue
+    }
+    set low [expr {int(floor(($x0 - $half - $first) / double($step)))}]
+    set high [expr {int(ceil(($x1 + $half - $first) / double($step)))}]
+    for {set index $low} {$index <= $high} {incr index} {
+      set x [expr {$first + $index * $step}]
+      if {$x0 < $x + $half && $x1 > $x - $half} {
+        incr clashes
+      }
+    }
+  }
+  return $clashes
+}
+
+proc stage_report {stage} {
+  global results_dir
+  set file $results_dir/reports/$stage.rpt
+  tee -file $file -quiet {report_design_area}
+  tee -file $file -append -quiet {report_worst_slack -max -digits 1}
+  tee -file $file -append -quiet {report_tns -max -digits 1}
+  tee -file $file -append -quiet {report_worst_slack -min -digits 1}
+  tee -file $file -append -quiet {report_tns -min -digits 1}
+  tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 5 -format end -corner slow}
+  tee -file $file -append -quiet {report_checks -path_delay max -fields {slew capacitance fanout} -corner slow}
+  tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set stream [open $file r]
+  puts [read $stream]
+  close $stream
+}
+
+# Clock arrival at each register, midway between early and late, as
+# sign-off takes it; memories and clock gates are no sinks of the tree
+proc register_clock_arrivals {clock corner} {
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set arrivals [get_full_name $cell] [expr {($early + $late) / 2}]
+    }
+  }
+  return $arrivals
+}
+
+# Insertion, skew and the port registers' distance from the mean arrival
+proc clock_report {stage} {
+  global results_dir place cts corners
+  set port_registers {}
+  foreach pattern $cts(port_patterns) {
+    foreach port [get_ports $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells]
+      } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells]
+      }
+      foreach cell $cells {
+        dict set port_registers [get_full_name $cell] [get_full_name $port]
+      }
+    }
+  }
+  set lines {}
+  foreach corner [dict keys $corners] {
+    set arrivals [register_clock_arrivals $place(core_clock) $corner]
+    set times [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    set worst_name {}
+    dict for {name port} $port_registers {
+      if {[dict exists $arrivals $name] && abs([dict get $arrivals $name] - $mean) >= abs($worst)} {
+        set worst [expr {[dict get $arrivals $name] - $mean}]
+        set worst_name "$name ($port)"
+      }
+    }
+    lappend lines [format "%s %s: %d registers, insertion %.1f ps, skew %.1f ps, mean %.1f ps, port registers %d, farthest %+.1f ps at %s" \
+      $place(core_clock) $corner [llength $times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $mean \
+      [dict size $port_registers] $worst $worst_name]
+  }
+  set stream [open $results_dir/reports/${stage}_clock.rpt w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts [join $lines \n]
+}

@@ -1,0 +1,19 @@
+# Layout picture of one stage, drawn by OpenROAD from the stage's DEF
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach tag $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+read_def $::env(EVD_DEF)
+
+# Cells and signal wires; the supply grid would cover them
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Special Nets" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+save_image -resolution 0.2 $::env(EVD_PNG)
