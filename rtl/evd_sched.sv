@@ -506,16 +506,41 @@ module evd_sched
   assign gram_slot = product_slot;
   assign gram_cols = report.cols;
 
-  // Convergence is decided in the cycle of the unit's done, so a lone
-  // subband loses no time between its iterations.
+  // The unit's done outputs are registered first, then convergence is
+  // decided in one cycle.
+  logic         done_1;
+  logic         done_slot_1;
+  logic [127:0] lambda_1;
+  logic [3:0]   degenerate_1;
+  logic         done_clk;
   logic [3:0]   converged;
   logic         all_converged;
   logic [2:0]   iteration_count;
   logic         subband_end;
-  logic [127:0] final_lambda;
   logic [4:0]   done_subband;
 
-  assign done_subband = slot_subband[gs_done_slot];
+  evd_clock_gate u_done_gate (
+    .clk     (clk),
+    .enable  (gs_done),
+    .test_en (scan_en),
+    .gclk    (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_slot_1 <= gs_done_slot;
+    lambda_1 <= gs_done_lambda;
+    degenerate_1 <= gs_done_degen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_1 <= 1'b0;
+    end else begin
+      done_1 <= gs_done;
+    end
+  end
+
+  assign done_subband = slot_subband[done_slot_1];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -523,30 +548,33 @@ module evd_sched
       logic [31:0] earlier;
       logic [31:0] change;
       logic [31:0] bound;
-      latest = gs_done_lambda[32*k +: 32];
-      earlier = slot_previous[gs_done_slot][k];
+      latest = lambda_1[32*k +: 32];
+      earlier = slot_previous[done_slot_1][k];
       change = latest >= earlier ? latest - earlier : earlier - latest;
       bound = latest >> report.tolerance;
-      converged[k] = gs_done_degen[k] || 3'(k) >= report.cols
+      converged[k] = degenerate_1[k] || 3'(k) >= report.cols
                      || (report.tolerance != '0 && change < bound);
     end
   end
 
   assign all_converged = converged == 4'hf;
-  assign iteration_count = slot_iteration[gs_done_slot] + 3'd1;
+  assign iteration_count = slot_iteration[done_slot_1] + 3'd1;
   assign subband_end = all_converged || iteration_count == report.iters;
 
-  logic lambda_clk;
+  // The eigenvalues of a finished subband wait here for their bank write,
+  // which row writes of the other slot can hold up past its own done.
+  logic         final_clk;
+  logic [127:0] final_lambda;
 
-  evd_clock_gate u_lambda_gate (
+  evd_clock_gate u_final_gate (
     .clk     (clk),
-    .enable  (gs_done && subband_end),
+    .enable  (done_1 && subband_end),
     .test_en (scan_en),
-    .gclk    (lambda_clk)
+    .gclk    (final_clk)
   );
 
-  always_ff @(posedge lambda_clk) begin
-    final_lambda <= gs_done_lambda;
+  always_ff @(posedge final_clk) begin
+    final_lambda <= lambda_1;
   end
 
   // result words of a finished subband, two writes
@@ -567,9 +595,9 @@ module evd_sched
       finish_slot <= 1'b0;
       finish_step <= 1'b0;
     end else begin
-      if (gs_done && subband_end) begin
+      if (done_1 && subband_end) begin
         finishing <= 1'b1;
-        finish_slot <= gs_done_slot;
+        finish_slot <= done_slot_1;
         finish_step <= 1'b0;
       end else if (finish_issue) begin
         finish_step <= 1'b1;
@@ -621,12 +649,12 @@ module evd_sched
         slot_state[issue_slot] <= SLOT_ORTHO;
       end
 
-      if (gs_done) begin
-        slot_iteration[gs_done_slot] <= iteration_count;
-        slot_cold[gs_done_slot] <= 1'b0;
-        degenerate[done_subband] <= gs_done_degen;
+      if (done_1) begin
+        slot_iteration[done_slot_1] <= iteration_count;
+        slot_cold[done_slot_1] <= 1'b0;
+        degenerate[done_subband] <= degenerate_1;
         if (!subband_end) begin
-          slot_state[gs_done_slot] <= SLOT_READY;
+          slot_state[done_slot_1] <= SLOT_READY;
         end
       end
 
@@ -644,7 +672,7 @@ module evd_sched
     logic             take_lambda;
     logic [3:0][31:0] previous;
 
-    assign take_lambda = gs_done && gs_done_slot == 1'(z);
+    assign take_lambda = done_1 && done_slot_1 == 1'(z);
 
     evd_clock_gate u_previous_gate (
       .clk     (clk),
@@ -654,7 +682,7 @@ module evd_sched
     );
 
     always_ff @(posedge previous_clk) begin
-      previous <= take_lambda ? gs_done_lambda : '0;
+      previous <= take_lambda ? lambda_1 : '0;
     end
 
     assign slot_previous[z] = previous;
