@@ -432,7 +432,7 @@ module evd_covstore
     bank_wdata <= pair_data;
   end
 
-  // read, stage 2: the macros sample the address; stage 3: bank and half select
+  // read, stages 2 and 3: the macro read, then bank and half select
   logic         read_1;
   logic         read_2;
   logic         read_3;

@@ -453,8 +453,8 @@ module evd_sched
   assign product_subband = slot_subband[issue_slot];
   assign product_last_group = LANES >= 4 || report.cols <= 3'(LANES) || product_group;
 
-  // A row write of the Gram-Schmidt unit takes the bank port in the next
-  // cycle, so a read of that bank waits.
+  // A row write of the Gram-Schmidt unit wins the bank port, so a read of
+  // that bank waits a cycle.
   assign bank_taken = v_valid && slot_subband[v_slot][0] == product_subband[0];
 
   // Row 0 of a product may not leave the lanes before its Gram accumulation
@@ -783,8 +783,8 @@ module evd_sched
   // ---------------------------------------------------------------------------
   // lane controls and operands
 
-  // The product's controls wait for its covariance entry and vector row,
-  // four register stages behind the request.
+  // The product's lane controls follow its requests by five cycles, the
+  // time the covariance entry and the vector row take to arrive.
   logic [3:0] delay_valid;
   logic [3:0] delay_group;
   logic [3:0] delay_first;
