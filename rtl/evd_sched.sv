@@ -439,6 +439,7 @@ module evd_sched
   logic       product_end;
   logic [1:0] pending_products;
   logic [1:0] pending_slot;
+  logic       row_held;
 
   always_comb begin
     start_slot = last_slot;
@@ -457,10 +458,11 @@ module evd_sched
   // that bank waits a cycle.
   assign bank_taken = v_valid && slot_subband[v_slot][0] == product_subband[0];
 
-  // Row 0 of a product may not leave the lanes before its Gram accumulation
-  // has been started.
+  // A finished row waits in the collector until the Gram accumulation of its
+  // product has been started, and the last operation of the next row waits
+  // for that row to leave.
   assign stall_product = bank_taken || finishing
-                         || (product_row == 4'd0 && product_col == 4'd15 && product_last_group && !gram_started);
+                         || (product_row != 4'd0 && product_col == 4'd15 && product_last_group && row_held);
   assign product_issue = (product_active || product_start) && !stall_product;
   assign product_end = product_issue && product_row == 4'd15 && product_col == 4'd15 && product_last_group;
 
@@ -923,6 +925,7 @@ module evd_sched
   logic       collecting;
   logic       row_group_in;
   logic       row_complete;
+  logic       deliver;
   logic [3:0] out_row;
   logic       out_slot;
   logic [3:0] column_sat;
@@ -969,17 +972,24 @@ module evd_sched
   end
 
   assign y_data = y_column;
+  assign deliver = row_held && (pending_products == 2'd2 || gram_started);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       y_valid <= 1'b0;
+      row_held <= 1'b0;
       product_sat <= 1'b0;
       out_row <= '0;
       pending_products <= '0;
       pending_slot <= '0;
       scratch_wen <= 1'b0;
     end else begin
-      y_valid <= row_complete;
+      y_valid <= deliver;
+      if (row_complete) begin
+        row_held <= 1'b1;
+      end else if (deliver) begin
+        row_held <= 1'b0;
+      end
       product_sat <= column_sat != '0;
       if (y_valid) begin
         out_row <= out_row + 4'd1;
