@@ -55,6 +55,21 @@ proc load_stage {previous} {
   read_timing_setup
 }
 
+# Parasitics extracted from the routes, written out and read back for
+# each corner, as sign-off reads them
+proc extracted_timing {stage} {
+  global results_dir design platform_dir corners
+  if {[info commands ::extracted_corner_defined] eq ""} {
+    define_process_corner -ext_model_index 0 X
+    proc ::extracted_corner_defined {} {}
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/${design}_$stage.spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $results_dir/${design}_$stage.spef
+  }
+}
+
 proc save_stage {stage} {
   global results_dir design
   write_db $results_dir/${design}_$stage.odb
@@ -131,9 +146,8 @@ proc via_boxes {shape} {
   return $boxes
 }
 
-# Wires and vias of the block on the top's M7 tracks; special nets or
-# signal nets
-proc reserved_track_clashes {special} {
+# Supply wires and vias on the top's M7 tracks
+proc reserved_track_clashes {} {
   global routing
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $routing(reserved_layer)]
@@ -143,19 +157,16 @@ proc reserved_track_clashes {special} {
   set half [expr {[$layer getWidth] / 2}]
   set boxes {}
   foreach net [$block getNets] {
-    if {$special && [$net isSpecial]} {
-      foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-          if {[$shape isVia]} {
-            lappend boxes {*}[via_boxes $shape]
-          } else {
-            lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape xMax]]
-          }
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          lappend boxes {*}[via_boxes $shape]
+        } else {
+          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape xMax]]
         }
-      }
-    } elseif {!$special && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      foreach shape [[$net getWire] getShapes] {
-        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape xMax]]
       }
     }
   }
@@ -175,6 +186,51 @@ proc reserved_track_clashes {special} {
     }
   }
   return $clashes
+}
+
+# Signal wires and vias on the top's M7 tracks, and signal wires above the
+# top routing layer, read from a DEF's routes: {on_reserved above_top}
+proc routed_wire_faults {def_file} {
+  global routing
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $routing(reserved_layer)]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set first [lindex $tracks $routing(reserved_index)]
+  set step [expr {([lindex $tracks 1] - [lindex $tracks 0]) * $routing(reserved_period)}]
+  set width [$layer getWidth]
+  set top_level [[$tech findLayer [lindex [split $routing(signal_layers) -] 1]] getRoutingLevel]
+  set on_reserved 0
+  set above_top 0
+  set stream [open $def_file]
+  set in_nets 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {!$in_nets || ![regexp {(?:ROUTED|NEW) (\S+) (.*)$} $line -> name rest]} {
+      continue
+    }
+    set wire_layer [$tech findLayer $name]
+    if {$wire_layer ne "NULL" && [$wire_layer getRoutingLevel] > $top_level} {
+      incr above_top
+    }
+    # Vias between M6 and M7 or M7 and M8 have a pad on M7
+    set via_on_layer [regexp {\)\s*\S*(67|78|6_7|7_8)\S*\s*$} $rest]
+    if {$wire_layer ne $layer && !$via_on_layer} {
+      continue
+    }
+    foreach {-> x} [regexp -all -inline {\( (-?\d+) } $rest] {
+      set offset [expr {($x - $first) % $step}]
+      if {$offset < $width || $step - $offset < $width} {
+        incr on_reserved
+      }
+    }
+  }
+  close $stream
+  return [list $on_reserved $above_top]
 }
 
 proc stage_report {stage} {

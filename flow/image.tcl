@@ -12,8 +12,5 @@ foreach master $macro_masters {
 read_def $::env(EVD_DEF)
 
 # Cells and signal wires; the supply grid would cover them
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Special Nets" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -resolution 0.2 $::env(EVD_PNG)
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(EVD_PNG)

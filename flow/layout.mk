@@ -38,7 +38,7 @@ $(call LAYOUT_DB,final) $(LAYOUT_DIR)/$(TOP)_final.v &: $(LAYOUT_DIR)/$(TOP)_eco
 
 # GDS: the final DEF with the cells' and the memories' layouts merged in
 $(LAYOUT_DIR)/$(TOP)_final.gds: $(LAYOUT_DIR)/$(TOP)_final.def flow/merge_gds.py flow/settings.tcl
-	$(KLAYOUT) -zz -rd def=$(abspath $<) -rd gds=$(abspath $@) -rd platform=$(PLATFORM_DIR) \
+	$(KLAYOUT) -zz -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) -rd platform=$(PLATFORM_DIR) \
 	  -r flow/merge_gds.py > $(LAYOUT_DIR)/logs/merge_gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/merge_gds.log; exit 1)
 
 # Pictures of a stage, drawn from its DEF

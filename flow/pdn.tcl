@@ -83,7 +83,7 @@ foreach name {VDD VSS} {
   $bpin setPlacementStatus FIRM
 }
 
-set clashes [reserved_track_clashes 1]
+set clashes [reserved_track_clashes]
 if {$clashes > 0} {
   error "Power grid: $clashes supply shapes on reserved M7 tracks"
 }

@@ -80,9 +80,11 @@ set pins(chain_pitch) 0.096
 set pins(chain_depth) 0.24
 set pins(chain_order) {data tag last valid ready}
 
-# Routing layers; one M7 track in three stays free for the top
+# Routing layers; one M7 track in three stays free for the top. The
+# clock's upper nets stay below M7: their double spacing finds no room
+# between the reserved tracks.
 set routing(signal_layers) M2-M7
-set routing(clock_layers) M4-M7
+set routing(clock_layers) M4-M6
 set routing(reserved_layer) M7
 set routing(reserved_period) 3
 set routing(reserved_index) 2
@@ -129,5 +131,9 @@ set cts(hold_margin) 10
 
 # Routing
 set route(adjustment) {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
-set route(via_in_pin_bottom) M1
-set route(via_in_pin_top) M1
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}

@@ -233,38 +233,8 @@ foreach obstruction [$block getObstructions] {
 check {$blocked == [llength $reserved] && [llength $reserved] > 0} \
   "every $routing(reserved_period)rd M7 track held for the top ([llength $reserved] tracks, $blocked blocked)"
 # Supply shapes from the database, signal wires and vias from the DEF's text
-set on_reserved [reserved_track_clashes 1]
-set first [lindex $reserved 0]
-set step [expr {[lindex $reserved 1] - $first}]
-set above_top 0
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-set stream [open $::env(EVD_DEF)]
-set in_nets 0
-while {[gets $stream line] >= 0} {
-  if {[regexp {^NETS } $line]} {
-    set in_nets 1
-  } elseif {[regexp {^END NETS} $line]} {
-    break
-  }
-  if {!$in_nets || ![regexp {(?:ROUTED|NEW) (\S+) (.*)$} $line -> layer rest]} {
-    continue
-  }
-  if {[$tech findLayer $layer] ne "NULL" && [[$tech findLayer $layer] getRoutingLevel] > $top_level} {
-    incr above_top
-  }
-  set via [lindex [regexp -all -inline {\)\s*(\S+)\s*$} $rest] 1]
-  set via_on_m7 [expr {$via ne "" && $layer in {M6 M7} && ![string match RECT* $via]}]
-  if {$layer ne $routing(reserved_layer) && !$via_on_m7} {
-    continue
-  }
-  foreach {-> x} [regexp -all -inline {\( (-?\d+) } $rest] {
-    set offset [expr {($x - $first) % $step}]
-    if {$offset < [$m7 getWidth] || $step - $offset < [$m7 getWidth]} {
-      incr on_reserved
-    }
-  }
-}
-close $stream
+lassign [routed_wire_faults $::env(EVD_DEF)] on_reserved above_top
+incr on_reserved [reserved_track_clashes]
 check {$on_reserved == 0} "no wire or via of the block on a reserved M7 track ($on_reserved found)"
 check {$above_top == 0} "no signal wire above $top_layer ($above_top found)"
 

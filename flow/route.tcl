@@ -1,0 +1,39 @@
+# Routing: global routes, repair on their parasitics, fill, detailed routes
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage cts
+set ::clock_tree_built 1
+read_timing_setup
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+stage_report global_route
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $place(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Fill before the detailed routes, so that no filler or decap meets a wire
+filler_placement $fill_cells
+check_placement -verbose
+
+detailed_route -output_drc $results_dir/reports/route_drc.rpt \
+  -bottom_routing_layer [lindex [split $routing(signal_layers) -] 0] \
+  -top_routing_layer [lindex [split $routing(signal_layers) -] 1] -verbose 1
+
+save_stage routed
+lassign [routed_wire_faults $results_dir/${design}_routed.def] on_reserved above_top
+puts "Routing: $on_reserved signal wires or vias on reserved M7 tracks, $above_top above the top layer"
+estimate_parasitics -global_routing
+stage_report routed
