@@ -420,7 +420,7 @@ module evd_sched
                 && (slot_state[0] == SLOT_FREE || slot_state[1] == SLOT_FREE);
   assign fill_slot = slot_state[0] != SLOT_FREE;
 
-  // product issue; the counters wrap to zero at the end of each product
+  // product issue, with counters that wrap to zero at the end of each product
   logic       product_active;
   logic       product_slot;
   logic [3:0] product_row;
