@@ -75,9 +75,11 @@ error bit      set when
 ============== ========================================================
 
 After a core reset, and whenever the enable bit is clear, ``ce_ready`` is low.
-Once the enable bit is set, the stager drops every beat (with ``ce_ready``
-high) until a beat with ``ce_first``, which starts a report. ``FIRST_MISS`` is
-not set for dropped beats.
+Once the enable bit is set between reports, the stager drops every beat (with
+``ce_ready`` high) until a beat with ``ce_first``, which starts a report.
+``FIRST_MISS`` is not set for dropped beats. Clearing the enable bit in the
+middle of a report only pauses it: ``ce_ready`` is low until the bit is set
+again, and the same report then continues with its next beat.
 
 Number formats
 ==============
