@@ -53,25 +53,40 @@ module evd_chain (
   // south side
   logic        south_load;
   logic        skid_empty;
+  logic        select_abort;
+  logic        select_insert;
+  logic        select_north;
+  logic        select_any;
   logic        take_abort;
   logic        grant_insert;
   logic        take_insert;
   logic        take_north;
+  logic        take_any;
 
   assign push = north_valid && north_ready;
   assign skid_empty = (skid_count == 2'd0);
   assign south_load = !south_valid || south_ready;
 
+  // The choice of the next south word depends on registers and ins_valid
+  // only. south_ready then just enables the load, which keeps the late port
+  // input off the data multiplexers.
+
   // The abort replaces the missing end, so it goes out once the words of the
   // open packet have drained and never inside our own packet.
-  assign take_abort = abort_pending && skid_empty && !inserting && south_load;
+  assign select_abort = abort_pending && skid_empty && !inserting;
 
   // Our packet may start only between north packets, and north goes first
   // after our own packet if a word is waiting.
   assign grant_insert = inserting || (!open_out && !abort_pending && !(north_turn && !skid_empty));
+  assign select_insert = grant_insert && ins_valid;
+  assign select_north = !skid_empty && !inserting && !select_insert;
+  assign select_any = select_abort || select_insert || select_north;
+
   assign ins_ready = rst_n && grant_insert && south_load;
-  assign take_insert = ins_ready && ins_valid;
-  assign take_north = south_load && !skid_empty && !inserting && !take_insert;
+  assign take_abort = select_abort && south_load;
+  assign take_insert = select_insert && south_load;
+  assign take_north = select_north && south_load;
+  assign take_any = select_any && south_load;
 
   assign pop = take_north;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
@@ -161,18 +176,25 @@ module evd_chain (
     end
   end
 
-  // south output registers
+  // south output registers, loaded only with a word so that idle cycles
+  // leave them still
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       south_valid <= 1'b0;
+    end else if (south_load) begin
+      south_valid <= select_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       south_tag <= '0;
       south_last <= 1'b0;
-    end else if (south_load) begin
-      south_valid <= take_abort || take_insert || take_north;
-      if (take_abort) begin
+    end else if (take_any) begin
+      if (select_abort) begin
         south_tag <= {carrier, 2'b00, KIND_ABORT};
         south_last <= 1'b1;
-      end else if (take_insert) begin
+      end else if (select_insert) begin
         south_tag <= ins_tag;
         south_last <= ins_last;
       end else begin
@@ -183,10 +205,10 @@ module evd_chain (
   end
 
   always_ff @(posedge clk) begin
-    if (south_load) begin
-      if (take_abort) begin
+    if (take_any) begin
+      if (select_abort) begin
         south_data <= '0;
-      end else if (take_insert) begin
+      end else if (select_insert) begin
         south_data <= ins_data;
       end else begin
         south_data <= skid_data[read_slot];
