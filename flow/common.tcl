@@ -256,7 +256,7 @@ proc register_clock_arrivals {clock corner} {
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]

@@ -46,12 +46,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn(cut_pitch_m6_m7)
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $pdn(cut_pitch_m7_m8)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
-# Macro grid: M5 straps across each memory's M4 supply pins, up to M6
-define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $floorplan(macro_halo_x) $floorplan(macro_halo_y)] -starts_with POWER
-stripe memories M5 $pdn(macro_m5)
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+# Macro grids: M5 straps across each memory's M4 supply pins, up to M6
+dict for {master strap} $pdn(macro_m5) {
+  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
+    -halo [list $floorplan(macro_halo_x) $floorplan(macro_halo_y)] -starts_with POWER
+  stripe $master M5 $strap
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+}
 
 pdngen -dont_add_pins -failed_via_report $results_dir/reports/pdn_failed_vias.rpt
 

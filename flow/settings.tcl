@@ -91,16 +91,24 @@ set routing(reserved_index) 2
 
 # Power grid
 set pdn(rail_width) 0.018
-set pdn(m5) {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
-set pdn(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
+# The rails reach M5 through stacked vias at each M5 strap, so the M5 and
+# M6 pitch sets most of the static drop: 2.7 um halves it against 5.4.
+set pdn(m5) {width 0.12 spacing 0.072 pitch 2.7 offset 1.2}
+set pdn(m6) {width 0.16 spacing 0.096 pitch 2.7 offset 1.5}
 # M7 straps are of least width, midway between two reserved tracks. A
 # wider M7 wire needs 0.072 um of space, and a via's enclosure beside a
 # reserved track breaks the 0.032 um spacing, so each strap takes the two
-# block tracks of its gap. One pair of straps every 20 gaps.
-set pdn(m7) {width 0.032 gaps 20}
-set pdn(m8) {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
-set pdn(m9) {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
-set pdn(macro_m5) {width 0.12 spacing 0.24 pitch 2.16 offset 0.6}
+# block tracks of its gap. A pair every 10 gaps keeps 87% of M7's tracks.
+# M8 and M9 carry no signals, so their straps are dense and the narrow M7
+# straps stay short.
+set pdn(m7) {width 0.032 gaps 10}
+set pdn(m8) {width 1.6 spacing 1.0 pitch 5.4 offset 2.0}
+set pdn(m9) {width 1.6 spacing 1.0 pitch 5.4 offset 2.0}
+# Memory straps, by master; the register file's supply pins are half as dense
+set pdn(macro_m5) {
+  fakeram_256x128 {width 0.12 spacing 0.24 pitch 2.16 offset 0.6}
+  fakeregfile_64x64 {width 0.12 spacing 0.24 pitch 1.08 offset 0.3}
+}
 set pdn(cut_pitch_m6_m7) 0.078
 set pdn(cut_pitch_m7_m8) 0.078
 set pdn(cut_pitch_m8_m9) 0.114
