@@ -1,9 +1,8 @@
-// Report formatter: walks the report word by word, reads the eigenvector banks
-// a step ahead and queues finished words for the chain. Each step makes at most
-// one word and one read. The result words after the first, and the odd-column
-// half of each row, come from a copy of the last word read, which frees read
-// slots for the subband information words. Reads are issued only when the
-// four-word queue is sure to have room, so a chain stall never loses read data.
+// Report formatter. A sequencer walks the report one word a step, reading the
+// eigenvector banks two cycles ahead of a four-word queue toward the chain.
+// Later result words and the second half of a row come from a copy of the last
+// word read, which leaves read slots free for the subband information words.
+// A step runs only when the queue is sure to have room for its word.
 
 module evd_fmt (
   input  logic         clk,
@@ -39,32 +38,32 @@ module evd_fmt (
   localparam logic [1:0] KIND_RESULT = 2'd1;
   localparam logic [1:0] KIND_VECTOR = 2'd2;
 
-  // report settings, taken at start and used from acceptance on
+  // report settings, taken at start and used once the report is accepted
   logic        pending;
   logic        reading;
   logic        accept;
-  logic [4:0]  next_subbands;
-  logic [2:0]  next_cols;
-  logic [2:0]  next_carrier;
-  logic [7:0]  next_seq;
-  logic        next_two_halves;
-  logic [4:0]  rep_subbands;
-  logic [2:0]  rep_cols;
-  logic [2:0]  rep_carrier;
-  logic [7:0]  rep_seq;
-  logic [15:0] rep_length;
+  logic [4:0]  pending_subbands;
+  logic [2:0]  pending_cols;
+  logic [2:0]  pending_carrier;
+  logic [7:0]  pending_seq;
+  logic        pending_two_halves;
+  logic [4:0]  report_subbands;
+  logic [2:0]  report_cols;
+  logic [2:0]  report_carrier;
+  logic [7:0]  report_seq;
+  logic [15:0] report_length;
   logic        two_halves;
   logic [5:0]  words_per_subband;
 
   // sequencer
   logic        run;
   step_t       step;
-  logic [4:0]  sub;
+  logic [4:0]  subband;
   logic [1:0]  column;
   logic [3:0]  row;
   logic        half;
-  logic [4:0]  sub_next;
-  logic        last_sub;
+  logic [4:0]  subband_next;
+  logic        last_subband;
   logic        last_column;
   logic        step_word;
   logic        advance;
@@ -79,30 +78,30 @@ module evd_fmt (
   logic        word_mask;
   logic        final_read;
 
-  // read pipeline, stage a drives the banks and stage b meets the data
-  logic        a_word;
-  logic        a_read;
-  logic        a_info;
-  logic        a_final;
-  logic [1:0]  a_kind;
-  logic [1:0]  a_column;
-  logic        a_half;
-  logic        a_last;
-  logic        a_mask;
-  logic [4:0]  a_sub;
-  logic        b_word;
-  logic        b_read;
-  logic        b_info;
-  logic        b_final;
-  logic [1:0]  b_kind;
-  logic [1:0]  b_column;
-  logic        b_half;
-  logic        b_last;
-  logic        b_mask;
-  logic [4:0]  b_sub;
+  // read pipeline: the request stage drives the banks, the return stage meets the data
+  logic        request_word;
+  logic        request_read;
+  logic        request_info;
+  logic        request_final;
+  logic [1:0]  request_kind;
+  logic [1:0]  request_column;
+  logic        request_half;
+  logic        request_last;
+  logic        request_mask;
+  logic [4:0]  request_subband;
+  logic        return_word;
+  logic        return_read;
+  logic        return_info;
+  logic        return_final;
+  logic [1:0]  return_kind;
+  logic [1:0]  return_column;
+  logic        return_half;
+  logic        return_last;
+  logic        return_mask;
+  logic [4:0]  return_subband;
 
   // held parts of earlier reads
-  logic [95:0] upper;
+  logic [95:0] held_upper;
   logic [4:0]  info_exponent;
   logic [3:0]  info_degenerate;
   logic        info_saturated;
@@ -129,33 +128,33 @@ module evd_fmt (
   // held with its settings until the walk and the read pipeline are empty.
   always_ff @(posedge clk) begin
     if (start) begin
-      next_subbands <= subbands;
-      next_cols <= cols;
-      next_carrier <= carrier;
-      next_seq <= seq;
+      pending_subbands <= subbands;
+      pending_cols <= cols;
+      pending_carrier <= carrier;
+      pending_seq <= seq;
     end
   end
 
-  assign accept = pending && !run && !a_word && !b_word;
-  assign next_two_halves = next_cols[2] || (next_cols[1] && next_cols[0]);
-  assign words_per_subband = {3'b000, next_cols} + (next_two_halves ? 6'd32 : 6'd16);
+  assign accept = pending && !run && !request_word && !return_word;
+  assign pending_two_halves = pending_cols[2] || (pending_cols[1] && pending_cols[0]);
+  assign words_per_subband = {3'b000, pending_cols} + (pending_two_halves ? 6'd32 : 6'd16);
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      rep_subbands <= next_subbands;
-      rep_cols <= next_cols;
-      rep_carrier <= next_carrier;
-      rep_seq <= next_seq;
-      rep_length <= 16'd1 + next_subbands * words_per_subband;
+      report_subbands <= pending_subbands;
+      report_cols <= pending_cols;
+      report_carrier <= pending_carrier;
+      report_seq <= pending_seq;
+      report_length <= 16'd1 + pending_subbands * words_per_subband;
     end
   end
 
-  assign two_halves = rep_cols[2] || (rep_cols[1] && rep_cols[0]);
+  assign two_halves = report_cols[2] || (report_cols[1] && report_cols[0]);
 
   // sequencer conditions
-  assign sub_next = sub + 5'd1;
-  assign last_sub = (sub_next == rep_subbands);
-  assign last_column = (column == 2'(rep_cols - 3'd1));
+  assign subband_next = subband + 5'd1;
+  assign last_subband = (subband_next == report_subbands);
+  assign last_column = (column == 2'(report_cols - 3'd1));
   assign step_word = (step != STEP_INFO);
   assign advance = run && (!step_word || (credit_count != 3'(DEPTH)));
 
@@ -163,8 +162,8 @@ module evd_fmt (
   always_comb begin
     want_read = 1'b0;
     want_info = 1'b0;
-    read_bank = sub[0];
-    read_addr = {4'b1001, sub[4:1]};
+    read_bank = subband[0];
+    read_addr = {4'b1001, subband[4:1]};
     word_kind = KIND_VECTOR;
     word_last = 1'b0;
     word_mask = 1'b0;
@@ -180,26 +179,26 @@ module evd_fmt (
       STEP_INFO: begin
         want_read = 1'b1;
         want_info = 1'b1;
-        read_addr = {4'b1010, sub[4:1]};
+        read_addr = {4'b1010, subband[4:1]};
       end
       STEP_RESULT: begin
         word_kind = KIND_RESULT;
         if (column == 2'd0) begin
           want_read = 1'b1;
-        end else if (last_column && !last_sub) begin
+        end else if (last_column && !last_subband) begin
           // next subband's information rides on the free read slot
           want_read = 1'b1;
           want_info = 1'b1;
-          read_bank = sub_next[0];
-          read_addr = {4'b1010, sub_next[4:1]};
+          read_bank = subband_next[0];
+          read_addr = {4'b1010, subband_next[4:1]};
         end
       end
       default: begin
         want_read = !half;
-        read_addr = {sub[4:1], row};
-        word_last = last_sub && (row == 4'd15) && (half || !two_halves);
-        word_mask = half ? (rep_cols == 3'd3) : (rep_cols == 3'd1);
-        final_read = last_sub && (row == 4'd15) && !half;
+        read_addr = {subband[4:1], row};
+        word_last = last_subband && (row == 4'd15) && (half || !two_halves);
+        word_mask = half ? (report_cols == 3'd3) : (report_cols == 3'd1);
+        final_read = last_subband && (row == 4'd15) && !half;
       end
     endcase
   end
@@ -209,14 +208,14 @@ module evd_fmt (
     if (!rst_n) begin
       run <= 1'b0;
       step <= STEP_HEADER;
-      sub <= '0;
+      subband <= '0;
       column <= '0;
       row <= '0;
       half <= 1'b0;
     end else if (accept) begin
       run <= 1'b1;
       step <= STEP_HEADER;
-      sub <= '0;
+      subband <= '0;
       column <= '0;
       row <= '0;
       half <= 1'b0;
@@ -243,11 +242,11 @@ module evd_fmt (
             half <= 1'b0;
             row <= row + 4'd1;
             if (row == 4'd15) begin
-              if (last_sub) begin
+              if (last_subband) begin
                 run <= 1'b0;
               end else begin
-                sub <= sub_next;
-                step <= (rep_cols == 3'd1) ? STEP_INFO : STEP_RESULT;
+                subband <= subband_next;
+                step <= (report_cols == 3'd1) ? STEP_INFO : STEP_RESULT;
               end
             end
           end
@@ -256,18 +255,18 @@ module evd_fmt (
     end
   end
 
-  // stage a, registered bank request
+  // request stage, registered toward the banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_word <= 1'b0;
-      a_read <= 1'b0;
-      a_info <= 1'b0;
-      a_final <= 1'b0;
+      request_word <= 1'b0;
+      request_read <= 1'b0;
+      request_info <= 1'b0;
+      request_final <= 1'b0;
     end else begin
-      a_word <= advance && step_word;
-      a_read <= advance && want_read;
-      a_info <= advance && want_info;
-      a_final <= advance && final_read;
+      request_word <= advance && step_word;
+      request_read <= advance && want_read;
+      request_info <= advance && want_info;
+      request_final <= advance && final_read;
     end
   end
 
@@ -283,46 +282,46 @@ module evd_fmt (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      a_kind <= word_kind;
-      a_column <= column;
-      a_half <= half;
-      a_last <= word_last;
-      a_mask <= word_mask;
-      a_sub <= sub;
+      request_kind <= word_kind;
+      request_column <= column;
+      request_half <= half;
+      request_last <= word_last;
+      request_mask <= word_mask;
+      request_subband <= subband;
     end
   end
 
-  assign rd_en = a_read;
+  assign rd_en = request_read;
 
-  // stage b, read data returns
+  // return stage, aligned with the read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_word <= 1'b0;
-      b_read <= 1'b0;
-      b_info <= 1'b0;
-      b_final <= 1'b0;
+      return_word <= 1'b0;
+      return_read <= 1'b0;
+      return_info <= 1'b0;
+      return_final <= 1'b0;
     end else begin
-      b_word <= a_word;
-      b_read <= a_read;
-      b_info <= a_info;
-      b_final <= a_final;
+      return_word <= request_word;
+      return_read <= request_read;
+      return_info <= request_info;
+      return_final <= request_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_kind <= a_kind;
-    b_column <= a_column;
-    b_half <= a_half;
-    b_last <= a_last;
-    b_mask <= a_mask;
-    b_sub <= a_sub;
+    return_kind <= request_kind;
+    return_column <= request_column;
+    return_half <= request_half;
+    return_last <= request_last;
+    return_mask <= request_mask;
+    return_subband <= request_subband;
   end
 
   always_ff @(posedge clk) begin
-    if (b_read && !b_info) begin
-      upper <= rd_data[127:32];
+    if (return_read && !return_info) begin
+      held_upper <= rd_data[127:32];
     end
-    if (b_info) begin
+    if (return_info) begin
       info_exponent <= rd_data[4:0];
       info_degenerate <= rd_data[8:5];
       info_saturated <= rd_data[9];
@@ -331,30 +330,30 @@ module evd_fmt (
 
   // word assembly
   always_comb begin
-    case (b_column)
+    case (return_column)
       2'd0: eigenvalue = rd_data[31:0];
-      2'd1: eigenvalue = upper[31:0];
-      2'd2: eigenvalue = upper[63:32];
-      default: eigenvalue = upper[95:64];
+      2'd1: eigenvalue = held_upper[31:0];
+      2'd2: eigenvalue = held_upper[63:32];
+      default: eigenvalue = held_upper[95:64];
     endcase
   end
 
-  assign result_word = {11'd0, b_sub, 6'd0, b_column, 1'b0, info_saturated, info_degenerate[b_column], info_exponent, eigenvalue};
-  assign header_word = {32'd0, rep_seq, rep_cols, rep_subbands, rep_length};
+  assign result_word = {11'd0, return_subband, 6'd0, return_column, 1'b0, info_saturated, info_degenerate[return_column], info_exponent, eigenvalue};
+  assign header_word = {32'd0, report_seq, report_cols, report_subbands, report_length};
 
   always_comb begin
-    if (b_half) begin
-      vector_word = upper[95:32];
+    if (return_half) begin
+      vector_word = held_upper[95:32];
     end else begin
       vector_word = rd_data[63:0];
     end
-    if (b_mask) begin
+    if (return_mask) begin
       vector_word[63:32] = 32'd0;
     end
   end
 
   always_comb begin
-    case (b_kind)
+    case (return_kind)
       KIND_HEADER: word_data = header_word;
       KIND_RESULT: word_data = result_word;
       default: word_data = vector_word;
@@ -365,11 +364,11 @@ module evd_fmt (
   assign pop = ins_valid && ins_ready;
 
   always_ff @(posedge clk) begin
-    if (b_word) begin
+    if (return_word) begin
       queue_data[write_slot] <= word_data;
-      queue_kind[write_slot] <= b_kind;
-      queue_last[write_slot] <= b_last;
-      queue_carrier[write_slot] <= rep_carrier;
+      queue_kind[write_slot] <= return_kind;
+      queue_last[write_slot] <= return_last;
+      queue_carrier[write_slot] <= report_carrier;
     end
   end
 
@@ -383,13 +382,13 @@ module evd_fmt (
       reading <= 1'b0;
       sent <= 1'b0;
     end else begin
-      if (b_word) begin
+      if (return_word) begin
         write_slot <= write_slot + 2'd1;
       end
       if (pop) begin
         read_slot <= read_slot + 2'd1;
       end
-      queue_count <= queue_count + {2'b00, b_word} - {2'b00, pop};
+      queue_count <= queue_count + {2'b00, return_word} - {2'b00, pop};
       credit_count <= credit_count + {2'b00, advance && step_word} - {2'b00, pop};
 
       if (start) begin
@@ -400,7 +399,7 @@ module evd_fmt (
 
       if (accept) begin
         reading <= 1'b1;
-      end else if (b_final) begin
+      end else if (return_final) begin
         reading <= 1'b0;
       end
 
