@@ -2,7 +2,7 @@
 # Equivalence of a gate netlist against the RTL: eqcheck on a gatesyn reference
 #
 # run.sh WORK NETLIST STAGES -- RTL files
-# Environment: TOP, CLOCKS, SCAN_OUTPUTS, HELD (name=value ...), LIBS, THREADS, BUDGET_S
+# Environment: TOP, CLOCKS, SCAN_OUTPUTS, HELD and RESETS (name=value ...), LIBS, THREADS, BUDGET_S
 set -euo pipefail
 
 work=$1 netlist=$2 stages=$3
@@ -30,11 +30,20 @@ python3 scripts/remove_ports.py "$netlist" "$work/in/net.v" --top "$TOP" "${port
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
 quoted() { local out="" word; for word in "$@"; do out+="${out:+, }'$word'"; done; echo "[$out]"; }
-held=""
-for pair in $HELD; do held+="${held:+, }${pair%%=*}: ${pair#*=}"; done
+as_map() { local out="" pair; for pair in "$@"; do out+="${out:+, }${pair%%=*}: ${pair#*=}"; done; echo "{$out}"; }
+
+# Reads past the end of the 18-entry subband arrays are x in the reference,
+# and any value in the netlist. Where the reference holds such values the
+# check lets an x of the reference match either value.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+    golden_x=dont_care
+fi
 
 # Both clocks are listed. With two clocks the control rule is off, so
 # glitches and crossings are left to the crossing check and the bench.
+# Without the resets no relation between the registers is found, since
+# the netlist may start in states that the RTL never reaches.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -43,11 +52,13 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: $(quoted $LIBS)
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: $(quoted $CLOCKS)
 control_rule: off
-constants: {$held}
+constants: $(as_map $HELD)
+reset: $(as_map $RESETS)
+reset_cycles: 8
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: $BUDGET_S
