@@ -11,7 +11,6 @@ export PLATFORM_DIR
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
--include flow/layout.mk
 
 # Sources
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -46,6 +45,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json
 	$(call synth_env,$(SYNTH_DIR),$(SYNTH_THREADS),$(LANES)) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_mix.py $(SYNTH_NETLIST) --max-slvt 25
 
+# Layout stages
+-include flow/layout.mk
+LAYOUT_DIR ?= $(BUILD)/layout
+
 # Cell counts for each accepted lane count, one thread each
 LANE_COUNTS := 3 4 5 6
 LANE_NETLISTS := $(foreach lanes,$(LANE_COUNTS),$(BUILD)/synth_lanes/$(lanes)/$(TOP).v)
@@ -58,15 +61,21 @@ $(BUILD)/synth_lanes/%/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design
 	@mkdir -p $(@D)
 	$(call synth_env,$(@D),1,$*) $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1
 
-# Equivalence of the last netlist of the CI flow against the RTL
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+# Equivalence of the last netlist of the CI flow, the placed one, against the RTL
+PLACED_NETLIST := $(LAYOUT_DIR)/$(TOP)_placed.v
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_LIBS := $(call vt_libs,LVT) $(call vt_libs,RVT) $(call vt_libs,SLVT) $(MACRO_LIBS)
 SCAN_OUTPUTS := scan_out
+
+$(PLACED_NETLIST): $(LAYOUT_DIR)/$(TOP)_placed.odb scripts/stage_netlist.tcl
+	EVD_DB=$(abspath $<) EVD_VERILOG=$(abspath $@) $(PNR_RUN) scripts/stage_netlist.tcl \
+	  > $(LAYOUT_DIR)/logs/stage_netlist.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/stage_netlist.log; exit 1)
 
 .PHONY: eqcheck
 eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	TOP=$(TOP) CLOCKS="core_clk cfg_clk" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" HELD="scan_en=0" \
-	LIBS="$(SLOW_LIBS)" THREADS=$(SYNTH_THREADS) BUDGET_S=900 \
+	RESETS="core_rst_n=0 cfg_rst_n=0" LIBS="$(EQUIV_LIBS)" THREADS=$(SYNTH_THREADS) BUDGET_S=900 \
 	$(EQUIV_RUN) $(EQUIV_DIR) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages -- $(RTL_FILES)
 
 # Sign-off

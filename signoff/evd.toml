@@ -24,6 +24,27 @@ sdc = ["constraints/evd_func.sdc"]
 name = "shift"
 sdc = ["constraints/evd_shift.sdc"]
 
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_hold"]
+reason = "four-phase request, held until the acknowledge returns, into the core side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_core"]
+reason = "four-phase acknowledge, held until the request falls, into the cfg_clk side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.write_hold", "u_cfg_port.addr_hold", "u_cfg_port.wdata_hold"]
+reason = "direction, address and write data are held from before the request rises until the acknowledge returns, and the core side reads them only behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_core"]
+reason = "read data is held with the acknowledge until the request falls, and the cfg_clk side loads it only behind its synchronized acknowledge"
+
 # Resets
 [[crossing]]
 scheme = "reset"
