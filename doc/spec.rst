@@ -311,16 +311,18 @@ cycle t+2 when the block is not inserting and ``south_ready`` has been high.
 The north side has a two-word skid buffer, so ``north_ready`` can be a register.
 
 The block inserts its own report as one packet ending with ``last``, and north
-traffic waits meanwhile. A bit that a north word without ``last`` sets and one
-with ``last`` clears marks a north packet in progress, and insertion starts
-only while it is clear. After its own packet, the block lets north traffic go
-first if any is waiting.
+traffic waits meanwhile. A bit that is set when a north word without ``last``
+is sent south, and cleared when a word with ``last`` or an abort word is sent,
+marks a north packet in progress, and insertion starts only while it is clear.
+After its own packet, the block lets north traffic go first if any is waiting.
 
-If a north packet is in progress and no north word arrives for 512 cycles,
-the block sends an abort word (kind 7, ``last``) south in place of the missing
-end and clears the bit. The sink drops the open packet. This keeps a copy
-working when the copy above it is reset in mid-packet. A core reset drops the
-words held in the chain and can cut a packet that is passing through.
+If a north word without ``last`` has been accepted and ``north_valid`` then
+stays low for 512 consecutive cycles in which ``north_ready`` is high, the
+block closes the packet. Once the packet's held words have left, it sends an
+abort word (kind 7, ``last``) south in place of the missing end. The sink drops
+the open packet. This keeps a copy working when the copy above it is reset in
+mid-packet. A core reset drops the words held in the chain and can cut a packet
+that is passing through.
 
 Register port
 =============
@@ -342,9 +344,10 @@ address    name           access fields
 0x018      ``COLUMNS``    RW     [2:0] K, 1 to 4
 0x01C      ``ITERS``      RW     [2:0] iteration limit, 1 to 4
 0x020      ``TOLERANCE``  RW     [3:0] p, 0 (no early end) to 15
-0x030      ``STATUS``     RO     [0] chain idle (no north packet in progress
-                                 and nothing held); [1] busy (a report in any
-                                 phase); [2] stager waiting for ``ce_first``
+0x030      ``STATUS``     RO     [0] chain idle (no packet in progress, north
+                                 or own, and nothing held); [1] busy (a report
+                                 in any phase); [2] stager waiting for
+                                 ``ce_first``
 0x034      ``ERRORS``     RW1C   [0] LAST_EARLY; [1] LAST_MISS; [2] FIRST_MID;
                                  [3] FIRST_MISS
 0x038      ``REPORTS``    RO     [7:0] reports sent since reset
