@@ -11,8 +11,8 @@ component carrier. The core clock runs at 1.0 GHz at the slow corner (SS,
 
 This document is the plan of record. The reference model in ``model/`` computes
 exactly what is written here, and the RTL is bit-exact with it at every output.
-Port-level behaviour that a testbench checks is collected in
-``doc/interface.rst``.
+Port-level behaviour that a testbench checks, down to the cycle, is collected
+in the interface document (Oyapock-EVD interface).
 
 Operation
 =========
