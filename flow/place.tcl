@@ -6,7 +6,6 @@ load_stage pdn
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Taps
 tapcell -distance $place(tap_distance) -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -17,6 +16,10 @@ tapcell -distance $place(tap_distance) -tapcell_master $tap_cell -endcap_master 
 # The scan twin has two more pins, so each flop is made anew under its own
 # name. Flops without a twin (those with asynchronous set or reset) stay.
 set scan_enable [[$block findBTerm $place(scan_enable)] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block $place(scan_enable)]
+  [$block findBTerm $place(scan_enable)] connect $scan_enable
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
