@@ -8,8 +8,9 @@ file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries at the slow corner
-# LVT comes first and sets the units (ps, fF). SLVT follows for the paths
-# that need it, and the macros' typical views go last because they are in ns.
+# make lists LVT first, so that it sets the units (ps, fF), then SLVT for
+# the paths that need it, and the macros' typical views last, since they
+# are in ns.
 read_liberty $::env(SYNTH_LIBS)
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
@@ -56,4 +57,3 @@ write_register_record $out/registers.tsv
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
-file copy -force $::env(SYNTH_SDC) $out/$top.sdc

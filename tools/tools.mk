@@ -3,12 +3,12 @@
 THREADS ?= 8
 SYNTH_THREADS ?= 4
 
-# Synthesis: $(SYNTH) tools/synth.tcl OPTIONS
+# Synthesis: $(SYNTH) tools/synth.tcl, with its settings in the environment
 SYNTH ?= gatesyn
 
 # Place and route: $(PNR_RUN) SCRIPT.tcl
 PNR ?= laypnr
-PNR_RUN ?= $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_RUN ?= $(PNR) $(pnr_checks) -no_init -no_splash -threads $(THREADS) -exit
 
 # Simulation: $(SIM) -f FILES.f --top TB [+plusargs]
 SIM ?= poppy sim
@@ -18,3 +18,10 @@ EQUIV ?= eqcheck
 
 # Equivalence run: $(EQUIV_RUN) WORK NETLIST STAGES -- RTL files
 EQUIV_RUN ?= tools/eqcheck/run.sh
+
+# Checked layout steps: with PNR_CHECKS=1 a step writes a run record beside
+# its database and ends with 1 on a failed check (check_run in the script
+# names the checks), or 2 where laypnr drops, defaults or guesses anything
+PNR_CHECKS ?= 0
+PNR_ALLOW ?= STA-1140
+pnr_checks = $(if $(filter 1,$(PNR_CHECKS)),--run-record $@.run.json --no-guess --allow $(PNR_ALLOW))
