@@ -1,9 +1,13 @@
 include = "signoff/evd.limits.toml"
 design = "design.json"
 
+# -D stage=placed judges an earlier layout with --only
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/evd.v"
-def = "build/layout/evd_final.def"
+def = "build/layout/evd_$stage.def"
 gds = "build/layout/evd_final.gds"
 
 # SRAM macros, with the project's own simulation models
