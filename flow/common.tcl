@@ -36,23 +36,20 @@ proc read_libraries {} {
   }
 }
 
-proc read_timing_setup {} {
-  global sdc_file platform_dir dont_use_cells cts place
-  read_sdc $sdc_file
-  # The scan enable is left free in layout, so that its net gets a buffer
-  # tree and the shift paths get hold repair; sign-off's modes fix it.
-  unset_case_analysis [get_ports $place(scan_enable)]
+proc read_timing_setup {{sdc ""}} {
+  global sdc_file platform_dir dont_use_cells cts
+  read_sdc [expr {$sdc eq "" ? $sdc_file : $sdc}]
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layers $cts(wire_layers)
   set_dont_use $dont_use_cells
 }
 
 # Each stage starts from the database of the one before
-proc load_stage {previous} {
+proc load_stage {previous {sdc ""}} {
   global results_dir design
   read_libraries
   read_db $results_dir/${design}_$previous.odb
-  read_timing_setup
+  read_timing_setup $sdc
 }
 
 # Parasitics extracted from the routes, written out and read back for

@@ -105,7 +105,6 @@ global_connect
 detailed_placement
 
 # Port budgets now count from the built tree
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_timing_setup
 set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage cts
+load_stage hold
 set ::clock_tree_built 1
 read_timing_setup
 set_propagated_clock [all_clocks]

@@ -1,0 +1,18 @@
+# Hold in shift mode, after the tree: the resets as timed inputs and the chains' shift paths
+# The functional constraints leave the resets' removal untimed, and one
+# session holds one mode's constraints, so shift gets a session of its own.
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage cts $shift_sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage hold
+stage_report hold
