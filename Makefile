@@ -92,8 +92,20 @@ PLACED_DEF ?= $(BUILD)/layout/$(TOP)_placed.def
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-signoff:
+signoff: $(LAYOUT_DIR)/$(TOP)_final.gds
 	$(SIGNOFF)
+
+# Hand-off views; the layout adds its LEF and Liberty views to VIEW_FILES
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES += $(LAYOUT_DIR)/$(TOP)_final.gds $(LAYOUT_DIR)/$(TOP)_final.v \
+              $(LAYOUT_DIR)/$(TOP)_final.spef $(FUNC_SDC) $(SHIFT_SDC)
+
+$(LAYOUT_DIR)/$(TOP)_final.spef: $(LAYOUT_DIR)/$(TOP)_final.odb ;
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # Continuous integration: the sources, synthesis, the layout through
 # placement with its own checks, equivalence, early sign-off and the
@@ -109,4 +121,5 @@ ci:
 
 .PHONY: help
 help:
-	@echo "make synth | synth-lanes | eqcheck | signoff-ci | early | signoff | views | ci"
+	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | eqcheck"
+	@echo "     signoff-ci | early | layout-check | signoff | views | ci"
