@@ -25,3 +25,9 @@ EQUIV_RUN ?= tools/eqcheck/run.sh
 PNR_CHECKS ?= 0
 PNR_ALLOW ?= STA-1140
 pnr_checks = $(if $(filter 1,$(PNR_CHECKS)),--run-record $@.run.json --no-guess --allow $(PNR_ALLOW))
+
+# Commands that the build needs on PATH
+.PHONY: tools-check
+tools-check:
+	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(EQUIV)); do \
+	  command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; done
