@@ -66,7 +66,7 @@ $(BUILD)/synth_lanes/%/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design
 # Equivalence of the last netlist of the CI flow, the placed one, against the RTL
 PLACED_NETLIST := $(LAYOUT_DIR)/$(TOP)_placed.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_LIBS := $(call vt_libs,LVT) $(call vt_libs,RVT) $(call vt_libs,SLVT) $(MACRO_LIBS)
 SCAN_OUTPUTS := scan_out
 
