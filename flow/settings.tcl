@@ -35,13 +35,15 @@ set shift_sdc_file [setting_from_env EVD_SHIFT_SDC $repo_root/constraints/evd_sh
 set results_dir [setting_from_env EVD_LAYOUT_DIR $repo_root/build/layout]
 
 # Floorplan
-# A non-empty outline is used as given; an empty one is derived from the
-# netlist's cell area, the expected growth up to routing and the target.
-set floorplan(outline) {243.0 162.0}
+# An empty outline is derived from the netlist's cell area, the growth up
+# to routing (scan flops, repair, tree and hold buffers; 1.20 on the first
+# routed run) and the target; the plan's first estimate was 243 x 162 um.
+# The outline is set here at RTL freeze.
+set floorplan(outline) {}
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.5
 set floorplan(min_width) 241.0
-set floorplan(cell_growth) 1.10
+set floorplan(cell_growth) 1.20
 set floorplan(hold_buffer_area) 450.0
 # Height steps keep rows and the macros' M4 pins on their grids
 set floorplan(height_step) 2.16

@@ -50,9 +50,13 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
   }
 }
+# The target holds for the routed block; a placed one still lacks the
+# tree, the hold buffers and the last repair, about 3 points on the first
+# routed run, so it may lie up to 5 points under.
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-check {abs($utilization - $floorplan(utilization)) <= 0.03} \
-  [format "utilization %.1f%% within 3 points of %.0f%%" [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
+check {$utilization >= $floorplan(utilization) - 0.05 && $utilization <= $floorplan(utilization) + 0.03} \
+  [format "utilization %.1f%%, from 5 points under %.0f%% to 3 over" [expr {100 * $utilization}] \
+  [expr {100 * $floorplan(utilization)}]]
 
 # Macro row: data-flow order, pins across a channel, flush with the north edge
 proc macro {wrapper} {
