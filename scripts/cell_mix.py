@@ -25,13 +25,18 @@ def count(netlist):
 
 
 def area(netlist):
-    """Cell area from the synthesis report beside the netlist, if there is one."""
+    """Standard-cell area from the synthesis report beside the netlist, if there is one.
+    The report's total includes the macros, so their rows are taken off."""
     report = Path(netlist).with_name("cells.rpt")
-    if report.exists():
-        found = re.search(r"^\s*\d+\s+([\d.]+)\s+cells", report.read_text(), re.M)
-        if found:
-            return float(found[1])
-    return None
+    if not report.exists():
+        return None
+    text = report.read_text()
+    found = re.search(r"^\s*\d+\s+([\d.]+)\s+cells", text, re.M)
+    if not found:
+        return None
+    macros = sum(float(size) for size, cell in re.findall(r"^\s*\d+\s+([\d.]+)\s+(\S+)\s*$", text, re.M)
+                 if cell != "cells" and "_ASAP7_" not in cell)
+    return float(found[1]) - macros
 
 
 def main():
