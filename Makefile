@@ -74,8 +74,8 @@ $(PLACED_NETLIST): $(LAYOUT_DIR)/$(TOP)_placed.odb scripts/stage_netlist.tcl
 	EVD_DB=$(abspath $<) EVD_VERILOG=$(abspath $@) $(PNR_RUN) scripts/stage_netlist.tcl \
 	  > $(LAYOUT_DIR)/logs/stage_netlist.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/stage_netlist.log; exit 1)
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	TOP=$(TOP) CLOCKS="core_clk cfg_clk" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" HELD="scan_en=0" \
 	RESETS="core_rst_n=0 cfg_rst_n=0" LIBS="$(EQUIV_LIBS)" THREADS=$(SYNTH_THREADS) BUDGET_S=900 \
 	$(EQUIV_RUN) $(EQUIV_DIR) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages -- $(RTL_FILES)
@@ -115,11 +115,11 @@ ci:
 	$(MAKE) signoff-ci
 	$(MAKE) synth
 	$(MAKE) place PNR_CHECKS=1
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) layout-check
 
 .PHONY: help
 help:
-	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | eqcheck"
+	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | equiv"
 	@echo "     signoff-ci | early | layout-check | signoff | views | ci"
