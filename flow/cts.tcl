@@ -115,6 +115,7 @@ report_clock_skew -digits 1
 
 repair_timing -setup -setup_margin $place(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,6 +33,8 @@ if {[worst max] < 0 || [worst min] < 0} {
   }
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin $cts(hold_margin)
+    # A hold buffer can take over a long net, as the shared bank addresses
+    repair_design
   }
   detailed_placement
   filler_placement $fill_cells

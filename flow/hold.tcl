@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $cts(hold_margin)
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

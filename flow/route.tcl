@@ -20,6 +20,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $place(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
+repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
