@@ -1,0 +1,29 @@
+# Simulator and layout tool commands of the own checks (scripts/checks.mk)
+
+CHECK_THREADS ?= 4
+CHECK_SIM_FLAGS ?= --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
+KIT_CELL_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# $(CHECK_PNR_RUN) SCRIPT.tcl, without the flow's run records
+CHECK_PNR_RUN ?= $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# sim_verdict LOG, WORD: the run's exit status stands only with WORD PASS in its log
+sim_verdict = status=$$?; tail -n 12 $1; grep -q '^$2 PASS' $1 || status=1; exit $$status
+
+.PHONY: sim-scan-shift sim-reset-x
+
+# The routed netlist shifting through its chains, from an unknown state
+sim-scan-shift: scan-netlist $(SCAN_TB) $(CHECK_MACRO_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(SIM) $(CHECK_SIM_FLAGS) --cache $(CHECKS_DIR)/scan/cache --top scan_shift_tb \
+	  $(SCAN_TB) $(SCAN_NETLIST) $(CHECK_MACRO_MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) \
+	  $(SCAN_LENGTH_ARGS) > $(CHECKS_DIR)/scan/run.log 2>&1; \
+	  $(call sim_verdict,$(CHECKS_DIR)/scan/run.log,SCAN)
+
+# The RTL in four states from power-up through both resets
+sim-reset-x: $(RTL_FILES) $(RESET_X_FILES) $(CHECK_MACRO_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	@$(SIM) $(CHECK_SIM_FLAGS) --cache $(CHECKS_DIR)/reset_x/cache --top reset_x_tb \
+	  $(RTL_FILES) $(CHECK_MACRO_MODELS) $(RESET_X_FILES) $(addprefix -v ,$(KIT_CELL_MODELS)) \
+	  > $(CHECKS_DIR)/reset_x/run.log 2>&1; \
+	  $(call sim_verdict,$(CHECKS_DIR)/reset_x/run.log,RESET_X)
