@@ -198,16 +198,18 @@ module evd
 
   // lanes
   logic [LANES-1:0]        lane_valid;
-  logic                    lane_first;
-  logic                    lane_last;
+  logic [LANES-1:0]        lane_first;
+  logic [LANES-1:0]        lane_last;
   logic                    lane_conj;
   logic                    lane_product;
-  logic [2:0]              lane_acc_sel;
+  logic [LANES-1:0]        lane_held;
+  logic [LANES-1:0][2:0]   lane_acc_sel;
   logic [LANES-1:0][1:0]   lane_a_sel;
   logic [LANES-1:0][1:0]   lane_b_sel;
   logic [127:0]            lane_a_word;
   logic [127:0]            lane_b_word;
   logic [31:0]             scaled_entry;
+  logic [31:0]             held_entry;
   logic [LANES-1:0]        result_valid;
   logic [LANES-1:0][2:0]   result_sel;
   logic [LANES-1:0][39:0]  result_re;
@@ -216,26 +218,28 @@ module evd
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     evd_lane #(
       .ACCUMULATORS  (ACCUMULATORS),
-      .SELECT_OUTPUT (l == 0)
+      .SELECT_OUTPUT (l == 0 || LANES < 4)
     ) u_lane (
-      .clk        (core_clk),
-      .rst_n      (core_reset_n),
-      .scan_en    (scan_en),
-      .in_valid   (lane_valid[l]),
-      .in_first   (lane_first),
-      .in_last    (lane_last),
-      .in_conj    (lane_conj),
-      .in_product (lane_product),
-      .in_acc_sel (lane_acc_sel),
-      .in_a_sel   (lane_a_sel[l]),
-      .in_b_sel   (lane_b_sel[l]),
-      .a_word     (lane_a_word),
-      .b_word     (lane_b_word),
-      .product_a  (scaled_entry),
-      .out_valid  (result_valid[l]),
-      .out_sel    (result_sel[l]),
-      .out_re     (result_re[l]),
-      .out_im     (result_im[l])
+      .clk          (core_clk),
+      .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
+      .in_valid     (lane_valid[l]),
+      .in_first     (lane_first[l]),
+      .in_last      (lane_last[l]),
+      .in_conj      (lane_conj),
+      .in_product   (lane_product),
+      .in_held      (lane_held[l]),
+      .in_acc_sel   (lane_acc_sel[l]),
+      .in_a_sel     (lane_a_sel[l]),
+      .in_b_sel     (lane_b_sel[l]),
+      .a_word       (lane_a_word),
+      .b_word       (lane_b_word),
+      .product_a    (scaled_entry),
+      .product_held (held_entry),
+      .out_valid    (result_valid[l]),
+      .out_sel      (result_sel[l]),
+      .out_re       (result_re[l]),
+      .out_im       (result_im[l])
     );
   end
 
@@ -332,6 +336,7 @@ module evd
     .read_row          (cov_read_row),
     .read_col          (cov_read_col),
     .scaled_entry      (scaled_entry),
+    .held_entry        (held_entry),
     .exponent_subband  (exponent_subband),
     .exponent          (exponent),
     .build_sat         (build_sat),
@@ -497,13 +502,14 @@ module evd
     .lane_last         (lane_last),
     .lane_conj         (lane_conj),
     .lane_product      (lane_product),
+    .lane_held         (lane_held),
     .lane_acc_sel      (lane_acc_sel),
     .lane_a_sel        (lane_a_sel),
     .lane_b_sel        (lane_b_sel),
     .lane_a_word       (lane_a_word),
     .lane_b_word       (lane_b_word),
     .result_valid      (result_valid),
-    .result_sel        (result_sel[0]),
+    .result_sel        (result_sel),
     .result_re         (result_re),
     .result_im         (result_im),
     .block_valid       (block_valid),

@@ -4,6 +4,8 @@
 // whose partner lies in another block waits in a per-row register, and the
 // largest diagonal entry gives the subband exponent. In the iterations every
 // read returns one entry, conjugated below the diagonal and scaled to 2x16.
+// With three lanes the entry before it is held as well, for a step that spreads
+// over two cycles.
 
 module evd_covstore
   import evd_pkg::*;
@@ -32,6 +34,7 @@ module evd_covstore
   input  logic [3:0]             read_row,
   input  logic [3:0]             read_col,
   output logic [31:0]            scaled_entry,
+  output logic [31:0]            held_entry,
 
   input  logic [4:0]             exponent_subband,
   output logic [4:0]             exponent,
@@ -620,6 +623,14 @@ module evd_covstore
   always_ff @(posedge read_clk_5) begin
     scaled_entry <= {scaled_im, scaled_re};
     scale_sat_subband <= subband_4;
+  end
+
+  if (LANES < 4) begin : g_held
+    always_ff @(posedge read_clk_5) begin
+      held_entry <= scaled_entry;
+    end
+  end else begin : g_no_held
+    assign held_entry = '0;
   end
 
   always_ff @(posedge clk) begin

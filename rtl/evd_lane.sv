@@ -1,10 +1,11 @@
 // Complex multiply-accumulate lane. Each operation multiplies a sample of the
 // a operand by a sample of the b operand (conjugated for the covariance build)
-// and adds the product into one of the lane's 40-bit accumulators. The four
-// real products are split at bit 8 of their second factor, so each multiplier
-// spans two stages: partial products, then the final add with the complex
-// combine. The accumulate is the only loop, and the last operation of a sum
-// copies the finished value to the output register.
+// and adds the product into one of the lane's 40-bit accumulators. In a
+// product the a operand is the covariance entry of the current step, or of the
+// held step before it. The four real products are split at bit 8 of their
+// second factor, so each multiplier spans two stages: partial products, then
+// the final add with the complex combine. The accumulate is the only loop, and
+// the last operation of a sum copies the finished value to the output register.
 
 module evd_lane #(
   parameter int ACCUMULATORS = 4,
@@ -19,12 +20,14 @@ module evd_lane #(
   input  logic               in_last,
   input  logic               in_conj,
   input  logic               in_product,
+  input  logic               in_held,
   input  logic [2:0]         in_acc_sel,
   input  logic [1:0]         in_a_sel,
   input  logic [1:0]         in_b_sel,
   input  logic [127:0]       a_word,
   input  logic [127:0]       b_word,
   input  logic [31:0]        product_a,
+  input  logic [31:0]        product_held,
 
   output logic               out_valid,
   output logic [2:0]         out_sel,
@@ -36,7 +39,16 @@ module evd_lane #(
   logic [31:0] a_sample;
   logic [31:0] b_sample;
 
-  assign a_sample = in_product ? product_a : a_word[32*in_a_sel +: 32];
+  always_comb begin
+    if (!in_product) begin
+      a_sample = a_word[32*in_a_sel +: 32];
+    end else if (in_held) begin
+      a_sample = product_held;
+    end else begin
+      a_sample = product_a;
+    end
+  end
+
   assign b_sample = b_word[32*in_b_sel +: 32];
 
   // stage 1: operands
@@ -232,7 +244,8 @@ module evd_lane #(
     out_im <= sum_im;
   end
 
-  // Only one lane tells which accumulator finished, since all run in step.
+  // Where all lanes run in step, only one of them tells which accumulator
+  // finished.
   if (SELECT_OUTPUT) begin : g_select
     always_ff @(posedge result_clk) begin
       out_sel <= sel_3;

@@ -4,7 +4,8 @@
 // one. The iterations keep two subbands in two slots, so the lanes compute the
 // product of one slot while the Gram-Schmidt unit finishes the other, and each
 // finished subband frees its slot for the next. The report then goes to the
-// formatter, together with the settings it was built with.
+// formatter, together with the settings it was built with. On three lanes a
+// product with four columns runs three steps in every four cycles.
 
 module evd_sched
   import evd_pkg::*;
@@ -25,17 +26,18 @@ module evd_sched
   input  logic                   receiving,
 
   output logic [LANES-1:0]       lane_valid,
-  output logic                   lane_first,
-  output logic                   lane_last,
+  output logic [LANES-1:0]       lane_first,
+  output logic [LANES-1:0]       lane_last,
   output logic                   lane_conj,
   output logic                   lane_product,
-  output logic [2:0]             lane_acc_sel,
+  output logic [LANES-1:0]       lane_held,
+  output logic [LANES-1:0][2:0]  lane_acc_sel,
   output logic [LANES-1:0][1:0]  lane_a_sel,
   output logic [LANES-1:0][1:0]  lane_b_sel,
   output logic [127:0]           lane_a_word,
   output logic [127:0]           lane_b_word,
   input  logic [LANES-1:0]       result_valid,
-  input  logic [2:0]             result_sel,
+  input  logic [LANES-1:0][2:0]  result_sel,
   input  logic [LANES-1:0][39:0] result_re,
   input  logic [LANES-1:0][39:0] result_im,
 
@@ -425,8 +427,6 @@ module evd_sched
   logic       product_slot;
   logic [3:0] product_row;
   logic [3:0] product_col;
-  logic       product_group;
-  logic       product_last_group;
   logic       gram_started;
   logic       last_slot;
   logic       product_start;
@@ -436,10 +436,24 @@ module evd_sched
   logic       bank_taken;
   logic       stall_product;
   logic       product_issue;
+  logic       product_fetch;
   logic       product_end;
   logic [1:0] pending_products;
   logic [1:0] pending_slot;
   logic       row_held;
+
+  // With more columns than lanes (K = 4 on three lanes), the four operations
+  // of a step (i, j) are spread so that three steps take four cycles. Beats 0
+  // to 2 of every four read a step and beat 3 reads none. Lane l keeps column
+  // l, and on beat b the column 3 operation of the held step goes to lane
+  // b - 1, so column 3 of a row ends as three partial sums, one in each lane.
+  logic       spread;
+  logic [1:0] product_beat;
+  logic       steps_done;
+  logic       step_due;
+
+  assign spread = LANES < 4 && report.cols > 3'(LANES);
+  assign step_due = !spread || (product_beat != 2'd3 && !steps_done);
 
   always_comb begin
     start_slot = last_slot;
@@ -452,19 +466,20 @@ module evd_sched
                          && (slot_state[0] == SLOT_READY || slot_state[1] == SLOT_READY);
   assign issue_slot = product_active ? product_slot : start_slot;
   assign product_subband = slot_subband[issue_slot];
-  assign product_last_group = LANES >= 4 || report.cols <= 3'(LANES) || product_group;
 
   // A row write of the Gram-Schmidt unit wins the bank port, so a read of
   // that bank waits a cycle.
   assign bank_taken = v_valid && slot_subband[v_slot][0] == product_subband[0];
 
   // A finished row waits in the collector until the Gram accumulation of its
-  // product has been started, and the last operation of the next row waits
-  // for that row to leave.
-  assign stall_product = bank_taken || finishing
-                         || (product_row != 4'd0 && product_col == 4'd15 && product_last_group && row_held);
+  // product has been started, and the last step of the next row waits for
+  // that row to leave.
+  assign stall_product = (step_due && bank_taken) || finishing
+                         || (step_due && product_row != 4'd0 && product_col == 4'd15 && row_held);
   assign product_issue = (product_active || product_start) && !stall_product;
-  assign product_end = product_issue && product_row == 4'd15 && product_col == 4'd15 && product_last_group;
+  assign product_fetch = product_issue && step_due;
+  assign product_end = spread ? product_issue && steps_done
+                              : product_fetch && product_row == 4'd15 && product_col == 4'd15;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -472,7 +487,6 @@ module evd_sched
       product_slot <= 1'b0;
       product_row <= '0;
       product_col <= '0;
-      product_group <= 1'b0;
       gram_started <= 1'b0;
       last_slot <= 1'b1;
       gram_start <= 1'b0;
@@ -484,15 +498,10 @@ module evd_sched
         last_slot <= start_slot;
         gram_started <= 1'b0;
       end
-      if (product_issue) begin
-        if (!product_last_group) begin
-          product_group <= 1'b1;
-        end else begin
-          product_group <= 1'b0;
-          product_col <= product_col + 4'd1;
-          if (product_col == 4'd15) begin
-            product_row <= product_row + 4'd1;
-          end
+      if (product_fetch) begin
+        product_col <= product_col + 4'd1;
+        if (product_col == 4'd15) begin
+          product_row <= product_row + 4'd1;
         end
       end
       if (product_end) begin
@@ -503,6 +512,27 @@ module evd_sched
         gram_start <= 1'b1;
       end
     end
+  end
+
+  // The last step is read on beat 0, and the next beat ends the product.
+  if (LANES < 4) begin : g_beat
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        product_beat <= '0;
+        steps_done <= 1'b0;
+      end else if (product_end) begin
+        product_beat <= '0;
+        steps_done <= 1'b0;
+      end else if (product_issue && spread) begin
+        product_beat <= product_beat + 2'd1;
+        if (product_fetch && product_row == 4'd15 && product_col == 4'd15) begin
+          steps_done <= 1'b1;
+        end
+      end
+    end
+  end else begin : g_no_beat
+    assign product_beat = '0;
+    assign steps_done = 1'b0;
   end
 
   assign gram_slot = product_slot;
@@ -702,11 +732,11 @@ module evd_sched
     end
   end
 
-  assign eig_request = finish_issue || product_issue;
+  assign eig_request = finish_issue || product_fetch;
   assign eig_write = finish_issue;
   assign eig_bank = finish_issue ? finish_subband[0] : product_subband[0];
   assign eig_start_cols = start_cols;
-  assign cov_read = product_issue;
+  assign cov_read = product_fetch;
   assign cov_read_subband = product_subband;
   assign cov_read_row = product_row;
   assign cov_read_col = product_col;
@@ -787,10 +817,13 @@ module evd_sched
 
   // The product's lane controls follow its requests by five cycles, the
   // time the covariance entry and the vector row take to arrive.
-  logic [3:0] delay_valid;
-  logic [3:0] delay_group;
-  logic [3:0] delay_first;
-  logic [3:0] delay_last;
+  logic [3:0]      delay_valid;
+  logic [3:0]      delay_fetch;
+  logic [3:0][1:0] delay_beat;
+  logic [3:0]      delay_first;
+  logic [3:0]      delay_last;
+  logic [3:0]      delay_open;
+  logic [3:0]      delay_close;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -801,9 +834,70 @@ module evd_sched
   end
 
   always_ff @(posedge clk) begin
-    delay_group <= {delay_group[2:0], product_group};
     delay_first <= {delay_first[2:0], product_col == 4'd0};
     delay_last <= {delay_last[2:0], product_col == 4'd15};
+  end
+
+  // Each step read is held for the beats after it, with its vector row and
+  // the place of its column in the row. A lane's share of column 3 opens at
+  // its first column (0 to 2) and closes at its last (13 to 15).
+  logic         held_first;
+  logic         held_last;
+  logic         held_open;
+  logic         held_close;
+  logic [127:0] held_row;
+
+  if (LANES < 4) begin : g_held_step
+    logic held_clk;
+
+    always_ff @(posedge clk) begin
+      delay_fetch <= {delay_fetch[2:0], product_fetch};
+      delay_beat <= {delay_beat[2:0], product_beat};
+      delay_open <= {delay_open[2:0], product_col < 4'd3};
+      delay_close <= {delay_close[2:0], product_col > 4'd12};
+    end
+
+    evd_clock_gate u_held_gate (
+      .clk     (clk),
+      .enable  (delay_valid[3] && delay_fetch[3]),
+      .test_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_first <= delay_first[3];
+      held_last <= delay_last[3];
+      held_open <= delay_open[3];
+      held_close <= delay_close[3];
+      held_row <= vector_row;
+    end
+  end else begin : g_single_step
+    assign delay_fetch = delay_valid;
+    assign delay_beat = '0;
+    assign delay_open = '0;
+    assign delay_close = '0;
+    assign held_first = 1'b0;
+    assign held_last = 1'b0;
+    assign held_open = 1'b0;
+    assign held_close = 1'b0;
+    assign held_row = '0;
+  end
+
+  // Lanes below the beat work on the held step, and the last of them takes
+  // its column 3.
+  logic [LANES-1:0] from_held;
+  logic [LANES-1:0] held_col3;
+  logic [3:0]       held_slots;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      from_held[l] = spread && l < int'(delay_beat[3]);
+      held_col3[l] = spread && l + 1 == int'(delay_beat[3]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      held_slots[k] = spread && k + 1 < int'(delay_beat[3]);
+    end
+    held_slots[3] = spread && delay_beat[3] != 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -812,8 +906,8 @@ module evd_sched
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (phase == PHASE_ITERATE) begin
-          lane_valid[l] <= delay_valid[3] && 3'(32'(delay_group[3]) * LANES + l) < report.cols
-                           && 32'(delay_group[3]) * LANES + l < 4;
+          lane_valid[l] <= delay_valid[3] && 3'(l) < report.cols && l < 4
+                           && (from_held[l] || delay_fetch[3]);
         end else begin
           lane_valid[l] <= build_issue && build_valid[l];
         end
@@ -830,26 +924,65 @@ module evd_sched
     .gclk    (control_clk)
   );
 
+  // Lanes that run in step share one set of sum controls.
+  localparam int CONTROLS = LANES < 4 ? LANES : 1;
+
+  logic [CONTROLS-1:0]      control_first;
+  logic [CONTROLS-1:0]      control_last;
+  logic [CONTROLS-1:0][2:0] control_acc_sel;
+
   always_ff @(posedge control_clk) begin
     if (phase == PHASE_ITERATE) begin
-      lane_first <= delay_first[3];
-      lane_last <= delay_last[3];
       lane_conj <= 1'b0;
       lane_product <= 1'b1;
-      lane_acc_sel <= 3'(delay_group[3]);
+      for (int l = 0; l < CONTROLS; l++) begin
+        if (held_col3[l]) begin
+          control_first[l] <= held_open;
+          control_last[l] <= held_close;
+          control_acc_sel[l] <= 3'd1;
+        end else if (from_held[l]) begin
+          control_first[l] <= held_first;
+          control_last[l] <= held_last;
+          control_acc_sel[l] <= 3'd0;
+        end else begin
+          control_first[l] <= delay_first[3];
+          control_last[l] <= delay_last[3];
+          control_acc_sel[l] <= 3'd0;
+        end
+      end
       for (int l = 0; l < LANES; l++) begin
         lane_a_sel[l] <= 2'd0;
-        lane_b_sel[l] <= 2'(32'(delay_group[3]) * LANES + l);
+        lane_b_sel[l] <= held_col3[l] ? 2'd3 : 2'(l);
       end
     end else begin
-      lane_first <= vector == 6'd0;
-      lane_last <= last_vector;
       lane_conj <= 1'b1;
       lane_product <= 1'b0;
-      lane_acc_sel <= op;
+      for (int l = 0; l < CONTROLS; l++) begin
+        control_first[l] <= vector == 6'd0;
+        control_last[l] <= last_vector;
+        control_acc_sel[l] <= op;
+      end
       lane_a_sel <= build_a_sel;
       lane_b_sel <= build_b_sel;
     end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_control
+    assign lane_first[l] = control_first[l % CONTROLS];
+    assign lane_last[l] = control_last[l % CONTROLS];
+    assign lane_acc_sel[l] = control_acc_sel[l % CONTROLS];
+  end
+
+  // The held entry is only needed while a newer one arrives. On a beat
+  // without a read the covariance store still shows the held step's entry.
+  if (LANES < 4) begin : g_lane_held
+    always_ff @(posedge control_clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_held[l] <= phase == PHASE_ITERATE && from_held[l] && delay_fetch[3];
+      end
+    end
+  end else begin : g_no_lane_held
+    assign lane_held = '0;
   end
 
   // operand words: beat words in the build, the vector row in the product
@@ -894,7 +1027,9 @@ module evd_sched
     if (load_operands) begin
       lane_b_word <= operands_off ? staged_b : read_word;
     end else begin
-      lane_b_word <= vector_row;
+      for (int k = 0; k < 4; k++) begin
+        lane_b_word[32*k +: 32] <= held_slots[k] ? held_row[32*k +: 32] : vector_row[32*k +: 32];
+      end
     end
   end
 
@@ -930,24 +1065,128 @@ module evd_sched
   logic       out_slot;
   logic [3:0] column_sat;
   logic [3:0][31:0] y_column;
+  logic        total_valid;
+  logic [39:0] total_re;
+  logic [39:0] total_im;
 
   assign collecting = pending_products != 2'd0;
   assign out_slot = pending_slot[0];
   assign pending_subband = slot_subband[out_slot];
   assign row_group_in = collecting && result_valid[0];
-  assign row_complete = row_group_in && (LANES >= 4 || report.cols <= 3'(LANES) || result_sel == 3'd1);
+  assign row_complete = spread ? total_valid : row_group_in;
 
+  // Column 3 of a spread product: the three partial sums of a row arrive on
+  // different cycles and are added in two registered steps, so the row is
+  // complete one cycle after the last of them.
+  if (LANES < 4) begin : g_partials
+    logic [LANES-1:0] take;
+    logic             partial_in;
+    logic [39:0]      partial_re;
+    logic [39:0]      partial_im;
+    logic [1:0]       partial_count;
+    logic [39:0]      first_re;
+    logic [39:0]      first_im;
+    logic [39:0]      pair_re;
+    logic [39:0]      pair_im;
+    logic             first_clk;
+    logic             pair_clk;
+    logic             total_clk;
+
+    // A product uses accumulators 0 and 1 alone, so bit 0 of a lane's select
+    // marks its share of column 3. The wide mux is kept clear of the collector
+    // state to shorten the path into the adders.
+    always_comb begin
+      partial_re = '0;
+      partial_im = '0;
+      for (int l = 0; l < LANES; l++) begin
+        take[l] = result_valid[l] && result_sel[l][0];
+        partial_re = partial_re | (result_re[l] & {40{take[l]}});
+        partial_im = partial_im | (result_im[l] & {40{take[l]}});
+      end
+    end
+
+    assign partial_in = collecting && take != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        partial_count <= '0;
+        total_valid <= 1'b0;
+      end else begin
+        total_valid <= partial_in && partial_count == 2'd2;
+        if (partial_in) begin
+          partial_count <= partial_count == 2'd2 ? 2'd0 : partial_count + 2'd1;
+        end
+      end
+    end
+
+    evd_clock_gate u_first_gate (
+      .clk     (clk),
+      .enable  (partial_in && partial_count == 2'd0),
+      .test_en (scan_en),
+      .gclk    (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_re <= partial_re;
+      first_im <= partial_im;
+    end
+
+    evd_clock_gate u_pair_gate (
+      .clk     (clk),
+      .enable  (partial_in && partial_count == 2'd1),
+      .test_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_re <= first_re + partial_re;
+      pair_im <= first_im + partial_im;
+    end
+
+    evd_clock_gate u_total_gate (
+      .clk     (clk),
+      .enable  (partial_in && partial_count == 2'd2),
+      .test_en (scan_en),
+      .gclk    (total_clk)
+    );
+
+    always_ff @(posedge total_clk) begin
+      total_re <= pair_re + partial_re;
+      total_im <= pair_im + partial_im;
+    end
+  end else begin : g_no_partials
+    assign total_valid = 1'b0;
+    assign total_re = '0;
+    assign total_im = '0;
+  end
+
+  // Column k comes from lane k, except column 3 on three lanes, which comes
+  // from the partial sums. Lanes that run in step finish together, so lane 0
+  // times them all.
   for (genvar k = 0; k < 4; k++) begin : g_column
-    localparam int LANE = k % LANES;
-    localparam int SEL = k / LANES;
+    logic [39:0] source_re;
+    logic [39:0] source_im;
     logic [16:0] narrow_re;
     logic [16:0] narrow_im;
     logic        column_clk;
     logic        load;
 
-    assign narrow_re = narrow_product(result_re[LANE]);
-    assign narrow_im = narrow_product(result_im[LANE]);
-    assign load = row_group_in && result_sel == 3'(SEL);
+    if (k < LANES) begin : g_lane
+      assign source_re = result_re[k];
+      assign source_im = result_im[k];
+      if (LANES < 4) begin : g_own
+        assign load = spread ? collecting && result_valid[k] && !result_sel[k][0] : row_group_in;
+      end else begin : g_step
+        assign load = row_group_in;
+      end
+    end else begin : g_total
+      assign source_re = total_re;
+      assign source_im = total_im;
+      assign load = spread ? total_valid : row_group_in;
+    end
+
+    assign narrow_re = narrow_product(source_re);
+    assign narrow_im = narrow_product(source_im);
 
     evd_clock_gate u_column_gate (
       .clk     (clk),
