@@ -123,3 +123,5 @@ ci:
 help:
 	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | equiv"
 	@echo "     signoff-ci | early | layout-check | signoff | views | ci"
+
+include scripts/checks.mk

@@ -1,0 +1,196 @@
+# core_clk tree of the routed block at one corner (EVD_CORNER: SS, TT or FF)
+
+# Limits in ps
+set max_insertion 350.0
+set max_skew 80.0
+set port_window 20.0
+set chain_window 40.0
+set port_patterns {ce_* north_* south_*}
+
+set corner $::env(EVD_CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set faults {}
+
+proc fault {message} {
+  lappend ::faults $message
+  puts "FAIL: $message"
+}
+
+# Libraries of the corner; the memories have one typical view
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $::env(EVD_DB)
+read_sdc $::env(EVD_SDC)
+read_spef $::env(EVD_SPEF)
+set_propagated_clock [all_clocks]
+
+# Every cell but fill and taps has a timing view
+set missing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+    dict incr missing [$master getName]
+  }
+}
+dict for {master count} $missing {
+  fault "$count instances of $master have no Liberty view"
+}
+
+# Every driver with a load has parasitics
+tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unannotated
+    if {$unannotated <= 5} {
+      fault "net [get_full_name $net] has loads but no parasitics"
+    }
+  }
+}
+
+# Clock arrival at a pin, midway between early and late
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    fault "no core_clk arrival at [get_full_name $pin]"
+    return {}
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Flip-flops; clock gates are not sinks of the tree
+set arrivals {}
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set time [arrival $pin]
+  if {$time ne ""} {
+    dict set arrivals [get_full_name $cell] $time
+  }
+}
+
+# Memories, for the record
+set macro_arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+      set time [arrival $pin]
+      if {$time ne ""} {
+        dict set macro_arrivals [get_full_name $pin] $time
+      }
+    }
+  }
+}
+if {[dict size $arrivals] == 0} {
+  fault "no flip-flop on core_clk"
+  exit 1
+}
+
+set times [dict values $arrivals]
+set latest [tcl::mathfunc::max {*}$times]
+set earliest [tcl::mathfunc::min {*}$times]
+set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+set skew [expr {$latest - $earliest}]
+puts [format "core_clk %s: %d flip-flops, insertion %.1f ps, skew %.1f ps (%.1f to %.1f), mean %.1f ps" \
+  $corner [llength $times] $latest $skew $earliest $latest $mean]
+if {[dict size $macro_arrivals]} {
+  set times [dict values $macro_arrivals]
+  puts [format "core_clk %s: %d memories clocked at %.1f to %.1f ps" $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+if {$latest > $max_insertion} {
+  fault [format "insertion %.1f ps is over %.0f ps" $latest $max_insertion]
+}
+if {$skew > $max_skew} {
+  fault [format "skew %.1f ps is over %.0f ps" $skew $max_skew]
+}
+
+# Port registers: where each input lands and each output leaves
+set port_registers {}
+set register_count {}
+foreach pattern $port_patterns {
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    dict set register_count $name 0
+    foreach cell $cells {
+      set cell_name [get_full_name $cell]
+      if {[dict exists $arrivals $cell_name]} {
+        dict lappend port_registers $cell_name $name
+        dict incr register_count $name
+      }
+    }
+    if {[dict get $register_count $name] == 0} {
+      fault "port $name reaches no core_clk flip-flop"
+    }
+  }
+}
+
+# A register is named after its most direct port, the one with fewest registers
+proc own_port {ports} {
+  return [lindex [lsort -command {apply {{a b} {
+    expr {[dict get $::register_count $a] - [dict get $::register_count $b]}
+  }}} $ports] 0]
+}
+
+set worst 0.0
+set worst_name {}
+set chain_times {}
+dict for {cell ports} $port_registers {
+  set offset [expr {[dict get $arrivals $cell] - $mean}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+    set worst_name "$cell ([own_port $ports])"
+  }
+  if {abs($offset) > $port_window} {
+    fault [format "%s (%s) is %+.1f ps from the mean arrival" $cell [own_port $ports] $offset]
+  }
+  if {[lsearch -glob $ports north_*] >= 0 || [lsearch -glob $ports south_*] >= 0} {
+    lappend chain_times [dict get $arrivals $cell]
+  }
+}
+set chain_spread [expr {[tcl::mathfunc::max {*}$chain_times] - [tcl::mathfunc::min {*}$chain_times]}]
+puts [format "core_clk %s: %d port registers, farthest %+.1f ps from the mean at %s" \
+  $corner [dict size $port_registers] $worst $worst_name]
+puts [format "core_clk %s: %d north and south port registers within %.1f ps" \
+  $corner [llength $chain_times] $chain_spread]
+if {$chain_spread > $chain_window} {
+  fault [format "north and south port registers spread over %.1f ps, over %.0f ps" $chain_spread $chain_window]
+}
+
+if {[llength $faults]} {
+  puts "CLOCKS FAIL $corner"
+  exit 1
+}
+puts "CLOCKS PASS $corner"
+exit 0

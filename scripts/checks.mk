@@ -1,0 +1,71 @@
+# Own checks of the finished layout and the RTL, beside sign-off
+
+# The checks judge the layout as it stands and never start a layout run, so
+# a missing file fails the check that needs it.
+require_files = @for file in $1; do test -f $$file || { echo "$$file is missing, run make final"; exit 1; }; done
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_MACRO_MODELS := models/fakeram_256x128.sv models/fakeregfile_64x64.sv
+
+# Scan shift on the routed netlist
+# The kit's Verilog models are RVT only. The LVT and SLVT cells have the
+# same functions, so a copy of the netlist names the RVT twins.
+SCAN_NETLIST := $(CHECKS_DIR)/scan/$(TOP)_final_rvt.v
+SCAN_CHAIN_REPORT := $(LAYOUT_DIR)/reports/scan_chains.txt
+SCAN_TB := tests/scan/scan_shift_tb.sv
+SCAN_LENGTH_ARGS = $(shell awk '{ count[$$1]++ } END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' $(SCAN_CHAIN_REPORT))
+
+.PHONY: scan-netlist
+scan-netlist:
+	$(call require_files,$(LAYOUT_DIR)/$(TOP)_final.v $(SCAN_CHAIN_REPORT))
+	@mkdir -p $(dir $(SCAN_NETLIST))
+	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(LAYOUT_DIR)/$(TOP)_final.v > $(SCAN_NETLIST)
+
+# Unknown outputs after reset, on the RTL
+RESET_X_FILES := tests/reset_x/kit_cells.sv tests/reset_x/reset_x_tb.sv
+
+include tools/checks.mk
+
+# Clock tree at each corner, on the routed database and its extracted parasitics
+CHECK_CORNERS := SS TT FF
+FINAL_DB := $(LAYOUT_DIR)/$(TOP)_final.odb
+FINAL_SPEF := $(LAYOUT_DIR)/$(TOP)_final.spef
+
+# Pins, layers, reserved tracks, utilization and threshold mix of the final DEF
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+OWN_CHECKS := check-scan check-reset-x check-clocks check-layout
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+check-scan: sim-scan-shift
+
+check-reset-x: sim-reset-x
+
+check-clocks:
+	$(call require_files,$(FINAL_DB) $(FINAL_SPEF))
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clocks_$$corner.log; \
+	  EVD_CORNER=$$corner EVD_DB=$(abspath $(FINAL_DB)) EVD_SPEF=$(abspath $(FINAL_SPEF)) \
+	  EVD_SDC=$(abspath $(FUNC_SDC)) $(CHECK_PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(core_clk|FAIL)' $$log; \
+	  grep -q "^CLOCKS PASS $$corner" $$log || { echo "$$corner: failed, see $$log"; status=1; }; \
+	done; exit $$status
+
+check-layout:
+	$(call require_files,$(LAYOUT_DIR)/$(TOP)_final.def)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_layout.py $(LAYOUT_DIR)/$(TOP)_final.def $(LAYOUT_LEFS) > $(CHECKS_DIR)/layout.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/layout.log; exit $$status
+
+# Every check runs, and the summary gives each one's verdict and time
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; rm -f $(CHECKS_DIR)/summary.txt; for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "$$check: $$verdict, $$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/summary.txt; \
+	done; cat $(CHECKS_DIR)/summary.txt; exit $$status
