@@ -82,29 +82,32 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Memories, which the timer counts among the registers
+set memories {}
+set memory_arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set memories [$inst getName] 1
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+      set time [arrival $pin]
+      if {$time ne ""} {
+        dict set memory_arrivals [get_full_name $pin] $time
+      }
+    }
+  }
+}
+
 # Flip-flops; clock gates are not sinks of the tree
 set arrivals {}
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]]} {
+  set name [get_full_name $cell]
+  if {[dict exists $memories $name] || [string match ICG* [get_property $cell ref_name]]} {
     continue
   }
   set time [arrival $pin]
   if {$time ne ""} {
-    dict set arrivals [get_full_name $cell] $time
-  }
-}
-
-# Memories, for the record
-set macro_arrivals {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
-      set time [arrival $pin]
-      if {$time ne ""} {
-        dict set macro_arrivals [get_full_name $pin] $time
-      }
-    }
+    dict set arrivals $name $time
   }
 }
 if {[dict size $arrivals] == 0} {
@@ -112,20 +115,25 @@ if {[dict size $arrivals] == 0} {
   exit 1
 }
 
+# Insertion to any sink, skew among the flip-flops
 set times [dict values $arrivals]
 set latest [tcl::mathfunc::max {*}$times]
 set earliest [tcl::mathfunc::min {*}$times]
 set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 set skew [expr {$latest - $earliest}]
-puts [format "core_clk %s: %d flip-flops, insertion %.1f ps, skew %.1f ps (%.1f to %.1f), mean %.1f ps" \
-  $corner [llength $times] $latest $skew $earliest $latest $mean]
-if {[dict size $macro_arrivals]} {
-  set times [dict values $macro_arrivals]
-  puts [format "core_clk %s: %d memories clocked at %.1f to %.1f ps" $corner [llength $times] \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+puts [format "core_clk %s: %d flip-flops at %.1f to %.1f ps, skew %.1f ps, mean %.1f ps" \
+  $corner [llength $times] $earliest $latest $skew $mean]
+set insertion $latest
+if {[dict size $memory_arrivals]} {
+  set pins [lsort -real -stride 2 -index 1 $memory_arrivals]
+  lassign [lrange $pins end-1 end] last_pin last_time
+  set insertion [expr {max($latest, $last_time)}]
+  puts [format "core_clk %s: %d memory clock pins at %.1f to %.1f ps (%s)" $corner [dict size $memory_arrivals] \
+    [lindex $pins 1] $last_time $last_pin]
 }
-if {$latest > $max_insertion} {
-  fault [format "insertion %.1f ps is over %.0f ps" $latest $max_insertion]
+puts [format "core_clk %s: insertion %.1f ps" $corner $insertion]
+if {$insertion > $max_insertion} {
+  fault [format "insertion %.1f ps is over %.0f ps" $insertion $max_insertion]
 }
 if {$skew > $max_skew} {
   fault [format "skew %.1f ps is over %.0f ps" $skew $max_skew]
