@@ -2,7 +2,7 @@
 
 package evd_pkg;
 
-  localparam int DEFAULT_LANES = 4;
+  localparam int DEFAULT_LANES = 3;
 
   localparam logic [31:0] ID_VALUE = 32'h4556_4431;
 
