@@ -17,7 +17,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 LAYOUT_SDC_PARTS := $(FUNC_SDC) constraints/$(TOP)_layout.sdc
-LANES ?= 4
+LANES ?= 3
 
 # Slow-corner Liberty: LVT first, SLVT after it, the macros last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
