@@ -130,6 +130,13 @@ is the current Q1.15 vector matrix. The sum needs at most 36 bits. A product
 with four lanes visits i outer and j inner, so row i of Y is complete after 16
 cycles.
 
+The block is built with three lanes (``LANES`` = 3, the accepted value whose
+cell count comes nearest the planned size). Three (i, j) steps then take four
+cycles: columns 0 to 2 stay in lanes 0 to 2, column 3 rotates over the three
+lanes, and its three partial sums are added exactly before the narrowing. A
+product at K = 4 takes 342 cycles, and the result is the same as with four
+lanes, because every sum is exact up to the one narrowing.
+
 Gram matrix
 -----------
 
