@@ -101,6 +101,7 @@ VIEW_FILES += $(LAYOUT_DIR)/$(TOP)_final.gds $(LAYOUT_DIR)/$(TOP)_final.v \
               $(LAYOUT_DIR)/$(TOP)_final.spef $(FUNC_SDC) $(SHIFT_SDC)
 
 $(LAYOUT_DIR)/$(TOP)_final.spef: $(LAYOUT_DIR)/$(TOP)_final.odb ;
+include flow/views.mk
 
 .PHONY: views
 views: $(VIEW_FILES)
