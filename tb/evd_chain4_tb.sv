@@ -231,6 +231,21 @@ module evd_chain4_tb;
     feed_done[copy] = 1'b1;
   endtask
 
+  // The copy below the top one starts first, the others follow while its report passes.
+  task automatic start_lower_copies();
+    fork
+      feed_copy(1);
+      begin
+        core_wait(30);
+        feed_copy(2);
+      end
+      begin
+        core_wait(60);
+        feed_copy(3);
+      end
+    join_none
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sink: every packet is checked by its length word and its carrier tag, and
   // every word against the report, with the copy's carrier in the tag.
@@ -408,29 +423,14 @@ module evd_chain4_tb;
     core_wait(12);
     sink_checking = 1'b1;
 
-    fork
-      program_copy(0);
-      program_copy(1);
-      program_copy(2);
-      program_copy(3);
-    join
+    for (int i = 0; i < COPIES; i++)
+      program_copy(i);
 
     // the top copy's report passes the three below
     feed_copy(0);
     wait_until_complete(0, 1, 30000);
 
-    // the copy below it starts first, the others follow while its report passes
-    fork
-      feed_copy(1);
-      begin
-        core_wait(30);
-        feed_copy(2);
-      end
-      begin
-        core_wait(60);
-        feed_copy(3);
-      end
-    join_none
+    start_lower_copies();
     while (carrier_words[RESET_COPY] < 20)
       core_wait(1);
     core_wait(1);

@@ -175,6 +175,7 @@ module evd_tb;
   bit     writer_done;
   bit     probe_on;
   int     beats_accepted;
+  bit     side_done;
   longint last_accept_cycle;
   int     stall_run;
   longint releases [$];
@@ -694,6 +695,22 @@ module evd_tb;
     ce_valid = 1'b0;
   endtask
 
+  // A beat offered while the port must stay closed
+  task automatic expect_port_closed(input int cycles, input string message);
+    ce_valid = 1'b1;
+    ce_data = {4{32'h12345678}};
+    ce_first = 1'b1;
+    ce_last = 1'b0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (ce_ready === 1'b1)
+        fail(message);
+      #0.1;
+    end
+    ce_valid = 1'b0;
+    ce_first = 1'b0;
+  endtask
+
   // The enable bit cleared in mid-report holds the beat off until it is set again.
   task automatic send_beat_paused(input logic [127:0] data, input bit first, input bit last, output bit taken);
     cfg_write_reg(REG_CTRL, 32'h0);
@@ -712,10 +729,16 @@ module evd_tb;
       fail("a beat was taken while the enable bit was clear in mid-report");
       cfg_write_reg(REG_CTRL, 32'h1);
     end else begin
+      side_done = 1'b0;
       fork
-        cfg_write_reg(REG_CTRL, 32'h1);
-        send_beat(data, first, last, taken);
-      join
+        begin
+          cfg_write_reg(REG_CTRL, 32'h1);
+          side_done = 1'b1;
+        end
+      join_none
+      send_beat(data, first, last, taken);
+      while (!side_done)
+        core_wait(1);
     end
   endtask
 
@@ -992,28 +1015,19 @@ module evd_tb;
     fault_checked = 0;
 
     // an access on both ports in the first cycle after the reset ends
+    side_done = 1'b0;
     fork
-      begin
-        core_wait(1);
-        ce_valid = 1'b1;
-        ce_first = 1'b1;
-        ce_last = 1'b0;
-        ce_data = case_beats[0];
-        repeat (100) begin
-          @(posedge core_clk);
-          if (ce_ready === 1'b1)
-            fail("ce_ready is high after a core reset, before the enable bit is set");
-          #0.1;
-        end
-        ce_valid = 1'b0;
-        ce_first = 1'b0;
-      end
       begin
         cfg_read_reg(REG_CARRIER, value);
         if (value !== 32'd0)
           fail($sformatf("CARRIER reads 0x%08h in the first access after a core reset", value));
+        side_done = 1'b1;
       end
-    join
+    join_none
+    core_wait(1);
+    expect_port_closed(100, "ce_ready is high after a core reset, before the enable bit is set");
+    while (!side_done)
+      core_wait(1);
     expect_reg(REG_ERRORS, 32'h0, 32'hffffffff, "ERRORS after a core reset");
     expect_reg(REG_REPORTS, 32'h0, 32'hffffffff, "REPORTS after a core reset");
     expect_reg(REG_SUBBANDS, 32'h1, 32'hffffffff, "SUBBANDS after a core reset");
@@ -1074,16 +1088,16 @@ module evd_tb;
     core_wait(3);
     fork
       begin
-        cfg_read_reg(REG_ID, value);
-        if (value !== ID_VALUE)
-          fail($sformatf("ID reads 0x%08h when read during a core reset", value));
-      end
-      begin
         core_wait(30);
         #0.2;
         release_core_reset();
       end
-    join
+    join_none
+    cfg_read_reg(REG_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08h when read during a core reset", value));
+    while (core_rst_n !== 1'b1)
+      core_wait(1);
 
     // beats before ce_first are dropped, without FIRST_MISS
     cfg_write_reg(REG_CTRL, 32'h1);
@@ -1158,8 +1172,6 @@ module evd_tb;
   endtask
 
   task automatic test_regs();
-    logic [31:0] value;
-    bit taken;
     int pulses;
     logic [11:0] unmapped [0:11];
 
@@ -1258,16 +1270,7 @@ module evd_tb;
     expect_reg(REG_CARRIER, 32'h6, 32'hffffffff, "CARRIER written by a request dropped early");
 
     // the stager takes nothing while the enable bit is clear
-    fork
-      send_beat({4{32'h12345678}}, 1'b1, 1'b0, taken);
-      begin
-        core_wait(60);
-        feed_stop = 1'b1;
-      end
-    join
-    feed_stop = 1'b0;
-    if (beats_accepted != 0)
-      fail("a beat was taken while the enable bit was clear");
+    expect_port_closed(60, "a beat was taken while the enable bit was clear");
 
     // CTRL fields, and a cold start pending until a report takes it
     cfg_write_reg(REG_CTRL, 32'hfffffff0);
@@ -1286,17 +1289,8 @@ module evd_tb;
 
     // clearing the enable bit closes the port again
     cfg_write_reg(REG_CTRL, 32'h0);
-    beats_accepted = 0;
-    fork
-      send_beat({4{32'h12345678}}, 1'b1, 1'b0, taken);
-      begin
-        core_wait(60);
-        feed_stop = 1'b1;
-      end
-    join
-    feed_stop = 1'b0;
-    if (beats_accepted != 0)
-      fail("a beat was taken after the enable bit was cleared");
+    core_wait(2);
+    expect_port_closed(60, "a beat was taken after the enable bit was cleared");
     expect_reg(REG_STATUS, 32'h5, 32'hffffffff, "STATUS after the enable bit was cleared");
   endtask
 
@@ -1556,6 +1550,7 @@ module evd_tb;
     writer_done = 1'b1;
     probe_on = 1'b0;
     beats_accepted = 0;
+    side_done = 1'b0;
     last_accept_cycle = 0;
     stall_run = 0;
     fault_sent = 0;
