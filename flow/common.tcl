@@ -40,6 +40,8 @@ proc read_timing_setup {{sdc ""}} {
   global sdc_file platform_dir dont_use_cells cts
   read_sdc [expr {$sdc eq "" ? $sdc_file : $sdc}]
   source $platform_dir/setRC.tcl
+  # Clock wires are estimated as M5 and M6, where the tree runs; the
+  # platform's clock figure is over twice their resistance.
   set_wire_rc -clock -layers $cts(wire_layers)
   set_dont_use $dont_use_cells
 }
@@ -56,9 +58,9 @@ proc load_stage {previous {sdc ""}} {
 # each corner, as sign-off reads them
 proc extracted_timing {stage} {
   global results_dir design platform_dir corners
-  if {[info commands ::extracted_corner_defined] eq ""} {
+  if {![info exists ::process_corner_defined]} {
     define_process_corner -ext_model_index 0 X
-    proc ::extracted_corner_defined {} {}
+    set ::process_corner_defined 1
   }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/${design}_$stage.spef
@@ -265,7 +267,8 @@ proc register_clock_arrivals {clock corner} {
   return $arrivals
 }
 
-# Insertion, skew and the port registers' distance from the mean arrival
+# Insertion, skew and the port registers' distance from the mean arrival,
+# against the plan's limits
 proc clock_report {stage} {
   global results_dir place cts corners
   set port_registers {}
@@ -294,10 +297,12 @@ proc clock_report {stage} {
         set worst_name "$name ($port)"
       }
     }
-    lappend lines [format "%s %s: %d registers, insertion %.1f ps, skew %.1f ps, mean %.1f ps, port registers %d, farthest %+.1f ps at %s" \
-      $place(core_clock) $corner [llength $times] [tcl::mathfunc::max {*}$times] \
-      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $mean \
-      [dict size $port_registers] $worst $worst_name]
+    set insertion [tcl::mathfunc::max {*}$times]
+    set skew [expr {$insertion - [tcl::mathfunc::min {*}$times]}]
+    set met [expr {$insertion <= $cts(max_insertion) && $skew <= $cts(max_skew) && abs($worst) <= $cts(port_window)}]
+    lappend lines [format "%s %s: %d registers, insertion %.1f ps, skew %.1f ps, mean %.1f ps, port registers %d, farthest %+.1f ps at %s: %s" \
+      $place(core_clock) $corner [llength $times] $insertion $skew $mean [dict size $port_registers] $worst $worst_name \
+      [expr {$met ? "limits met" : "limits missed"}]]
   }
   set stream [open $results_dir/reports/${stage}_clock.rpt w]
   puts $stream [join $lines \n]

@@ -22,7 +22,6 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Clock tree: [llength $memory_clocks] memory clock pins taken off"
 
-set_wire_rc -clock -layers $cts(wire_layers)
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 report_cts -out_file $results_dir/reports/cts.rpt

@@ -2,9 +2,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage routed
 set ::clock_tree_built 1
-read_timing_setup
+load_stage routed
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 

@@ -2,9 +2,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage eco
 set ::clock_tree_built 1
-read_timing_setup
+load_stage eco
 set_propagated_clock [all_clocks]
 
 global_connect

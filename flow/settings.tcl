@@ -101,7 +101,8 @@ set pdn(m6) {width 0.16 spacing 0.096 pitch 2.7 offset 1.5}
 # M7 straps are of least width, midway between two reserved tracks. A
 # wider M7 wire needs 0.072 um of space, and a via's enclosure beside a
 # reserved track breaks the 0.032 um spacing, so each strap takes the two
-# block tracks of its gap. A pair every 10 gaps keeps 87% of M7's tracks.
+# block tracks of its gap. A pair every 10 gaps leaves signals 16 of every
+# 20 block tracks.
 # M8 and M9 carry no signals, so their straps are dense and the narrow M7
 # straps stay short.
 set pdn(m7) {width 0.032 gaps 10}

@@ -254,7 +254,7 @@ proc driver_of {net} {
   return NULL
 }
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 proc clock_port {net} {
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
