@@ -380,7 +380,6 @@ module evd_chain4_tb;
   end
 
   initial begin
-    longint reset_cycle;
     cycle = 0;
     errors = 0;
     sink_checking = 1'b0;
@@ -436,7 +435,7 @@ module evd_chain4_tb;
     core_wait(1);
     #0.2;
     core_rst_n[RESET_COPY] = 1'b0;
-    reset_cycle = cycle;
+    $display("cycle %0d: core reset of copy %0d", cycle, RESET_COPY);
     core_wait(12);
     #0.2;
     core_rst_n[RESET_COPY] = 1'b1;

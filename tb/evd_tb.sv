@@ -174,6 +174,7 @@ module evd_tb;
   bit     feed_done;
   bit     writer_done;
   bit     probe_on;
+  bit     probing;
   int     beats_accepted;
   bit     side_done;
   longint last_accept_cycle;
@@ -810,6 +811,7 @@ module evd_tb;
     // Probe reports after the case, with the last report's settings, keep the
     // stager offered beats so that its stalls show when the input buffers free up.
     index = 0;
+    probing = probe_on;
     while (probe_on && !feed_stop) begin
       int beats;
       beats = 4 * report_vectors(case_reports - 1);
@@ -821,6 +823,7 @@ module evd_tb;
     ce_valid = 1'b0;
     ce_first = 1'b0;
     ce_last = 1'b0;
+    probing = 1'b0;
     feed_done = 1'b1;
   endtask
 
@@ -1111,10 +1114,25 @@ module evd_tb;
     finish_case(100000);
     expect_reg(REG_ERRORS, 32'h0, 32'hffffffff, "ERRORS after dropped beats");
 
-    // during a report's output while the next report comes in, then a clean case
+    // during a report's output while the next report comes in
     start_case("small");
     while (exp_head < word_base[1] + 10)
       core_wait(1);
+    fork
+      stop_feed();
+    join_none
+    pulse_core_reset(12);
+    wait_core_out_of_reset();
+
+    // in the iterations, found as in the throughput figures, then a clean case
+    probe_on = 1'b1;
+    start_case("lone");
+    while (!(probing && releases.size() > 0 && releases[releases.size() - 1] > last_beat_cycle[0]))
+      core_wait(1);
+    core_wait(600);
+    if (exp_head != 0)
+      fail("the lone report came out before a reset could cut its iterations");
+    probe_on = 1'b0;
     fork
       stop_feed();
     join_none
@@ -1461,6 +1479,17 @@ module evd_tb;
       run_case("saturation", 200000);
       south_gap_percent = 50;
       run_case("twin", 100000);
+
+      // a sink stalled in the first report: the next report's iterations
+      // must wait until its vectors have been read
+      south_gap_percent = 0;
+      start_case("twin");
+      while (exp_head < 5)
+        core_wait(1);
+      south_hold_low = 1'b1;
+      core_wait(8000);
+      south_hold_low = 1'b0;
+      finish_case(100000);
     end
   endtask
 
@@ -1549,6 +1578,7 @@ module evd_tb;
     feed_done = 1'b1;
     writer_done = 1'b1;
     probe_on = 1'b0;
+    probing = 1'b0;
     beats_accepted = 0;
     side_done = 1'b0;
     last_accept_cycle = 0;
