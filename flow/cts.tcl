@@ -103,6 +103,56 @@ dict for {name entries} $pins_by_memory {
 global_connect
 detailed_placement
 
+# Chains follow the tree
+# Stitched by location, consecutive flops often hang on different leaves of
+# the tree, and the shift paths pay for that skew with hold buffers. Within
+# each chain the flops of one leaf now follow each other, the leaves in the
+# order that the chain first reached them; the last flop stays last.
+set chains {}
+set stream [open $results_dir/reports/scan_chains.txt]
+while {[gets $stream line] >= 0} {
+  dict lappend chains [lindex $line 0] [$block findInst [lindex $line 1]]
+}
+close $stream
+set stream [open $results_dir/reports/scan_chains.txt w]
+dict for {chain flops} $chains {
+  set leaves {}
+  foreach inst [lrange $flops 0 end-1] {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order [concat {*}[dict values $leaves] [lrange $flops end end]]
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $stream "$chain [$inst getName]"
+  }
+  puts "Clock tree: chain $chain over [dict size $leaves] leaves"
+}
+close $stream
+
+# Buffers that only fed a scan input before are taken out
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 read_timing_setup
