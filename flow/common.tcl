@@ -46,6 +46,15 @@ proc read_timing_setup {{sdc ""}} {
   set_dont_use $dont_use_cells
 }
 
+# A stage's hook, from a folder that the build may name, so that a tool's
+# own settings and checks stay out of these scripts
+proc stage_hook {stage} {
+  global hooks_dir
+  if {$hooks_dir ne "" && [file exists $hooks_dir/$stage.tcl]} {
+    uplevel #0 [list source $hooks_dir/$stage.tcl]
+  }
+}
+
 # Each stage starts from the database of the one before
 proc load_stage {previous {sdc ""}} {
   global results_dir design
@@ -242,7 +251,9 @@ proc stage_report {stage} {
   tee -file $file -append -quiet {report_tns -min -digits 1}
   tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 5 -format end -corner slow}
   tee -file $file -append -quiet {report_checks -path_delay max -fields {slew capacitance fanout} -corner slow}
-  tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  foreach corner [dict keys $::corners] {
+    tee -file $file -append -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner]
+  }
   set stream [open $file r]
   puts [read $stream]
   close $stream

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage placed
+stage_hook cts
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 load_stage routed
+stage_hook eco
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 load_stage eco
+stage_hook final
 set_propagated_clock [all_clocks]
 
 global_connect

@@ -6,6 +6,7 @@ read_libraries
 read_verilog $netlist
 link_design $design
 read_timing_setup
+stage_hook floorplan
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 load_stage cts $shift_sdc_file
+stage_hook hold
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

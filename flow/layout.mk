@@ -5,13 +5,16 @@ LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
 LAYOUT_SDC ?= $(BUILD)/synth/$(TOP).sdc
 LAYOUT_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
+# A folder of per-stage Tcl hooks (floorplan.tcl, place.tcl and so on) for the tool's own commands
+LAYOUT_HOOKS ?=
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_DB = $(LAYOUT_DIR)/$(TOP)_$1.odb $(LAYOUT_DIR)/$(TOP)_$1.def
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 layout_env = EVD_NETLIST=$(abspath $(LAYOUT_NETLIST)) EVD_SDC=$(abspath $(LAYOUT_SDC)) \
-             EVD_SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) EVD_LAYOUT_DIR=$(abspath $(LAYOUT_DIR))
+             EVD_SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) EVD_LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+             EVD_HOOKS=$(if $(LAYOUT_HOOKS),$(abspath $(LAYOUT_HOOKS)))
 
 # $(call layout_step,NAME): runs flow/NAME.tcl, keeps its log and shows the end of it on failure
 layout_step = @mkdir -p $(LAYOUT_DIR)/logs && echo "layout: $1" && \

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage floorplan
+stage_hook pdn
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage pdn
+stage_hook place
 
 set db [ord::get_db]
 set block [ord::get_db_block]

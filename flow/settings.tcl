@@ -33,6 +33,7 @@ set netlist [setting_from_env EVD_NETLIST $repo_root/build/synth/evd.v]
 set sdc_file [setting_from_env EVD_SDC $repo_root/build/synth/evd.sdc]
 set shift_sdc_file [setting_from_env EVD_SHIFT_SDC $repo_root/constraints/evd_shift.sdc]
 set results_dir [setting_from_env EVD_LAYOUT_DIR $repo_root/build/layout]
+set hooks_dir [setting_from_env EVD_HOOKS ""]
 
 # Floorplan
 # An empty outline is derived from the netlist's cell area, the growth up
