@@ -12,5 +12,9 @@ foreach master $macro_masters {
 read_def $::env(EVD_DEF)
 
 # Cells and signal wires; the supply grid would cover them
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.2
+if {[info exists ::env(EVD_RESOLUTION)]} {
+  set resolution $::env(EVD_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(EVD_PNG)
