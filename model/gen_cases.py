@@ -2,6 +2,7 @@
 """Write the bit-exact test cases in tests/cases from the reference model."""
 
 import argparse
+import bisect
 import cmath
 import math
 import os
@@ -76,6 +77,108 @@ def orthonormal(vector, basis):
 
 def cold_column(k):
     return [complex(*model.V0[j][k]) / 32768 for j in range(PORTS)]
+
+
+# Pivots for the inverse square root
+
+def newton_remainder(x):
+    """Low 17 bits of y0 * c, the part that y1 = rne(y0 * c, 17) drops."""
+    e = (23 - model.bitlen(x)) & ~1
+    m = x << e
+    y0 = model.ISQRT_TABLE[m >> 17]
+    a = model.rne(y0 * y0, 16)
+    b = model.rne(m * a, 22)
+    return (y0 * (3 * (1 << 16) - b)) & 0x1FFFF
+
+
+def pivots_with_remainder(remainder):
+    """Every pivot of 21 or 22 bits whose Newton step leaves this remainder.
+
+    A K = 1 pivot has 21 or 22 bits, so m is x itself or 4x. For each table
+    entry we step through the values of b instead of the 2^17 values of m.
+    """
+    found = []
+    for t in range(16, 64):
+        y0 = model.ISQRT_TABLE[t]
+        a = model.rne(y0 * y0, 16)
+        first = model.rne((t << 17) * a, 22)
+        last = model.rne((((t + 1) << 17) - 1) * a, 22)
+        for b in range(first, last + 1):
+            if (y0 * (3 * (1 << 16) - b)) & 0x1FFFF != remainder:
+                continue
+            centre = (b << 22) // a
+            for m in range(max(t << 17, centre - 256), min((t + 1) << 17, centre + 256)):
+                if model.rne(m * a, 22) != b:
+                    continue
+                if m < 1 << 22:
+                    found.append(m)
+                elif m & 3 == 0:
+                    found.append(m >> 2)
+    return found
+
+
+def gram_trace(channel, columns):
+    flag = model.Flag()
+    cov = model.covariance(channel, flag)
+    scaled = model.scale(cov, model.exponent(cov), flag)
+    y = model.product(scaled, model.V0, columns, flag)
+    trace = {}
+    model.gram_schmidt(y, columns, trace=trace)
+    return trace
+
+
+def channel_with_pivot(rng, targets):
+    """One vector whose cold K = 1 pivot is one of targets, by a local search."""
+    targets = sorted(targets)
+
+    def gap(channel):
+        d = gram_trace(channel, 1)["pivots"][0]
+        i = bisect.bisect_left(targets, d)
+        return min(abs(d - targets[j]) for j in (i - 1, i) if 0 <= j < len(targets))
+
+    while True:
+        sample = [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(PORTS)]
+        best = gap([sample])
+        for _ in range(5000):
+            trial = list(sample)
+            port = rng.randrange(PORTS)
+            step = rng.choice((1, 4, 16, 64, 256, 1024)) * rng.choice((-1, 1))
+            re, im = trial[port]
+            if rng.random() < 0.5:
+                re = max(-32768, min(32767, re + step))
+            else:
+                im = max(-32768, min(32767, im + step))
+            trial[port] = (re, im)
+            distance = gap([trial])
+            if distance == 0:
+                return [trial]
+            if distance <= best:
+                sample, best = trial, distance
+
+
+def degenerate_kind(trace, k):
+    diagonal = trace["gram_n"][k][k][0]
+    d = trace["pivots"][k]
+    if diagonal == 0:
+        return "zero diagonal"
+    if d < 0:
+        return "negative"
+    if d == 0:
+        return "zero"
+    if d <= diagonal >> 10:
+        return "small"
+    return "regular"
+
+
+def channel_with_kinds(rng, wanted, amplitude):
+    """One vector at K = 4 whose columns show every kind in wanted."""
+    while True:
+        channel = [[(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+                    for _ in range(PORTS)]]
+        trace = gram_trace(channel, 4)
+        kinds = {degenerate_kind(trace, k) for k in range(4)}
+        if wanted <= kinds:
+            return channel
 
 
 # Cases
@@ -194,6 +297,47 @@ def case_twin(rng):
     return reports
 
 
+# Walking one over the bits that the last rounding of the inverse square
+# root drops, with and without the half bit. Random channels reach these
+# remainders only by chance, so every reachable one gets a cold K = 1
+# subband of its own.
+NEWTON_REMAINDERS = [0] + [1 << b for b in range(16)] + [0x10000 | (1 << b) for b in range(16)]
+
+
+def case_pivots(rng):
+    channels = []
+    for remainder in NEWTON_REMAINDERS:
+        targets = pivots_with_remainder(remainder)
+        if targets:
+            channels.append(channel_with_pivot(rng, targets))
+
+    reports = []
+    for start in range(0, len(channels), 15):
+        settings = model.Settings(len(channels[start:start + 15]), 1, 1, 1, 0, carrier=1, cold=1)
+        reports.append((settings, channels[start:start + 15]))
+
+    # Degenerate columns of every kind at K = 4: a silent subband (every
+    # diagonal zero), rank one with a negative and with a zero pivot, and a
+    # faint one whose only regular column has a pivot of one, beside zero
+    # diagonals.
+    silent = [[(0, 0)] * PORTS]
+    negative = channel_with_kinds(rng, {"negative"}, 20000)
+    zero = channel_with_kinds(rng, {"zero"}, 20000)
+    faint = channel_with_kinds(rng, {"zero diagonal", "regular"}, 6)
+    reports.append((model.Settings(4, 1, 4, 2, 0, carrier=1), [silent, negative, zero, faint]))
+    return reports
+
+
+def case_relay(rng):
+    # Short reports back to back, so that a report can finish and the next be
+    # built while the packet before is still held at the south port.
+    reports = []
+    for _ in range(5):
+        settings = model.Settings(1, 1, 1, 1, 0, carrier=2)
+        reports.append((settings, [dominant_channel(rng, 1)]))
+    return reports
+
+
 CASES = [
     ("workload", case_workload, 1),
     ("lone", case_lone, 2),
@@ -204,6 +348,8 @@ CASES = [
     ("saturation", case_saturation, 7),
     ("small", case_small, 8),
     ("twin", case_twin, 9),
+    ("pivots", case_pivots, 10),
+    ("relay", case_relay, 11),
 ]
 
 
@@ -252,6 +398,19 @@ def check(name, reports, results):
         assert any(ended) and not all(ended), ended
     if name == "twin":
         assert not results[1].cold
+    if name == "pivots":
+        remainders = []
+        for settings, channels in reports[:-1]:
+            for channel in channels:
+                remainders.append(newton_remainder(gram_trace(channel, 1)["pivots"][0]))
+        reachable = [r for r in NEWTON_REMAINDERS if pivots_with_remainder(r)]
+        assert remainders == reachable, [hex(r) for r in remainders]
+        assert all(report.cold for report in results)
+        kinds = [{degenerate_kind(gram_trace(channel, 4), k) for k in range(4)}
+                 for channel in reports[-1][1]]
+        assert kinds[0] == {"zero diagonal"}, kinds
+        assert "negative" in kinds[1] and "zero" in kinds[2], kinds
+        assert {"zero diagonal", "regular"} <= kinds[3], kinds
 
 
 # Files
