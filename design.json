@@ -71,7 +71,8 @@
       "+test=protocol",
       "+test=chain",
       "+test=cases +group=1",
-      "+test=cases +group=2"
+      "+test=cases +group=2",
+      "+test=handoff"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1475,6 +1475,7 @@ module evd_tb;
       run_case("degenerate", 100000);
       run_case("kchange", 100000);
       run_case("crosspol", 100000);
+      run_case("pivots", 100000);
     end else begin
       run_case("saturation", 200000);
       south_gap_percent = 50;
@@ -1491,6 +1492,53 @@ module evd_tb;
       south_hold_low = 1'b0;
       finish_case(100000);
     end
+  endtask
+
+  // A north packet is kept open across the end of a case's iterations, with a
+  // word every few hundred cycles so that it never times out. The reports
+  // wait for it, and STATUS must show them busy all the while.
+  task automatic hold_north_packet(input string name, input int hold);
+    longint hold_until;
+    logic [31:0] status;
+    start_case(name);
+    send_north_word(1'b0);
+    while (!feed_done) begin
+      core_wait(100 + next_random(north_random) % 200);
+      send_north_word(1'b0);
+    end
+    hold_until = cycle + hold;
+    while (cycle < hold_until) begin
+      core_wait(20 + next_random(north_random) % 200);
+      cfg_read_reg(REG_STATUS, status);
+      if (status !== 32'h2)
+        fail($sformatf("STATUS reads 0x%08h while case %s waits behind a north packet", status, name));
+      if (exp_head != 0)
+        fail($sformatf("case %s sent a word inside a north packet", name));
+      send_north_word(1'b0);
+    end
+    send_north_word(1'b1);
+    finish_case(100000);
+    if (north_words.size() != 0)
+      fail($sformatf("%0d north words never reached the south port", north_words.size()));
+  endtask
+
+  // Reports that have ended but not yet gone out
+  task automatic test_handoff();
+    // a lone report, finished long before the chain is free
+    hold_north_packet("crosspol", 5000);
+
+    // the second report is built while the first waits, and its iterations
+    // must not start before the formatter has read the first
+    hold_north_packet("twin", 5000);
+
+    // five short reports behind a sink stalled from the first word on
+    start_case("relay");
+    while (exp_head < 1)
+      core_wait(1);
+    south_hold_low = 1'b1;
+    core_wait(6000);
+    south_hold_low = 1'b0;
+    finish_case(100000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1619,6 +1667,7 @@ module evd_tb;
       "protocol":   test_protocol();
       "chain":      test_chain();
       "cases":      test_cases();
+      "handoff":    test_handoff();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
