@@ -39,8 +39,9 @@ set hooks_dir [setting_from_env EVD_HOOKS ""]
 # An empty outline is derived from the netlist's cell area, the growth up
 # to routing (scan flops, repair, tree and hold buffers; 1.20 on the first
 # routed run) and the target; the plan's first estimate was 243 x 162 um.
-# The outline is set here at RTL freeze.
-set floorplan(outline) {}
+# Frozen with the RTL at the outline of the first routed run at three lanes
+# (release1: 26,790 um2 of cells, taps and macros over 51,760 um2).
+set floorplan(outline) {278.64 185.76}
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.5
 set floorplan(min_width) 241.0
