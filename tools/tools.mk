@@ -23,8 +23,14 @@ EQUIV_RUN ?= tools/eqcheck/run.sh
 # its database and ends with 1 on a failed check (check_run in the script
 # names the checks), or 2 where laypnr drops, defaults or guesses anything
 PNR_CHECKS ?= 0
-PNR_ALLOW ?= STA-1140
+# STA-1140: each corner reads the memories' one typical Liberty again.
+# STA-1556: laypnr's own timed check queries a two-corner session without
+# naming a corner; the flow's reports name theirs.
+PNR_ALLOW ?= STA-1140,STA-1556
 pnr_checks = $(if $(filter 1,$(PNR_CHECKS)),--run-record $@.run.json --no-guess --allow $(PNR_ALLOW))
+
+# Per-stage hooks with laypnr's own commands, sourced by flow/common.tcl
+LAYOUT_HOOKS ?= tools/hooks
 
 # Commands that the build needs on PATH
 .PHONY: tools-check
