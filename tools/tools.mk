@@ -26,7 +26,10 @@ PNR_CHECKS ?= 0
 # STA-1140: each corner reads the memories' one typical Liberty again.
 # STA-1556: laypnr's own timed check queries a two-corner session without
 # naming a corner; the flow's reports name theirs.
-PNR_ALLOW ?= STA-1140,STA-1556
+# LPN-0006: the Liberty model leaves out exceptions with -to or -through.
+# The functional SDC has only its cross-clock bounds and false paths of
+# that kind, and the top times those crossings on its own.
+PNR_ALLOW ?= STA-1140,STA-1556,LPN-0006
 pnr_checks = $(if $(filter 1,$(PNR_CHECKS)),--run-record $@.run.json --no-guess --allow $(PNR_ALLOW))
 
 # Per-stage hooks with laypnr's own commands, sourced by flow/common.tcl
