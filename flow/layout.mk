@@ -16,33 +16,36 @@ layout_env = EVD_NETLIST=$(abspath $(LAYOUT_NETLIST)) EVD_SDC=$(abspath $(LAYOUT
              EVD_SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) EVD_LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
              EVD_HOOKS=$(if $(LAYOUT_HOOKS),$(abspath $(LAYOUT_HOOKS)))
 
+# A stage's hook, where the folder has one
+layout_hook = $(if $(LAYOUT_HOOKS),$(wildcard $(LAYOUT_HOOKS)/$1.tcl))
+
 # $(call layout_step,NAME): runs flow/NAME.tcl, keeps its log and shows the end of it on failure
 layout_step = @mkdir -p $(LAYOUT_DIR)/logs && echo "layout: $1" && \
               $(layout_env) $(PNR_RUN) flow/$1.tcl > $(LAYOUT_DIR)/logs/$1.log 2>&1 \
               || (tail -30 $(LAYOUT_DIR)/logs/$1.log; exit 1)
 
-$(call LAYOUT_DB,floorplan) &: $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+$(call LAYOUT_DB,floorplan) &: $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(call layout_hook,floorplan)
 	$(call layout_step,floorplan)
 
-$(call LAYOUT_DB,pdn) &: $(LAYOUT_DIR)/$(TOP)_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(call LAYOUT_DB,pdn) &: $(LAYOUT_DIR)/$(TOP)_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON) $(call layout_hook,pdn)
 	$(call layout_step,pdn)
 
-$(call LAYOUT_DB,placed) &: $(LAYOUT_DIR)/$(TOP)_pdn.odb flow/place.tcl $(LAYOUT_COMMON)
+$(call LAYOUT_DB,placed) &: $(LAYOUT_DIR)/$(TOP)_pdn.odb flow/place.tcl $(LAYOUT_COMMON) $(call layout_hook,place)
 	$(call layout_step,place)
 
-$(call LAYOUT_DB,cts) &: $(LAYOUT_DIR)/$(TOP)_placed.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(call LAYOUT_DB,cts) &: $(LAYOUT_DIR)/$(TOP)_placed.odb flow/cts.tcl $(LAYOUT_COMMON) $(call layout_hook,cts)
 	$(call layout_step,cts)
 
-$(call LAYOUT_DB,hold) &: $(LAYOUT_DIR)/$(TOP)_cts.odb flow/hold.tcl $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON)
+$(call LAYOUT_DB,hold) &: $(LAYOUT_DIR)/$(TOP)_cts.odb flow/hold.tcl $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) $(call layout_hook,hold)
 	$(call layout_step,hold)
 
-$(call LAYOUT_DB,routed) &: $(LAYOUT_DIR)/$(TOP)_hold.odb flow/route.tcl $(LAYOUT_COMMON)
+$(call LAYOUT_DB,routed) &: $(LAYOUT_DIR)/$(TOP)_hold.odb flow/route.tcl $(LAYOUT_COMMON) $(call layout_hook,route)
 	$(call layout_step,route)
 
-$(call LAYOUT_DB,eco) &: $(LAYOUT_DIR)/$(TOP)_routed.odb flow/eco.tcl $(LAYOUT_COMMON)
+$(call LAYOUT_DB,eco) &: $(LAYOUT_DIR)/$(TOP)_routed.odb flow/eco.tcl $(LAYOUT_COMMON) $(call layout_hook,eco)
 	$(call layout_step,eco)
 
-$(call LAYOUT_DB,final) $(LAYOUT_DIR)/$(TOP)_final.v &: $(LAYOUT_DIR)/$(TOP)_eco.odb flow/final.tcl $(LAYOUT_COMMON)
+$(call LAYOUT_DB,final) $(LAYOUT_DIR)/$(TOP)_final.v &: $(LAYOUT_DIR)/$(TOP)_eco.odb flow/final.tcl $(LAYOUT_COMMON) $(call layout_hook,final)
 	$(call layout_step,final)
 
 # GDS: the final DEF with the cells' and the memories' layouts merged in
