@@ -140,7 +140,7 @@ proc west_pin_names {} {
   return [lsearch -all -inline -not -exact [lsort -unique $names] $pins(clock)]
 }
 
-# The layer boxes of a supply via, placed
+# The layer boxes of a supply via, placed, as {layer x0 x1 y0 y1}
 proc via_boxes {shape} {
   set via [$shape getTechVia]
   if {$via eq "NULL"} {
@@ -149,7 +149,8 @@ proc via_boxes {shape} {
   lassign [$shape getViaXY] x y
   set boxes {}
   foreach box [$via getBoxes] {
-    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box xMax] + $x}]]
+    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box xMax] + $x}] \
+      [expr {[$box yMin] + $y}] [expr {[$box yMax] + $y}]]
   }
   return $boxes
 }

@@ -8,16 +8,42 @@ stage_hook pdn
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-proc stripe {grid layer settings} {
+# No rows on the north and south edges
+# A rail on the die edge lies half outside the die, and so do the via
+# stacks that join it to the M5 straps. Without those two rows every
+# supply shape ends at or inside the edge, so the copies of the column abut
+# cleanly.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Strap margins at the east and west edges
+# The grid keeps out of blockages, so each layer's margin is blocked while
+# the grid is built and freed afterwards.
+set margin_blockages {}
+dict for {name margin} $pdn(edge_margin) {
+  set layer [$tech findLayer $name]
+  set width [expr {round($margin * $dbu)}]
+  lappend margin_blockages [odb::dbObstruction_create $block $layer \
+    [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]]
+  lappend margin_blockages [odb::dbObstruction_create $block $layer \
+    [expr {[$die xMax] - $width}] [$die yMin] [$die xMax] [$die yMax]]
+}
+
+proc stripe {grid layer settings args} {
   add_pdn_stripe -grid $grid -layer $layer -width [dict get $settings width] \
     -spacing [dict get $settings spacing] -pitch [dict get $settings pitch] \
-    -offset [dict get $settings offset]
+    -offset [dict get $settings offset] {*}$args
 }
 
 # Core grid
@@ -38,7 +64,9 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_gap - $
   -pitch [expr {[dict get $pdn(m7) gaps] * $m7_gap}] -offset $m7_offset
 
 stripe core M8 $pdn(m8)
-stripe core M9 $pdn(m9)
+# M9 runs to the north and south edges exactly; the grid's own extent
+# would reach half a rail width beyond them
+stripe core M9 $pdn(m9) -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,6 +85,9 @@ dict for {master strap} $pdn(macro_m5) {
 }
 
 pdngen -dont_add_pins -failed_via_report $results_dir/reports/pdn_failed_vias.rpt
+foreach blockage $margin_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # Supply pins on the M9 straps alone; the grid would also make pins of the
 # lower straps' ends at the die's edge

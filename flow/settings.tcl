@@ -115,6 +115,10 @@ set pdn(macro_m5) {
   fakeram_256x128 {width 0.12 spacing 0.24 pitch 2.16 offset 0.6}
   fakeregfile_64x64 {width 0.12 spacing 0.24 pitch 1.08 offset 0.3}
 }
+# Straps stay clear of the east and west edges, which carry no pins: one
+# M5 and M6 pitch up to M8, and one M9 pitch for the M9 straps, which are
+# the supply pins
+set pdn(edge_margin) {M5 2.7 M6 2.7 M7 2.7 M8 2.7 M9 5.4}
 set pdn(cut_pitch_m6_m7) 0.078
 set pdn(cut_pitch_m7_m8) 0.078
 set pdn(cut_pitch_m8_m9) 0.114

@@ -34,7 +34,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [expr {[$die dx] / $dbu}]
 set height [expr {[$die dy] / $dbu}]
-check {[$die xMin] == [$core xMin] && [$die yMax] == [$core yMax] && [$die dx] == [$core dx]} "core fills the die"
+# The power grid stage drops the rows on the north and south edges, whose
+# rails would straddle the die edge
+set row_dbu [expr {round($row_height * $dbu)}]
+check {[$die xMin] == [$core xMin] && [$die dx] == [$core dx] && [$core yMin] == [$die yMin] + $row_dbu
+       && [$core yMax] == [$die yMax] - $row_dbu} "rows fill the die but for one row at the north and south edges"
 check {abs($width / $height - $floorplan(aspect)) < 0.01} "outline [um [$die dx]] x [um [$die dy]] um is 3:2"
 check {$width >= $floorplan(min_width)} "outline at least $floorplan(min_width) um wide"
 if {[llength $floorplan(outline)] == 2} {
@@ -209,6 +213,60 @@ check {$west_ok} "clock, reset, ce_*, cfg_* and scan_* pins on the west edge ($p
 check {$north_ok} "north_* pins on the north edge in the chain band, on $pins(chain_layer)"
 check {$twins_ok} "each south_* pin at its north twin's offset, layer and width"
 check {$east_pins == 0} "no pin on the east edge, supply pins on M9 only"
+
+# Supply grid: every shape inside the die, and the straps and supply pins
+# clear of the east and west edges by their layer's margin
+proc margin_of {layer} {
+  if {$layer ne "NULL" && [dict exists $::pdn(edge_margin) [$layer getName]]} {
+    return [expr {round([dict get $::pdn(edge_margin) [$layer getName]] * $::dbu)}]
+  }
+  return 0
+}
+set outside 0
+set near_edge 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        foreach box [via_boxes $shape] {
+          lassign $box layer x0 x1 y0 y1
+          if {$x0 < [$die xMin] || $x1 > [$die xMax] || $y0 < [$die yMin] || $y1 > [$die yMax]} {
+            incr outside
+          }
+        }
+        continue
+      }
+      if {[$shape xMin] < [$die xMin] || [$shape xMax] > [$die xMax] || [$shape yMin] < [$die yMin] || [$shape yMax] > [$die yMax]} {
+        incr outside
+      }
+      set margin [margin_of [$shape getTechLayer]]
+      if {[$shape getWireShapeType] eq "STRIPE" && $margin > 0
+          && ([$shape xMin] < [$die xMin] + $margin || [$shape xMax] > [$die xMax] - $margin)} {
+        incr near_edge
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set margin [margin_of [$box getTechLayer]]
+      if {[$box xMin] < [$die xMin] + $margin || [$box xMax] > [$die xMax] - $margin
+          || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+        incr near_edge
+      }
+    }
+  }
+}
+check {$outside == 0} "every supply wire and via inside the die ($outside outside)"
+check {$near_edge == 0} "straps and supply pins clear of the east and west edges\
+  ([join [lmap {layer margin} $pdn(edge_margin) {format "%s %s" $layer $margin}] ", "] um; $near_edge too near)"
 
 # Routing layers and the M7 reservation
 set top_layer M7
