@@ -260,27 +260,50 @@ proc stage_report {stage} {
   close $stream
 }
 
-# Clock arrival at each register, midway between early and late, as
-# sign-off takes it; memories and clock gates are no sinks of the tree
-proc register_clock_arrivals {clock corner} {
+# Clock arrival at a pin, midway between early and late, as sign-off takes it
+proc clock_arrival {pin clock corner} {
   set head "([get_name [get_clocks $clock]] ^) r "
-  set arrivals {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      dict set arrivals [get_full_name $cell] [expr {($early + $late) / 2}]
-    }
+  tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2}]
   }
-  return $arrivals
+  return {}
 }
 
-# Insertion, skew and the port registers' distance from the mean arrival,
-# against the plan's limits
+# Flip-flop arrivals by cell and memory arrivals by clock pin. The router's
+# timer lists the memories among the registers, and leaves a memory's
+# second clock pin out, so memories are found by their masters. Clock gates
+# are no sinks of the tree.
+proc clock_arrivals {clock corner} {
+  set flops {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set time [clock_arrival $pin $clock $corner]
+    if {$time ne ""} {
+      dict set flops [get_full_name $cell] $time
+    }
+  }
+  set memories {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+      set time [clock_arrival $pin $clock $corner]
+      if {$time ne ""} {
+        dict set memories [get_full_name $pin] $time
+      }
+    }
+  }
+  return [list $flops $memories]
+}
+
+# Insertion to any sink, skew and mean among the flip-flops, and the port
+# registers' distance from that mean, against the plan's limits
 proc clock_report {stage} {
   global results_dir place cts corners
   set port_registers {}
@@ -298,7 +321,7 @@ proc clock_report {stage} {
   }
   set lines {}
   foreach corner [dict keys $corners] {
-    set arrivals [register_clock_arrivals $place(core_clock) $corner]
+    lassign [clock_arrivals $place(core_clock) $corner] arrivals memories
     set times [dict values $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set worst 0.0
@@ -309,12 +332,12 @@ proc clock_report {stage} {
         set worst_name "$name ($port)"
       }
     }
-    set insertion [tcl::mathfunc::max {*}$times]
-    set skew [expr {$insertion - [tcl::mathfunc::min {*}$times]}]
+    set insertion [tcl::mathfunc::max {*}$times {*}[dict values $memories]]
+    set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
     set met [expr {$insertion <= $cts(max_insertion) && $skew <= $cts(max_skew) && abs($worst) <= $cts(port_window)}]
-    lappend lines [format "%s %s: %d registers, insertion %.1f ps, skew %.1f ps, mean %.1f ps, port registers %d, farthest %+.1f ps at %s: %s" \
-      $place(core_clock) $corner [llength $times] $insertion $skew $mean [dict size $port_registers] $worst $worst_name \
-      [expr {$met ? "limits met" : "limits missed"}]]
+    lappend lines [format "%s %s: %d flip-flops, %d memory clock pins, insertion %.1f ps, skew %.1f ps, mean %.1f ps, port registers %d, farthest %+.1f ps at %s: %s" \
+      $place(core_clock) $corner [llength $times] [dict size $memories] $insertion $skew $mean \
+      [dict size $port_registers] $worst $worst_name [expr {$met ? "limits met" : "limits missed"}]]
   }
   set stream [open $results_dir/reports/${stage}_clock.rpt w]
   puts $stream [join $lines \n]
