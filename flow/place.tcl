@@ -207,6 +207,32 @@ place_west_pins [west_pin_names]
 # Timing-driven placement from the first one
 global_placement -timing_driven -routability_driven -density $place(density) -skip_initial_place
 
+# Port buffers on their pins
+# The placer leaves a port's buffer anywhere between the pin and its loads.
+# The wire before an input's buffer is then driven by the port alone, and
+# the block's Liberty model times it from the port's slew less exactly than
+# the block does, so each buffer goes onto its pin and is legalized there.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Ports: $moved buffers moved onto their pins"
+
 estimate_parasitics -placement
 repair_design
 
