@@ -35,7 +35,8 @@ against the requirements, in which nothing was run.
      - A free slot takes the next subband of either parity. Gram-Schmidt row
        writes take priority on a shared eigenvector bank and stall the
        product at most 16 cycles.
-     - bench run ``uneven``
+     - case ``uneven`` in bench run ``cases`` group 1, bit-exact; its cycles
+       an iteration are not printed
    * - R3
      - N = 1 and K = 2 give a rank-one covariance, whose second Cholesky pivot
        rounds to a small positive or negative value, never exactly zero.
@@ -43,14 +44,14 @@ against the requirements, in which nothing was run.
      - A pivot at or below 2^-10 of its column's own Gram diagonal, negative
        ones included, marks the column degenerate (zero vector, eigenvalue
        zero, flag set, counted as converged).
-     - bench run ``degenerate``, cases with N = 1 at K = 2 and K = 4 and a
-       line-of-sight channel
+     - cases ``degenerate`` (N = 1 at K = 2 and K = 4, line of sight) and
+       ``pivots`` (negative and zero pivots) in bench run ``cases`` group 1
    * - R4
      - K changes from 2 to 4 between reports, and columns 2 and 3 warm-start
        from stale bank contents.
      - high
      - A change of K cold-starts every subband of the new report.
-     - bench run ``kchange``
+     - case ``kchange`` in bench run ``cases`` group 1
    * - R5
      - A core reset in mid-subband makes the next beats count as the start of
        a new report, and later reports mix two reports.
@@ -80,7 +81,7 @@ against the requirements, in which nothing was run.
      - medium
      - Insertion starts only between north packets, tracked by an in-progress
        bit, and north traffic gets the next turn.
-     - bench run ``insert``
+     - bench runs ``chain`` and ``handoff``
    * - R9
      - A tree within the 80 ps skew and 40 ps north-south bounds can put port
        registers 37 ps early and 43 ps late against the sign-off window of
@@ -113,22 +114,23 @@ against the requirements, in which nothing was run.
        magnitude 0.25 on every port, linearly independent. The model is
        checked against a floating-point eigendecomposition, block-diagonal
        covariances included.
-     - bench run ``degenerate`` (block-diagonal case) and the model's
-       accuracy check
+     - case ``crosspol`` in bench run ``cases`` group 1, and the model's
+       accuracy check against a floating-point eigendecomposition
    * - S2
      - A copy above is reset in mid-packet, so the copy below never sees
        ``last``, never inserts its own report and stalls its input.
      - high
      - After 512 cycles without a north word in mid-packet, the chain sends
        an abort word with ``last`` and clears the in-progress bit.
-     - four-copy chain bench
+     - four-copy chain bench, and the abort timing in bench run ``chain``
    * - S3
      - The next report's covariance build rewrites the exponents while the
        formatter, held up by back-pressure, still reads the previous results.
      - high
      - The exponent and flags are copied into the eigenvector bank when a
        subband's iterations end, and the formatter reads only that copy.
-     - bench run ``twin`` with south back-pressure during formatting
+     - case ``twin`` in bench run ``cases`` group 2, with the sink stalled
+       for 8,000 cycles in the first report, and bench run ``handoff``
    * - S4
      - The reset synchronizer's asynchronous assertion reaches the data input
        of synchronously reset flip-flops, which can go metastable.
@@ -143,4 +145,6 @@ against the requirements, in which nothing was run.
      - high
      - Report settings and a pending cold start are latched with the report's
        ``ce_first`` beat and travel with that report.
-     - bench run ``kchange``
+     - bench run ``regs`` (a cold start stays pending until a report takes
+       it) and case ``kchange``; a write of K while a report runs is not
+       tested

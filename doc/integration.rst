@@ -15,23 +15,26 @@ test the column.
 Hand-off views
 ==============
 
-The make target ``views`` builds the full set. The layout writes the GDS, the
-netlist and the SPEF under ``build/layout/``, and ``views`` adds the LEF
-abstract, the Liberty models and the pin-order file. Built files are not
-committed, so the views come from a build of the released checkout.
+The make target ``views`` builds the full set under ``build/views/`` from the
+final layout. Built files are not committed, so the views come from a build of
+the released checkout.
 
 ================================= =============================================
 view                              file
 ================================= =============================================
-GDS                               ``build/layout/evd_final.gds``
-LEF abstract                      written by ``make views``
-Liberty at SS, TT and FF          written by ``make views``, one file a corner
-netlist                           ``build/layout/evd_final.v``
-SPEF                              ``build/layout/evd_final.spef``
-SDC                               ``constraints/evd_func.sdc`` and
-                                  ``constraints/evd_shift.sdc``
-pin order                         written by ``make views``
+GDS                               ``evd.gds``
+LEF abstract                      ``evd.lef``
+Liberty at SS, TT and FF          ``evd_SS.lib``, ``evd_TT.lib``, ``evd_FF.lib``
+netlist                           ``evd.v``
+SPEF                              ``evd.spef``
+SDC                               ``evd.sdc`` (functional, without the driving
+                                  cell the models were written without), and
+                                  ``evd_func.sdc`` and ``evd_shift.sdc``
+pin order                         ``evd.pins``
 ================================= =============================================
+
+The LEF leaves every third M7 track open for the top. ``make check-models``
+holds each Liberty model to the routed block's own timing at its corner.
 
 The netlist is the routed one with the scan chains stitched, without fill and
 tap cells. The SDC files constrain the block alone. Their port budgets count
