@@ -19,3 +19,10 @@ release1    7e886af   sign-off       +32.8  0     +9.1   0        see   26,790  
 
 Slack in the first three rows is the flow's own estimate; ``release1`` gives
 the sign-off command's figures, with extracted parasitics at every corner.
+
+The mutant check was also run alone on commit 3c15294 (run ``mutants-2``,
+``signoff run --only mutants``), after tests were added for the survivors of
+``release1``: 29 of 30 caught over all modules and 19 of 20 in control logic,
+against 27 and 19 before. The two that survive change no output: one inverts
+a bit of a shift that is only used with a zero mantissa, and one drops the
+reset of a select that every accepted row sets before it is read.
