@@ -86,7 +86,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff-ci early signoff
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 PLACED_DEF ?= $(BUILD)/layout/$(TOP)_placed.def
 early: $(PLACED_DEF)

@@ -91,7 +91,7 @@ layout, simulation and equivalence tools named in `tools/README.rst`. Only
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` in the checkout |
-| `make ci` | sources and bench with mutants, synthesis, layout through placement with its checks, equivalence, early sign-off, floorplan check |
+| `make ci` | sources, bench, mutants and coverage, synthesis, layout through placement with its checks, equivalence, early sign-off, floorplan check |
 | `make gds` | synthesis, floorplan, power grid, placement with scan, clock tree, hold, routing, ECO, final database, GDS |
 | `make signoff` | `make gds`, then the whole sign-off run |
 | `make own-checks` | scan shift, four-state reset, clock and layout checks of our own |
