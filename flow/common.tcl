@@ -140,7 +140,7 @@ proc west_pin_names {} {
   return [lsearch -all -inline -not -exact [lsort -unique $names] $pins(clock)]
 }
 
-# The layer boxes of a supply via, placed, as {layer x0 x1 y0 y1}
+# The layer boxes of a supply via, placed
 proc via_boxes {shape} {
   set via [$shape getTechVia]
   if {$via eq "NULL"} {
@@ -149,8 +149,7 @@ proc via_boxes {shape} {
   lassign [$shape getViaXY] x y
   set boxes {}
   foreach box [$via getBoxes] {
-    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box xMax] + $x}] \
-      [expr {[$box yMin] + $y}] [expr {[$box yMax] + $y}]]
+    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box xMax] + $x}]]
   }
   return $boxes
 }

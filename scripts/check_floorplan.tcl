@@ -222,7 +222,10 @@ proc margin_of {layer} {
   }
   return 0
 }
-set outside 0
+set extent [$block getBBox]
+check {[$extent xMin] >= [$die xMin] && [$extent yMin] >= [$die yMin] && [$extent xMax] <= [$die xMax]
+       && [$extent yMax] <= [$die yMax]} "every shape inside the die, supply wires and vias included\
+  ([um [$extent xMin]] [um [$extent yMin]] to [um [$extent xMax]] [um [$extent yMax]] um)"
 set near_edge 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -230,21 +233,11 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {[$shape isVia]} {
-        foreach box [via_boxes $shape] {
-          lassign $box layer x0 x1 y0 y1
-          if {$x0 < [$die xMin] || $x1 > [$die xMax] || $y0 < [$die yMin] || $y1 > [$die yMax]} {
-            incr outside
-          }
-        }
+      if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE"} {
         continue
       }
-      if {[$shape xMin] < [$die xMin] || [$shape xMax] > [$die xMax] || [$shape yMin] < [$die yMin] || [$shape yMax] > [$die yMax]} {
-        incr outside
-      }
       set margin [margin_of [$shape getTechLayer]]
-      if {[$shape getWireShapeType] eq "STRIPE" && $margin > 0
-          && ([$shape xMin] < [$die xMin] + $margin || [$shape xMax] > [$die xMax] - $margin)} {
+      if {[$shape xMin] < [$die xMin] + $margin || [$shape xMax] > [$die xMax] - $margin} {
         incr near_edge
       }
     }
@@ -257,14 +250,12 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set margin [margin_of [$box getTechLayer]]
-      if {[$box xMin] < [$die xMin] + $margin || [$box xMax] > [$die xMax] - $margin
-          || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+      if {[$box xMin] < [$die xMin] + $margin || [$box xMax] > [$die xMax] - $margin} {
         incr near_edge
       }
     }
   }
 }
-check {$outside == 0} "every supply wire and via inside the die ($outside outside)"
 check {$near_edge == 0} "straps and supply pins clear of the east and west edges\
   ([join [lmap {layer margin} $pdn(edge_margin) {format "%s %s" $layer $margin}] ", "] um; $near_edge too near)"
 
