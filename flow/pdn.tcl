@@ -54,14 +54,16 @@ stripe core M5 $pdn(m5)
 stripe core M6 $pdn(m6)
 
 # M7 straps: one net midway between two reserved tracks, the other net in
-# the next gap
+# the next gap. They run the full height: trimmed to their last via, those
+# that ended on an M8 strap left 4 nm of M7 past the V7 cuts, where the
+# enclosure rule asks for 11.
 set m7 [$tech findLayer $routing(reserved_layer)]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_gap [expr {([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) * $routing(reserved_period) / double($dbu)}]
 set m7_width [dict get $pdn(m7) width]
 set m7_offset [expr {[lindex $m7_tracks $routing(reserved_index)] / double($dbu) + $m7_gap / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_gap - $m7_width}] \
-  -pitch [expr {[dict get $pdn(m7) gaps] * $m7_gap}] -offset $m7_offset
+  -pitch [expr {[dict get $pdn(m7) gaps] * $m7_gap}] -offset $m7_offset -extend_to_boundary
 
 stripe core M8 $pdn(m8)
 # M9 runs to the north and south edges exactly; the grid's own extent
