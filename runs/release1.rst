@@ -62,7 +62,10 @@ drc                  fail: 27 markers of V7.M7.EN.1 (enclosure of V7 by
 The DRC markers sit where the M7 supply straps ended on the die's south edge
 and their V7 stacks lost the enclosure. The grid was changed afterwards to
 drop the edge rows and end every strap cleanly at the north and south edges
-(commit b418d01), and run ``release2`` repeats DRC on that grid.
+(commit b418d01). That alone did not cure it: the M7 straps ended on an
+M8 strap's V7 cuts with 4 nm of M7 past them. Commit 02ae158 runs them the
+full height, and a KLayout check of a 6 um strip at the south edge went from
+145 markers to 0. The whole sign-off DRC was not rerun.
 
 Own checks
 ==========

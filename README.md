@@ -64,8 +64,9 @@ Open, each listed in `signoff/pending` with its figure:
   lanes the same RTL gives 378. The limit holds the three-lane block to the
   four-lane figure.
 - `evd:drc:rule/V7.M7.EN.1`: 27 markers of V7 enclosure on the supply grid's
-  first row at the south edge. The grid now ends its straps at the die edges
-  (commit b418d01); its DRC run is recorded in `runs/` when it ends.
+  first row at the south edge. Commit 02ae158 runs the M7 straps the full height,
+  which cleared the markers in a KLayout check of the south-edge strip; the
+  whole sign-off DRC has not been rerun.
 - `evd:record`: `runs/signoff.csv` holds only the bench figures so far.
 - `check-models`: the Liberty models' `core_clk` minimum pulse width is up to
   29.9 ps above the routed block's own at SS, because the model writer leaves
