@@ -1484,14 +1484,19 @@ module evd_tb;
       // a sink stalled in the first report: the next report's iterations
       // must wait until its vectors have been read
       south_gap_percent = 0;
-      start_case("twin");
-      while (exp_head < 5)
-        core_wait(1);
-      south_hold_low = 1'b1;
-      core_wait(8000);
-      south_hold_low = 1'b0;
-      finish_case(100000);
+      stall_sink_in_case("twin", 5, 8000);
     end
+  endtask
+
+  // The sink holds south_ready low for a while once a case has sent some words
+  task automatic stall_sink_in_case(input string name, input int words, input int cycles);
+    start_case(name);
+    while (exp_head < words)
+      core_wait(1);
+    south_hold_low = 1'b1;
+    core_wait(cycles);
+    south_hold_low = 1'b0;
+    finish_case(100000);
   endtask
 
   // A north packet is kept open across the end of a case's iterations, with a
@@ -1532,13 +1537,7 @@ module evd_tb;
     hold_north_packet("twin", 5000);
 
     // five short reports behind a sink stalled from the first word on
-    start_case("relay");
-    while (exp_head < 1)
-      core_wait(1);
-    south_hold_low = 1'b1;
-    core_wait(6000);
-    south_hold_low = 1'b0;
-    finish_case(100000);
+    stall_sink_in_case("relay", 1, 6000);
   endtask
 
   // ---------------------------------------------------------------------------
