@@ -443,3 +443,75 @@ half of them block diagonal. It fails when the dominant eigenvector's sine
 error or the dominant eigenvalue's relative error passes its bound, which is
 the power-iteration term of the trial plus the rounding of the scaling, the
 product, the vectors and the inverse square root (about 2.0e-3 for each).
+
+Usable eigenvalue range
+-----------------------
+
+The degenerate test of the Cholesky factor compares a column's pivot with the
+column's own Gram diagonal. In the first iteration from a start vector that
+diagonal is mostly the dominant eigenvector leaking in, so a column whose own
+eigenvalue is a few percent of the dominant one can fall under the floor. It
+then restarts from its column of V0 and meets the same floor in every later
+iteration and report.
+
+We measured this with ``python3 model/eig_range.py`` on rank-4 covariances.
+Each draw takes 16 channel vectors, the columns of ``U sqrt(Lambda) Q^H``,
+where U (16 x 4) and Q (16 x 4) have random orthonormal columns and the four
+eigenvalues are spaced geometrically from the dominant one down to the
+weakest. The largest real or imaginary part is scaled to 0.5 and rounded to
+Q1.15, and the beats go through the build, the exponent and the scaling at
+K = 4, four iterations and p = 0. The cold start is the first report after a
+core reset, and the warm start is a second report on the same beats. A column
+is found when it is not degenerate, the sine of its angle to the matching
+eigenvector of the exact covariance of the Q1.15 samples is at most 0.1, and
+its eigenvalue is within 10%. There are 50 draws for each weakest eigenvalue
+(seed 1), and the draws flagged degenerate are given in parentheses:
+
+======= ========================= ===== ======== ======== ======== ========
+weakest eigenvalues               start column 0 column 1 column 2 column 3
+======= ========================= ===== ======== ======== ======== ========
+1/10    1, 0.464, 0.215, 0.1      cold  41       29       26       38
+1/10    1, 0.464, 0.215, 0.1      warm  50       50       50       50
+1/30    1, 0.322, 0.104, 0.0333   cold  50       49       49       47 (3)
+1/30    1, 0.322, 0.104, 0.0333   warm  50       50       50       47 (3)
+1/100   1, 0.215, 0.0464, 0.01    cold  50       50       49 (1)   16 (33)
+1/100   1, 0.215, 0.0464, 0.01    warm  50       50       49 (1)   16 (33)
+1/300   1, 0.149, 0.0223, 0.00333 cold  50       50       37 (12)  3 (36)
+1/300   1, 0.149, 0.0223, 0.00333 warm  50       50       38 (12)  3 (37)
+1/1000  1, 0.1, 0.01, 0.001       cold  50       50       23 (27)  0 (44)
+1/1000  1, 0.1, 0.01, 0.001       warm  50       50       23 (27)  0 (44)
+======= ========================= ===== ======== ======== ======== ========
+
+The median sine of the angle and relative eigenvalue error of the found
+columns, from the same run:
+
+======= ===== ================ ================ ================ ================
+weakest start column 0         column 1         column 2         column 3
+======= ===== ================ ================ ================ ================
+1/10    cold  3.8e-02, 2.6e-03 6.0e-02, 3.6e-03 6.4e-02, 3.4e-03 4.2e-02, 3.3e-03
+1/10    warm  1.9e-03, 6.4e-05 3.7e-03, 7.5e-05 4.6e-03, 1.4e-04 2.6e-03, 1.2e-04
+1/30    cold  1.2e-02, 8.1e-04 2.4e-02, 1.1e-03 2.1e-02, 7.3e-04 1.2e-02, 8.6e-04
+1/30    warm  1.7e-04, 3.4e-05 3.5e-04, 4.0e-05 6.6e-04, 7.4e-05 1.8e-03, 2.7e-04
+1/100   cold  2.7e-03, 1.5e-04 4.6e-03, 1.6e-04 4.2e-03, 3.1e-04 8.1e-03, 1.7e-03
+1/100   warm  7.7e-05, 2.9e-05 2.9e-04, 6.3e-05 1.2e-03, 1.7e-04 6.7e-03, 1.2e-03
+1/300   cold  4.7e-04, 5.2e-05 1.1e-03, 9.7e-05 2.8e-03, 3.4e-04 3.1e-02, 2.8e-02
+1/300   warm  7.7e-05, 3.8e-05 4.2e-04, 8.9e-05 2.5e-03, 3.6e-04 2.4e-02, 6.7e-04
+1/1000  cold  1.5e-04, 5.4e-05 6.4e-04, 9.7e-05 4.8e-03, 1.4e-03 none
+1/1000  warm  7.5e-05, 4.8e-05 5.4e-04, 8.6e-05 5.0e-03, 1.4e-03 none
+======= ===== ================ ================ ================ ================
+
+A column whose eigenvalue is at least a tenth of the dominant one is found in
+every draw from a warm start, with a median sine below 5e-3. From a cold start
+at 1/10 the neighbouring eigenvalues are only 0.46 apart, so four iterations
+find each column in only 26 to 41 draws of 50. Below about 5% of the dominant
+eigenvalue the floor takes over, and a warm start does not help. A column at
+3.3% of the dominant is found in 47 draws of 50, one at 2.2% in 37 or 38, one
+at 1% in 16 to 23 and one at 0.33% or less in at most 3. Note that a degenerate
+column is left out of the orthogonalization of the columns after it, so the
+next column can converge to the lost eigenvector instead of its own (the table
+counts it as not found). Software must therefore read the degenerate flags
+rather than assume that column k holds eigenvector k.
+
+The script also runs 50 rank-3 draws (the eigenvalues of the 1/10 row with
+the weakest set to 0). Column 3 is degenerate in all of them, cold and warm,
+and the script fails if such a column is ever counted as found.
