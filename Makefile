@@ -92,9 +92,6 @@ PLACED_DEF ?= $(BUILD)/layout/$(TOP)_placed.def
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-signoff: $(LAYOUT_DIR)/$(TOP)_final.gds
-	$(SIGNOFF)
-
 # Hand-off views; the layout adds its LEF and Liberty views to VIEW_FILES
 VIEWS_DIR := $(BUILD)/views
 VIEW_FILES += $(LAYOUT_DIR)/$(TOP)_final.gds $(LAYOUT_DIR)/$(TOP)_final.v \
@@ -103,21 +100,39 @@ VIEW_FILES += $(LAYOUT_DIR)/$(TOP)_final.gds $(LAYOUT_DIR)/$(TOP)_final.v \
 $(LAYOUT_DIR)/$(TOP)_final.spef: $(LAYOUT_DIR)/$(TOP)_final.odb ;
 include flow/views.mk
 
-.PHONY: views
+.PHONY: views views-commit
 views: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
 
-# Continuous integration: the sources, synthesis, the layout through
-# placement with its own checks, equivalence, early sign-off and the
-# floorplan and scan plan, stopping at the first failure
-.PHONY: ci
+# LEF, Liberty and pin order of this build into views/, for committing
+views-commit: $(VIEW_HANDOFF)
+	@mkdir -p views
+	cp $^ views/
+
+# Sign-off builds nothing, and compares the committed views with these
+signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF)
+	$(SIGNOFF)
+
+# Continuous integration: the sources' checks (lock, design, bench,
+# mutants, coverage) run beside synthesis, the layout through placement
+# with its own checks, equivalence, early sign-off and the floorplan and
+# scan plan, each with its own share of the cores
+CI_SIGNOFF_JOBS ?= 6
+CI_LAYOUT_THREADS ?= 8
+
+.PHONY: ci ci-sources ci-layout
 ci:
-	$(MAKE) signoff-ci
-	$(MAKE) synth
-	$(MAKE) place PNR_CHECKS=1
-	$(MAKE) equiv
-	$(MAKE) early
+	$(MAKE) -j2 --output-sync=target ci-sources ci-layout
+
+ci-sources:
+	$(MAKE) signoff-ci SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+
+ci-layout:
+	$(MAKE) synth SYNTH_THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) place PNR_CHECKS=1 THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) equiv SYNTH_THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) early SIGNOFF_JOBS=$(CI_LAYOUT_THREADS)
 	$(MAKE) layout-check
 
 .PHONY: help

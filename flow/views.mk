@@ -46,6 +46,9 @@ $(VIEWS_WORK)/$(TOP).gds $(VIEWS_WORK)/$(TOP).v $(VIEWS_WORK)/$(TOP).spef:
 VIEW_FILES += $(VIEWS_WORK)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_WORK)/$(TOP).v $(VIEWS_WORK)/$(TOP).spef \
               $(VIEW_SDC) $(VIEWS_WORK)/$(TOP).gds $(VIEWS_WORK)/$(TOP).pins
 
+# Views that are committed under views/ and rebuilt for every sign-off run
+VIEW_HANDOFF := $(VIEWS_WORK)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_WORK)/$(TOP).pins
+
 # Each model against the routed block's own timing at its corner, all
 # corners run even when one fails. The timing session runs without the
 # layout's run records, whose end-of-run checks would judge the altered

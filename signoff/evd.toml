@@ -73,3 +73,24 @@ reason = "scan flops and chains are put in by the layout after the floorplan, an
 top = "evd_chain4_tb"
 files = ["tb/evd_chain4_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/evd.lef"
+built = "build/views/work/evd.lef"
+
+[[rebuilt]]
+committed = "views/evd_SS.lib"
+built = "build/views/work/evd_SS.lib"
+
+[[rebuilt]]
+committed = "views/evd_TT.lib"
+built = "build/views/work/evd_TT.lib"
+
+[[rebuilt]]
+committed = "views/evd_FF.lib"
+built = "build/views/work/evd_FF.lib"
+
+[[rebuilt]]
+committed = "views/evd.pins"
+built = "build/views/work/evd.pins"
