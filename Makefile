@@ -110,9 +110,11 @@ views-commit: $(VIEW_HANDOFF)
 	@mkdir -p views
 	cp $^ views/
 
-# Sign-off builds nothing, and compares the committed views with these
+# Sign-off builds nothing, and compares the committed views with these.
+# SIGNOFF_FLAGS takes --release or --record for a release run.
+SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF)
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Continuous integration: the sources' checks (lock, design, bench,
 # mutants, coverage) run beside synthesis, the layout through placement
@@ -141,3 +143,4 @@ help:
 	@echo "     signoff-ci | early | layout-check | signoff | views | ci"
 
 include scripts/checks.mk
+include tests/faults/faults.mk

@@ -64,7 +64,11 @@ check_model = echo "check-models: $1" && \
               $(PYTHON) scripts/check_models.py compare $(VIEWS_WORK)/$(TOP)_$1.lib $(CHECK_MODELS_DIR)/$1.plan \
                 $(CHECK_MODELS_DIR)/$1.times $(VIEW_SDC) $(CHECK_MODELS_DIR)/$1.rpt
 
+# Like the other own checks, it judges the views as they stand and never
+# starts a layout or view run, so a missing file fails it
 .PHONY: check-models
-check-models: $(VIEW_LIBS) $(VIEW_SDC) scripts/check_models.py scripts/check_models.tcl
+check-models:
+	@for file in $(VIEW_LIBS) $(VIEW_SDC) $(LAYOUT_DIR)/$(TOP)_final.odb $(LAYOUT_DIR)/$(TOP)_final.spef; do \
+	  test -f $$file || { echo "$$file is missing, run make views"; exit 1; }; done
 	@mkdir -p $(CHECK_MODELS_DIR)
 	@status=0; $(foreach corner,$(VIEW_CORNERS),$(call check_model,$(corner)) || status=1;) exit $$status

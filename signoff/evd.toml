@@ -94,3 +94,44 @@ built = "build/views/work/evd_FF.lib"
 [[rebuilt]]
 committed = "views/evd.pins"
 built = "build/views/work/evd.pins"
+
+# Own checks, each seen to fail on a planted fault at a release
+[[fault]]
+name = "reset_x_abort_pending"
+patch = "tests/faults/chain_abort_no_reset.patch"
+command = "make check-reset-x"
+says = "north_ready is unknown"
+release = true
+
+[[fault]]
+name = "scan_swapped_inputs"
+build = "python3 tests/faults/swap_scan_inputs.py"
+command = "make check-scan"
+says = "shifts, expected"
+needs = ["build/layout/evd_final.v", "build/layout/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "clocks_port_register_delayed"
+build = "make fault-port-clock"
+command = "make check-clocks"
+says = "(south_valid) is +"
+needs = ["build/layout/evd_final.odb", "build/layout/evd_final.spef"]
+release = true
+
+[[fault]]
+name = "layout_south_pin_moved"
+build = "python3 tests/faults/shift_south_pin.py"
+command = "make check-layout"
+says = "FAIL: south_valid on"
+needs = ["build/layout/evd_final.def"]
+release = true
+
+[[fault]]
+name = "models_hold_arc_moved"
+build = "python3 tests/faults/shift_model_arc.py"
+command = "make check-models"
+says = "off by +20.0 ps: core_clk -> ce_valid hold_rising"
+needs = ["build/layout/evd_final.odb", "build/layout/evd_final.spef", "build/views/work/evd.sdc",
+         "build/views/work/evd_SS.lib", "build/views/work/evd_TT.lib", "build/views/work/evd_FF.lib"]
+release = true
