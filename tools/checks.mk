@@ -10,7 +10,7 @@ CHECK_PNR_RUN ?= $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # sim_verdict LOG, WORD: the run's exit status stands only with WORD PASS in its log
 sim_verdict = status=$$?; tail -n 12 $1; grep -q '^$2 PASS' $1 || status=1; exit $$status
 
-.PHONY: sim-scan-shift sim-reset-x
+.PHONY: sim-scan-shift sim-reset-x sim-throughput
 
 # The routed netlist shifting through its chains, from an unknown state
 sim-scan-shift: scan-netlist $(SCAN_TB) $(CHECK_MACRO_MODELS)
@@ -27,3 +27,27 @@ sim-reset-x: $(RTL_FILES) $(RESET_X_FILES) $(CHECK_MACRO_MODELS)
 	  $(RTL_FILES) $(CHECK_MACRO_MODELS) $(RESET_X_FILES) $(addprefix -v ,$(KIT_CELL_MODELS)) \
 	  > $(CHECKS_DIR)/reset_x/run.log 2>&1; \
 	  $(call sim_verdict,$(CHECKS_DIR)/reset_x/run.log,RESET_X)
+
+# The bench's workload and lone runs, as the design file gives them, with
+# the block at four lanes: a configuration of the bench sets the lane count
+# at elaboration, and the RTL and the bench stay as they are.
+THROUGHPUT_LANES ?= 4
+THROUGHPUT_CONFIG := tb/evd_tb_lanes4.sv
+THROUGHPUT_TESTS := workload lone
+THROUGHPUT_DIR := $(BUILD)/throughput
+THROUGHPUT_LOGS := $(foreach test,$(THROUGHPUT_TESTS),$(THROUGHPUT_DIR)/$(test).log)
+THROUGHPUT_TIMEOUT ?= 600
+
+sim-throughput:
+	@mkdir -p $(THROUGHPUT_DIR)
+	@rm -f $(THROUGHPUT_LOGS)
+	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_DIR=$(THROUGHPUT_DIR) $(THROUGHPUT_DIR)/kit_cells.sv
+	@status=0; for test in $(THROUGHPUT_TESTS); do \
+	  args=$$($(PYTHON) -c "import json, sys; runs = json.load(open('design.json'))['bench']['plusargs']; \
+	    print(next((p for p in runs if p.split()[0] == sys.argv[1]), ''))" +test=$$test); \
+	  if [ -z "$$args" ]; then echo "design.json has no run +test=$$test"; status=1; continue; fi; \
+	  timeout $(THROUGHPUT_TIMEOUT) $(SIM) --timescale 1ns/1ps --cache $(THROUGHPUT_DIR)/cache \
+	    --top evd_tb_lanes4 $(RTL_FILES) $(CHECK_MACRO_MODELS) $(THROUGHPUT_DIR)/kit_cells.sv \
+	    tb/evd_tb.sv $(THROUGHPUT_CONFIG) $$args +period_ns=1 > $(THROUGHPUT_DIR)/$$test.log 2>&1 \
+	    || { echo "run $$args ended with status $$?"; status=1; }; \
+	done; exit $$status
