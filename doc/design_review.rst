@@ -25,8 +25,8 @@ against the requirements, in which nothing was run.
      - The Gram matrix is accumulated from each Y row as it is written, so
        only the factor (at most 60 cycles) and the second pass (at most 56)
        follow the product.
-     - bench run ``lone``, ``FIGURE lone_iteration_cycles``, held to 400 by
-       the limits
+     - bench run ``lone``, ``FIGURE lone_iteration_cycles``, held to 400 at
+       four lanes by ``make check-throughput``
    * - R2
      - With slots tied to subband parity, subbands converging after 4, 2 and 4
        iterations leave one slot alone for six iterations, 406 cycles an
@@ -146,5 +146,6 @@ against the requirements, in which nothing was run.
      - Report settings and a pending cold start are latched with the report's
        ``ce_first`` beat and travel with that report.
      - bench run ``regs`` (a cold start stays pending until a report takes
-       it) and case ``kchange``; a write of K while a report runs is not
-       tested
+       it, and case ``latching`` writes S, N, K, the iteration limit and a
+       cold start while a report is received, iterated and sent), and case
+       ``kchange`` in bench run ``cases`` group 1

@@ -338,6 +338,20 @@ def case_relay(rng):
     return reports
 
 
+def case_latching(rng):
+    # Pairs of a warm report and a cold one. The bench writes each cold
+    # report's settings while the warm report before it is still running:
+    # in its iterations, in its output and in its reception. The last change
+    # keeps K, so that only the cold-start command makes report 6 cold.
+    plan = [(3, 8, 2, 4, 0), (3, 8, 2, 4, 0), (2, 4, 4, 2, 1), (2, 4, 4, 2, 0),
+            (4, 6, 3, 3, 1), (4, 6, 3, 3, 0), (3, 2, 3, 1, 1), (3, 2, 3, 1, 0)]
+    reports = []
+    for subbands, vectors, columns, iterations, cold in plan:
+        settings = model.Settings(subbands, vectors, columns, iterations, 0, carrier=3, cold=cold)
+        reports.append((settings, [dominant_channel(rng, vectors) for _ in range(subbands)]))
+    return reports
+
+
 CASES = [
     ("workload", case_workload, 1),
     ("lone", case_lone, 2),
@@ -350,6 +364,7 @@ CASES = [
     ("twin", case_twin, 9),
     ("pivots", case_pivots, 10),
     ("relay", case_relay, 11),
+    ("latching", case_latching, 12),
 ]
 
 
@@ -396,6 +411,8 @@ def check(name, reports, results):
         ended = [result.iterations < report.settings.iterations
                  for report in results for result in report.subbands]
         assert any(ended) and not all(ended), ended
+    if name == "latching":
+        assert [r.cold for r in results] == [True, False] * 4
     if name == "twin":
         assert not results[1].cold
     if name == "pivots":

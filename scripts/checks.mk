@@ -36,13 +36,19 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
               $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-OWN_CHECKS := check-scan check-reset-x check-clocks check-layout
+OWN_CHECKS := check-scan check-reset-x check-clocks check-layout check-throughput
 
 .PHONY: own-checks $(OWN_CHECKS)
 
 check-scan: sim-scan-shift
 
 check-reset-x: sim-reset-x
+
+# Throughput at four lanes. The script judges a failed build or run too, so
+# the verdict is always printed.
+check-throughput:
+	@$(MAKE) --no-print-directory sim-throughput; status=$$?; \
+	  $(PYTHON) scripts/check_throughput.py --lanes $(THROUGHPUT_LANES) --status $$status $(THROUGHPUT_LOGS)
 
 check-clocks:
 	$(call require_files,$(FINAL_DB) $(FINAL_SPEF))

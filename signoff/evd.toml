@@ -135,3 +135,10 @@ says = "off by +20.0 ps: core_clk -> ce_valid hold_rising"
 needs = ["build/layout/evd_final.odb", "build/layout/evd_final.spef", "build/views/work/evd.sdc",
          "build/views/work/evd_SS.lib", "build/views/work/evd_TT.lib", "build/views/work/evd_FF.lib"]
 release = true
+
+[[fault]]
+name = "throughput_three_lanes"
+patch = "tests/faults/throughput_three_lanes.patch"
+command = "make check-throughput"
+says = "FAIL lone_iteration_cycles"
+release = true

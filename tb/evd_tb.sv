@@ -32,6 +32,18 @@ module evd_tb;
   localparam int OWNER_BLOCK = 1;
   localparam int OWNER_NORTH = 2;
 
+  // Where the settings of a report are written, against the report before it
+  localparam int WRITE_AFTER_FIRST   = 0;
+  localparam int WRITE_IN_RECEPTION  = 1;
+  localparam int WRITE_IN_ITERATIONS = 2;
+  localparam int WRITE_IN_OUTPUT     = 3;
+
+  // In case latching, report 1 ends its last covariance build 829 cycles
+  // after its last beat, and its iterations then run for 3,536 cycles (run
+  // regs, three lanes). Writes from 2,000 cycles after the last beat land in
+  // the iterations at three and at four lanes.
+  localparam int ITERATION_DELAY = 2000;
+
   typedef logic [72:0] word_t;
 
   // Clocks and resets
@@ -185,6 +197,8 @@ module evd_tb;
   longint first_beat_cycle [0:MAX_REPORTS-1];
   longint last_beat_cycle  [0:MAX_REPORTS-1];
   longint subband_cycle    [0:31];
+  int     beats_taken      [0:MAX_REPORTS-1];
+  int     write_point      [0:MAX_REPORTS-1];
 
   // Protocol faults by beat index of the case: 1 sets ce_last early, 2 drops
   // ce_last, 3 sets ce_first in mid-report, 4 drops ce_first. The feeder waits
@@ -792,6 +806,7 @@ module evd_tb;
             send_beat(case_beats[index], first, last, taken);
           if (!taken)
             break;
+          beats_taken[r]++;
           if (s == 0 && b == 0) begin
             first_taken[r] = 1'b1;
             first_beat_cycle[r] = last_accept_cycle;
@@ -827,7 +842,7 @@ module evd_tb;
     feed_done = 1'b1;
   endtask
 
-  task automatic program_report(input int r);
+  task automatic write_settings(input int r);
     if (shadow_subbands != report_subbands(r))
       cfg_write_reg(REG_SUBBANDS, report_subbands(r));
     if (shadow_vectors != report_vectors(r))
@@ -845,6 +860,73 @@ module evd_tb;
     else if (!shadow_enable)
       cfg_write_reg(REG_CTRL, 32'h1);
     block_carrier = 3'(report_carrier(r));
+  endtask
+
+  task automatic program_report(input int r);
+    write_settings(r);
+    settings_ready[r] = 1'b1;
+  endtask
+
+  // Settings of report r written while report r-1 is still in the phase that
+  // write_point names. A write that misses the phase fails the run, because
+  // the case would then test nothing.
+  task automatic program_report_late(input int r);
+    int previous;
+    int total;
+    longint start;
+    string phase;
+    string detail;
+    previous = r - 1;
+    total = beat_base[r] - beat_base[previous];
+    case (write_point[r])
+      WRITE_IN_RECEPTION: begin
+        phase = "reception";
+        while (beats_taken[previous] <= 4 * report_vectors(previous) && !feed_stop)
+          core_wait(1);
+      end
+      WRITE_IN_ITERATIONS: begin
+        phase = "iterations";
+        while (beats_taken[previous] < total && !feed_stop)
+          core_wait(1);
+        core_wait(ITERATION_DELAY);
+      end
+      default: begin
+        // the sink stalls, so the output outlasts the writes
+        phase = "output";
+        while (first_word_cycle[previous] < 0 && !feed_stop)
+          core_wait(1);
+        south_hold_low = 1'b1;
+      end
+    endcase
+    if (feed_stop)
+      return;
+
+    start = cycle;
+    write_settings(r);
+    expect_reg(REG_CTRL, report_cold(r) ? 32'h3 : 32'h1, 32'hffffffff,
+               $sformatf("CTRL after the settings of report %0d", r));
+    case (write_point[r])
+      WRITE_IN_RECEPTION: begin
+        detail = $sformatf("%0d of its %0d beats taken", beats_taken[previous], total);
+        if (beats_taken[previous] >= total)
+          fail($sformatf("report %0d took its last beat before the settings of report %0d were written",
+                         previous, r));
+      end
+      WRITE_IN_ITERATIONS: begin
+        detail = $sformatf("last beat at cycle %0d", last_beat_cycle[previous]);
+        if (first_word_cycle[previous] >= 0)
+          fail($sformatf("report %0d started its output before the settings of report %0d were written",
+                         previous, r));
+      end
+      default: begin
+        detail = $sformatf("first word at cycle %0d", first_word_cycle[previous]);
+        if (last_word_cycle[previous] >= 0)
+          fail($sformatf("report %0d ended before the settings of report %0d were written", previous, r));
+        south_hold_low = 1'b0;
+      end
+    endcase
+    $display("settings of report %0d written in cycles %0d to %0d, in the %s of report %0d (%s)",
+             r, start, cycle, phase, previous, detail);
     settings_ready[r] = 1'b1;
   endtask
 
@@ -853,8 +935,10 @@ module evd_tb;
     for (int r = 1; r < case_reports && !feed_stop; r++) begin
       while (!first_taken[r - 1] && !feed_stop)
         core_wait(1);
-      if (!feed_stop)
+      if (!feed_stop && write_point[r] == WRITE_AFTER_FIRST)
         program_report(r);
+      else if (!feed_stop)
+        program_report_late(r);
     end
     writer_done = 1'b1;
   endtask
@@ -872,6 +956,7 @@ module evd_tb;
       settings_ready[r] = 1'b0;
       first_word_cycle[r] = -1;
       last_word_cycle[r] = -1;
+      beats_taken[r] = 0;
     end
     feed_stop = 1'b0;
     exp_report = 0;
@@ -1310,6 +1395,22 @@ module evd_tb;
     core_wait(2);
     expect_port_closed(60, "a beat was taken after the enable bit was cleared");
     expect_reg(REG_STATUS, 32'h5, 32'hffffffff, "STATUS after the enable bit was cleared");
+
+    test_late_settings();
+  endtask
+
+  // Settings written while a report runs, in its iterations, its output and
+  // its reception, each time S, N, K, the iteration limit and a cold start. The
+  // running report keeps what it latched with ce_first and the next report
+  // takes the new values, so both match the model. Each warm report after
+  // a cold one shows that the cold start was used up.
+  task automatic test_late_settings();
+    write_point[2] = WRITE_IN_ITERATIONS;
+    write_point[4] = WRITE_IN_OUTPUT;
+    write_point[6] = WRITE_IN_RECEPTION;
+    run_case("latching", 200000);
+    for (int r = 0; r < MAX_REPORTS; r++)
+      write_point[r] = WRITE_AFTER_FIRST;
   endtask
 
   // ce_* protocol errors and the enable bit in mid-traffic. Framing follows
@@ -1636,6 +1737,8 @@ module evd_tb;
       fault_beat[f] = -1;
     pause_beat = -1;
     gap_report = -1;
+    for (int r = 0; r < MAX_REPORTS; r++)
+      write_point[r] = WRITE_AFTER_FIRST;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
