@@ -9,40 +9,55 @@ north edge and leaves on its south edge, so the copies connect by abutment and
 need no routing between them. The north port of the top copy is left idle
 (``north_valid`` tied low), and the south port of the bottom copy feeds the
 report sink. What each port does is in the Oyapock-EVD interface document.
-These notes cover what the chip lead needs to place, time, power, reset and
-test the column.
+These notes give what the views don't say: how to place, clock, reset, power,
+route over and test the column.
 
 Hand-off views
 ==============
 
-The make target ``views`` builds the full set under ``build/views/`` from the
-final layout. Built files are not committed, so the views come from a build of
-the released checkout.
+The views are written from the routed block. The LEF abstract, the Liberty
+models and the pin order are committed under ``views/``, and every sign-off
+run checks that a rebuild from the checkout gives the same files (Liberty
+figures within 1% or 0.5 ps). The rest are build products.
 
-================================= =============================================
-view                              file
-================================= =============================================
-GDS                               ``evd.gds``
-LEF abstract                      ``evd.lef``
-Liberty at SS, TT and FF          ``evd_SS.lib``, ``evd_TT.lib``, ``evd_FF.lib``
-netlist                           ``evd.v``
-SPEF                              ``evd.spef``
-SDC                               ``evd.sdc`` (functional, without the driving
-                                  cell the models were written without), and
-                                  ``evd_func.sdc`` and ``evd_shift.sdc``
-pin order                         ``evd.pins``
-================================= =============================================
+=========================== ================================ ==================
+view                        file                             written by
+=========================== ================================ ==================
+LEF abstract                ``views/evd.lef``                ``make views``
+Liberty at SS, TT and FF    ``views/evd_SS.lib``,            ``make views``, one
+                            ``views/evd_TT.lib``,            session a corner
+                            ``views/evd_FF.lib``
+pin order                   ``views/evd.pins``               ``make views``
+GDS                         ``build/views/evd.gds``          ``make gds``,
+                                                             collected by
+                                                             ``make views``
+netlist                     ``build/views/evd.v``            ``make final``
+SPEF                        ``build/views/evd.spef``         ``make final``
+SDC                         ``build/views/evd.sdc``,         ``make views``
+                            ``evd_func.sdc``,
+                            ``evd_shift.sdc``
+=========================== ================================ ==================
 
-The LEF leaves every third M7 track open for the top. ``make check-models``
-holds each Liberty model to the routed block's own timing at its corner.
+``make views-commit`` copies the LEF, Liberty and pin-order files of a build
+into ``views/``. Each committed view starts with a line that names the make
+target that wrote it.
 
 The netlist is the routed one with the scan chains stitched, without fill and
-tap cells. The SDC files constrain the block alone. Their port budgets count
-from the mean clock arrival through a helper of the sign-off installation, so
-at the top the column is timed from the Liberty models and the SPEF, not from
-these files. The SRAM macros have a typical view only. Every port of the block
-lands on or leaves from a register, so no memory arc appears in the port timing
-of the models.
+tap cells. ``evd.sdc`` is the functional SDC without its driving cells, from
+which the models were written, since the model writer would count a driving
+cell into every arc. The SDC files constrain the block alone. Their port
+budgets count from the mean clock arrival through a helper of the sign-off
+installation, so at the top the column is timed from the Liberty models and
+the SPEF, not from these files.
+
+The SRAM macros have a typical view only, so the block's timing and the
+models rest on that view at every corner. Every port of the block lands on
+or leaves from a register, so no memory arc appears in the port timing of the
+models. The models' minimum pulse widths on ``core_clk`` and ``cfg_clk`` are
+the routed block's own, with the clock reconvergence pessimism correction
+that the model writer leaves out. ``make check-models`` holds every arc and
+check of each model to within 10 ps of the routed block's own timing at its
+corner.
 
 Placing the copies
 ==================
@@ -65,72 +80,33 @@ top of the logic band. The chain pins lie in the band east of the macro row,
 ordered from west to east as data bits 0 to 63, tag bits 0 to 7, last, valid
 and ready. Each south pin sits at exactly the x offset of its north twin, on
 the same layer and with the same width and depth. When two copies abut, the
-south pins of the upper copy therefore meet the north pins of the lower one.
-The upper copy's ``south_data[i]`` meets the lower copy's ``north_data[i]``,
-and the lower copy's ``north_ready`` meets the upper copy's ``south_ready``.
-The pin-order file and the LEF abstract give the offsets, so the twins can be
-checked before the column is built.
+upper copy's ``south_data[i]`` meets the lower copy's ``north_data[i]``, and
+the lower copy's ``north_ready`` meets the upper copy's ``south_ready``.
 
-Report chain across copies
-==========================
+Checking the column
+-------------------
 
-Every chain port lands on a register or leaves from one, so each copy adds two
-cycles to a passing word and no combinational path. A word from the top copy
-reaches the sink after the three copies below it have added their cycles.
-Copies insert their own packets only between packets from above, and after its
-own packet a copy lets a waiting packet from above go first, so no copy can
-starve the ones above it. Each packet carries its carrier index in every tag
-and its length in the header, so the sink can tell the copies apart and detect
-a cut packet.
+``make check-array`` builds the column from the committed views alone (the
+LEF abstract, the Liberty models at SS and FF and the pin order, with the
+kit's technology LEF). It never reads the block's netlist, DEF or database.
+Its report is ``build/array/array.rpt``, and its last line is ``ARRAY PASS``
+or ``ARRAY FAIL``.
 
-The block is closed with an external delay of 350 ps on every chain port in
-both directions, counted from its own mean ``core_clk`` arrival. Between two
-copies the path runs from the upper copy's clock pin through its south port
-register to its pin, and from the lower copy's north pin to its north port
-register. The two arcs are in the Liberty models. Their sum, plus the
-difference in ``core_clk`` arrival at the two copies and the setup
-uncertainty, must fit in one ``core_clk`` period. The port registers sit next
-to their pins, and the clock tree is built to keep them within 20 ps of the
-copy's mean arrival, so the arcs stay short. The README gives the arcs measured on the
-routed block.
+======= ======================================================================
+part    passes when
+======= ======================================================================
+pins    every south pin of a copy meets its north twin in the copy below (same
+        x, layer, width and depth, touching at the shared edge), the pin-order
+        file agrees with the LEF, no pin lies on the east edge, every M9
+        supply strap runs on into the copy below, and every reserved M7 track
+        is open over the whole column
+timing  every hop meets setup and hold at SS and at FF with no skew between
+        the copies, each corner in a session of its own
+route   the router takes one net along each reserved M7 track, from the
+        column's north edge to its south edge, with no violation
+======= ======================================================================
 
-Carrier index
-=============
-
-Each copy learns its carrier index from its ``CARRIER`` register, so the
-layout and netlist of all four copies are the same. Software writes the index
-(0 to 3 down the column, or any other mapping the modem uses) after every core
-reset of the copy, since the reset sets it to 0, and before the first beat of
-the next report. A report's words carry the index that was set when its first
-beat was taken, and abort words carry the index set at the time.
-
-Routing over the block
-======================
-
-The block routes its signals on M1 to M7. One M7 track in three is left to the
-top for the carrier buses that run along the column. These are every third
-track of the kit's M7 grid, starting with the third from the block's west edge,
-which puts them at x = 0.144 + 0.192 k um. Each carries a routing obstruction
-one wire wide over the full height of the block, so the block has no wire or
-via on it. The other M7 tracks hold the block's wires and its narrow M7 power
-straps.
-
-M8 and M9 carry the block's power grid and no signals, and the top routes no
-signal over the block on them. The supply pins ``VDD`` and ``VSS`` are the
-block's M9 straps, which run north-south over the full height. Copies placed at
-the same x line their M9 straps up, so the top's grid can feed the column along
-them.
-
-Power and IR drop
-=================
-
-The block is signed off for a static drop of at most 2% of the supply on each
-rail, measured from its M9 pins, with each 256x128 SRAM taken at 2.0 mW and the
-64x64 register file at 0.6 mW. Drops of the two levels add. The chip's grid,
-from its supply to the M9 pins of each copy, may therefore take only what the
-chip's own limit leaves after the block's measured drop, and the drop has to be
-checked at the pins of the copy that is farthest from the supply. The README
-gives the block's measured figure.
+The release record gives the check's figures.
 
 Clocks
 ======
@@ -140,12 +116,27 @@ block, on two-flop synchronizers, so the top declares them asynchronous and
 needs no constraint between them. ``cfg_clk`` may have any phase, and the
 copies may share one or have their own.
 
-``core_clk`` enters on the west edge. The block's tree is built for an
-insertion delay of at most 350 ps and a skew of at most 80 ps, and the Liberty
-models give the insertion that was reached. Because every chain port is timed
-from the copy's own mean arrival, the top delivers ``core_clk`` to the four
-clock pins with matched arrival. The port budgets of the block, as external
-delay on both inputs and outputs, are:
+Both clocks enter on the west edge, and each copy builds its own tree. Its
+latency from the clock pin, as the Liberty models give it for a 20 ps slew at
+the pin (rising edge, in ps), is:
+
+========== ===================== =====================
+corner     ``core_clk`` min, max ``cfg_clk`` min, max
+========== ===================== =====================
+SS         233.6, 317.3          48.0, 52.5
+TT         173.7, 248.2          37.2, 40.6
+FF         139.5, 209.5          30.6, 33.5
+========== ===================== =====================
+
+The maximum is at a memory clock pin. The chain's port registers are clocked
+within 20 ps of the copy's mean arrival, and every chain port is timed from
+that mean, so the top balances its tree to the four ``core_clk`` pins and
+delivers the clock to them with matched arrival. The array check gives the
+skew between neighbouring copies that the chain takes before a hop fails, at
+SS and at FF.
+
+The port budgets of the block, as external delay on both inputs and outputs,
+are:
 
 ================================ ============= ===============================
 interface                        clock         budget
@@ -157,13 +148,63 @@ interface                        clock         budget
 shift mode                       clock
 ================================ ============= ===============================
 
+Report chain across copies
+==========================
+
+Every chain port lands on a register or leaves from one, so each copy adds two
+cycles to a passing word and no combinational path. Between two copies the
+path runs from the upper copy's clock pin through its south port register to
+its pin, and from the lower copy's north pin to its north port register. The
+two arcs are in the Liberty models, and their sum, plus the difference in
+``core_clk`` arrival at the two copies and the setup uncertainty, must fit in
+one period.
+
+A word from the top copy reaches the sink after the three copies below it
+have added their cycles. Copies insert their own packets only between packets
+from above, and after its own packet a copy lets a waiting packet from above
+go first, so no copy can starve the ones above it. Each word carries an 8-bit
+tag with the carrier index in bits [7:5] and the word kind in bits [2:0]: 0
+header, 1 result, 2 vector and 7 abort. The header gives the packet's length
+in words (header included), S, K and the report's sequence number. A packet
+is the header, then for each subband its K result words and its 16 vector
+rows, and its last word carries ``last``.
+
+The sink may hold the bottom copy's ``south_ready`` low for as long as it
+needs, and the chain stalls without losing a word. A copy that holds a packet
+from above open with no word arriving for 512 cycles closes it with an abort
+word (kind 7, zero data, with ``last``), and a cycle with ``north_ready`` low
+restarts that count, so a stalled sink never makes a copy cut a packet. The
+sink's only duties are to keep taking words and to check the packets. The
+sink drops an open packet when an abort word arrives, and drops words up to
+the next header when a packet starts without one. The interface document gives the word formats
+and the order of packets in full.
+
+Carrier index
+=============
+
+Each copy learns its carrier index from its ``CARRIER`` register, so the
+layout and netlist of all four copies are the same. Software writes the index
+(0 to 3 down the column, or any other mapping the modem uses) after every core
+reset of the copy, since the reset sets it to 0, and before the first beat of
+the next report. A report's words carry the index that was set when its first
+beat was taken, and abort words carry the index set at the time.
+
 Resets
 ======
 
 Each copy has its own ``core_rst_n`` and ``cfg_rst_n``, and the top may share
-them or not. At power-up both are applied with both clocks running. After a
-core reset, software writes the settings and the carrier index of the copy
-again and then sets its enable bit.
+them or not. At power-up both are applied with both clocks running, for at
+least two cycles of each clock, and their order is free. Each domain runs again
+from the fifth edge of its clock after its reset input rises.
+
+The first access after reset is a register access. The register port takes a
+request from its first running ``cfg_clk`` edge, and a request that reaches
+the core side while the core is still in reset waits and is served at its
+first edge out of reset. Software then writes ``CARRIER``, the report settings
+and finally ``CTRL`` with the enable bit. ``ce_ready`` stays low until the
+enable bit is set, and the stager then waits for a beat with ``ce_first``. The
+chain's ``north_ready`` rises at the first ``core_clk`` edge out of reset, so
+the copy above can send from the edge after it.
 
 Reset one copy alone only while its ``STATUS`` register shows the chain idle,
 because a core reset drops the words held in the chain and cuts a packet that
@@ -176,16 +217,59 @@ cut a packet, the copy below closes it with an abort word after its time-out,
 and the sink drops the open packet.
 
 A reset of ``cfg_rst_n`` alone touches only the register port of that copy,
-and its reports go on.
+and its reports go on. It must be held for at least two ``cfg_clk`` cycles.
+
+Power and IR drop
+=================
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
+which run north-south over the full height, one of each net every 5.4 um
+with 1.0 um between them (49 straps a net). M8 straps below them carry no signals.
+Copies placed at the same x line their M9 straps up, so the top's straps and
+bumps can feed the column along them.
+
+The block is signed off for a static drop of at most 2% of the supply on each
+rail, with each 256x128 SRAM taken at 2.0 mW and the 64x64 register file at
+0.6 mW on top of their own Liberty power. That figure assumes that the top
+holds every M9 strap at the supply over its full length, as if fed along the
+whole strap, and it covers only the drop from the M9 pins down to the cells.
+Drops of the two levels add. The chip's grid, from its bumps to the M9 straps
+of every copy, takes whatever the chip's limit leaves after the block's
+measured drop. Where the top feeds the straps only at bump points, the drop
+along the M9 strap between two feed points is the top's to count, since the
+block's figure leaves it out. The README gives the block's measured drop and
+power, and the run record grid-2 compares them with the layout flow's own
+estimate, which is taken at SS without a workload and reads about four times
+higher.
+
+Routing over the block
+======================
+
+The block routes its signals on M1 to M7. One M7 track in three is left to the
+top for the carrier buses that run along the column. These are every third
+track of the kit's M7 grid, starting with the third from the block's west edge,
+which puts them at x = 0.144 + 0.192 k um (1,451 tracks). Each carries a
+routing obstruction one wire wide over the full height of the block, so the
+block has no wire or via on it, and the block keeps its wider M7 shapes
+0.072 um clear of them. The other M7 tracks hold the block's wires and its
+narrow M7 power straps, and are closed to the top by the LEF's obstructions.
+
+M8 and M9 carry the block's power grid and no signals, and the top routes no
+signal over the block on them. There is no other keep-out over the block: the
+top's routing on M1 to M6 and on the closed M7 tracks over the block is
+barred by the abstract.
 
 Scan
 ====
 
 Each copy has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 6 hold the ``core_clk`` flip-flops and are balanced, and chain 7 holds
-the ``cfg_clk`` flip-flops. In functional use ``scan_en`` and ``scan_mode`` are
-tied low. For shift both are high, both clocks run at 100 MHz, and
-``core_rst_n`` and ``cfg_rst_n`` are held high, because ``scan_mode`` bypasses
-the reset synchronizers. The top may string the copies' chains in series or
-drive them in parallel. The chain lengths come from the layout, and the README
-gives them.
+0 to 6 hold the ``core_clk`` flip-flops and are balanced at 1,898 or 1,899
+flops, and chain 7 holds the 85 ``cfg_clk`` flip-flops. The flops are
+``SDFHx1``, which has only an inverted output, so a bit is inverted once for
+every flop it passes, and the pattern generator has to know each chain's
+order (the layout writes it to ``build/layout/reports/scan_chains.txt``).
+
+In functional use ``scan_en`` and ``scan_mode`` are tied low. For shift both
+are high, both clocks run at 100 MHz, and ``core_rst_n`` and ``cfg_rst_n`` are
+held high, because ``scan_mode`` bypasses the reset synchronizers. The top may
+string the copies' chains in series or drive them in parallel.
