@@ -140,7 +140,9 @@ ci-layout:
 .PHONY: help
 help:
 	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | equiv"
-	@echo "     signoff-ci | early | layout-check | signoff | views | ci"
+	@echo "     signoff-ci | early | layout-check | signoff | views | views-commit | ci"
+	@echo "     own-checks | check-models | check-throughput | check-array"
 
 include scripts/checks.mk
 include tests/faults/faults.mk
+include scripts/array.mk

@@ -142,3 +142,10 @@ patch = "tests/faults/throughput_three_lanes.patch"
 command = "make check-throughput"
 says = "FAIL lone_iteration_cycles"
 release = true
+
+[[fault]]
+name = "array_pin_moved"
+build = "python3 tests/faults/array_pin_moved.py"
+command = "make check-array"
+says = "misses its twin"
+release = true
