@@ -223,6 +223,11 @@ if {[info exists ::env(EVD_VIEW_LEF)] && $::env(EVD_VIEW_LEF) ne ""} {
     } elseif {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> name]} {
       set in_layer [expr {$name eq [$layer getName]}]
       if {$in_layer} {
+        # The router would space a top wire from the obstruction as from a
+        # wide shape. Next to a reserved track the block has only wires of
+        # least width (the layout check holds wider ones 0.072 um away), so
+        # the obstruction takes that width for its spacing.
+        set line [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" [$layer getName] [expr {[$layer getWidth] / $dbu}]]
         lappend output $line {*}$rects
         incr replaced
         continue
