@@ -106,7 +106,26 @@ route   the router takes one net along each reserved M7 track, from the
         column's north edge to its south edge, with no violation
 ======= ======================================================================
 
-The release record gives the check's figures.
+All three hops give the same figures, since the copies are identical. On the
+views of release 1.0 the check reports (slack and skew in ps, the clock
+uncertainty counted):
+
+====== =========== ========== =========== ========== ============ ============
+corner words setup words hold ready setup ready hold lower copy   lower copy
+                                                     later by     earlier by
+====== =========== ========== =========== ========== ============ ============
+SS     314.6       235.5      347.5       276.9      235.5        276.9
+FF     605.6       119.3      642.0       135.8      119.3        135.8
+====== =========== ========== =========== ========== ============ ============
+
+A later clock at the lower copy of a hop costs hold on the words and setup on
+``ready``, and an earlier one costs setup on the words and hold on ``ready``.
+The column therefore takes up to 119 ps of ``core_clk`` skew between
+neighbouring copies in either direction, bounded by hold on the chain words at
+FF (``south_data[8]`` into ``north_data[8]``). For example, ``core_clk`` may
+reach copy 2 up to 119.3 ps after copy 1, or up to 135.8 ps before it. The
+carrier bus routed on all 1,451 reserved tracks over the four copies with no
+router violation.
 
 Clocks
 ======
@@ -117,23 +136,24 @@ needs no constraint between them. ``cfg_clk`` may have any phase, and the
 copies may share one or have their own.
 
 Both clocks enter on the west edge, and each copy builds its own tree. Its
-latency from the clock pin, as the Liberty models give it for a 20 ps slew at
-the pin (rising edge, in ps), is:
+latency from the clock pin is given below in ps, for a rising edge. The
+minimum and maximum are the Liberty models' clock tree paths at a 20 ps slew
+on the pin, and the mean is the routed block's mean arrival at its
+flip-flops, from ``make check-clocks``.
 
-========== ===================== =====================
-corner     ``core_clk`` min, max ``cfg_clk`` min, max
-========== ===================== =====================
-SS         233.6, 317.3          48.0, 52.5
-TT         173.7, 248.2          37.2, 40.6
-FF         139.5, 209.5          30.6, 33.5
-========== ===================== =====================
+========== ============================ =====================
+corner     ``core_clk`` min, mean, max  ``cfg_clk`` min, max
+========== ============================ =====================
+SS         233.6, 273.6, 317.3          48.0, 52.5
+TT         173.7, 203.2, 248.2          37.2, 40.6
+FF         139.5, 164.0, 209.5          30.6, 33.5
+========== ============================ =====================
 
 The maximum is at a memory clock pin. The chain's port registers are clocked
-within 20 ps of the copy's mean arrival, and every chain port is timed from
+within 12.1 ps of the copy's mean arrival, and every chain port is timed from
 that mean, so the top balances its tree to the four ``core_clk`` pins and
-delivers the clock to them with matched arrival. The array check gives the
-skew between neighbouring copies that the chain takes before a hop fails, at
-SS and at FF.
+delivers the clock to them with matched arrival. The array check above gives
+the skew between neighbouring copies that the chain takes before a hop fails.
 
 The port budgets of the block, as external delay on both inputs and outputs,
 are:
