@@ -13,8 +13,10 @@ the record written by a run of its own. Run ``record-1`` then ran
 release commit d862e15, which differs from 1246070 only in documents and
 ``runs/signoff.csv``, so make found every stage up to date, and run
 ``release-1.0`` ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10``.
-``make own-checks``, ``make check-models`` and ``make check-array`` ran on the
-same build, and the final DEF is byte-equal to that of run ``grid-2``.
+``make own-checks``, ``make check-models``, ``make check-throughput``,
+``make views`` and ``make check-array`` ran on the same build before and after
+the release run, and passed both times. The final DEF is byte-equal to that
+of run ``grid-2``.
 
 Sign-off
 ========

@@ -23,8 +23,9 @@ the flow to GDS and the views) at commit 1246070, and run `record-1` wrote
 `runs/signoff.csv` from it with SIGNOFF PASS. The clone then moved to commit
 d862e15, which changes no build input, and `make signoff
 SIGNOFF_FLAGS=--release` ran the sign-off command with its release bars on
-the same build. `make own-checks`, `make check-models` and `make check-array`
-ran on that build too.
+the same build. `make own-checks` (with the throughput check),
+`make check-models`, `make views` and `make check-array` then passed on that
+build.
 
 | target | limit | measured (release-1.0) | judged by |
 |---|---|---|---|
