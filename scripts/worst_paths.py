@@ -27,7 +27,7 @@ def read_paths(path):
     with open(path) as stream:
         for line in stream:
             if line.startswith("Startpoint:"):
-                current = {"start": line.split()[1], "parts": {}, "launch": 0.0}
+                current = {"start": line.split()[1], "parts": {}}
                 in_data = False
             elif current is None:
                 continue
@@ -35,8 +35,6 @@ def read_paths(path):
                 current["end"] = line.split()[1]
             elif line.startswith("Path Group:"):
                 current["group"] = line.split(":", 1)[1].strip()
-            elif line.startswith("Path Type:"):
-                current["type"] = line.split(":", 1)[1].strip()
             elif "data arrival time" in line:
                 current["done"] = "data"
             elif "slack (" in line:
