@@ -24,12 +24,12 @@ each part of Y to 2^-14, so |dY| <= sqrt(32) 2^-14 = 3.5e-4 against
 |Y| >= lambda_1 cos(theta): 6.9e-4 on the last estimate, and on the
 direction 6.9e-4 (1 + rho / cos(theta_2) + ...) <= 1.0e-3 with the
 contraction of earlier errors. The vectors are rounded to 2^-16 a part,
-8.6e-5 in norm. The inverse square root (table and one Newton step) is
-low by at most 3.6e-4 (exhaustive over every mantissa), and it scales
-both the last factor and the norm of the vector it was applied to.
+8.6e-5 in norm. The inverse square root is within 1.4e-6 of its exact
+value (``evd_model.py isqrt`` scans every mantissa), and it scales both
+the last factor and the norm of the vector it was applied to.
 
   direction:  rho^4 tan(theta_0) + 9.2e-4 + 1.0e-3 + 8.6e-5
-  eigenvalue: (rho^3 tan(theta_0))^2 + 6.9e-4 + 6.9e-4 + 2 * 3.6e-4 + 8.6e-5
+  eigenvalue: (rho^3 tan(theta_0))^2 + 6.9e-4 + 6.9e-4 + 2 * 1.4e-6 + 8.6e-5
 """
 
 import argparse
@@ -45,7 +45,7 @@ import evd_model as model  # noqa: E402
 ITERATIONS = 4
 COLUMNS = 4
 DIRECTION_ARITHMETIC = 9.2e-4 + 1.0e-3 + 8.6e-5
-VALUE_ARITHMETIC = 6.9e-4 + 6.9e-4 + 2 * 3.6e-4 + 8.6e-5
+VALUE_ARITHMETIC = 6.9e-4 + 6.9e-4 + 2 * 1.4e-6 + 8.6e-5
 
 
 def random_basis(rng, size):
@@ -97,7 +97,7 @@ def subspace_sine(a, b):
     return float(np.sqrt(max(0.0, 1 - min(cosines) ** 2)))
 
 
-def run_trial(samples, newton):
+def run_trial(samples, arithmetic):
     values, vectors = reference(samples)
     rho = values[1] / values[0]
     start = to_matrix(model.V0, 1)[:, 0]
@@ -107,7 +107,7 @@ def run_trial(samples, newton):
     tangent = np.sqrt(1 - cosine ** 2) / cosine
 
     settings = model.Settings(1, 16, COLUMNS, ITERATIONS, 0)
-    engine = model.Engine(newton=newton)
+    engine = model.Engine(arithmetic)
     result = engine.run_report(settings, [samples]).subbands[0]
     if result.exponent == 0 or result.degenerate[0]:
         return None
@@ -133,8 +133,8 @@ def main():
     parser = argparse.ArgumentParser(description="model accuracy against numpy")
     parser.add_argument("--trials", type=int, default=200, help="trials of each kind")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--no-newton", action="store_true",
-                        help="take the table value as the inverse square root (not the block's arithmetic)")
+    parser.add_argument("--seed-only", action="store_true",
+                        help="take the seed as the inverse square root (not the block's arithmetic)")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -145,7 +145,7 @@ def main():
     for kind, block in (("full", False), ("block", True)):
         rows = []
         while len(rows) < args.trials:
-            row = run_trial(make_trial(rng, block), not args.no_newton)
+            row = run_trial(make_trial(rng, block), model.SEED_ONLY if args.seed_only else model.RELEASE_1_1)
             if row is not None:
                 rows.append(row)
         for n, row in enumerate(rows):

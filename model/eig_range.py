@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Columns the block finds on rank-4 covariances as the weakest eigenvalue falls."""
+"""Columns the block finds and flags as the weakest eigenvalue falls, release 1.0 against 1.1."""
 
+import argparse
 import os
 import sys
 
@@ -19,9 +20,17 @@ COLUMNS = 4
 ITERATIONS = 4
 SINE_LIMIT = 0.1
 VALUE_LIMIT = 0.1
+STARTS = ("cold", "warm")
+RELEASES = (model.RELEASE_1_0, model.RELEASE_1_1)
 
-# Rank 3 in a rank-4 frame: column 3 has nothing to find
-CONTROL = (1.0, 10 ** (-1 / 3), 10 ** (-2 / 3), 0.0)
+# Controls: eigenvalues with nothing behind the last columns
+RANK_3 = (1.0, 10 ** (-1 / 3), 10 ** (-2 / 3), 0.0)
+RANK_2 = (1.0, 1 / 300, 0.0, 0.0)
+RANK_1 = (1.0, 0.0, 0.0, 0.0)
+
+# Targets
+WEAKEST_FOUND = {100: 48, 300: 45}
+CONVERGENCE_TOLERANCE = 4
 
 
 def spectrum(ratio):
@@ -50,38 +59,76 @@ def reference(samples):
     return values[::-1], vectors[:, ::-1]
 
 
-def measure(result, values, vectors):
-    """(found, sine, eigenvalue error) of each column; a zero column scores 1 and 1."""
-    if result.saturated:
-        raise RuntimeError("a subband saturated, so PEAK is too high for this table")
-    scale = 2.0 ** (result.exponent - 33)
-    scores = []
-    for k in range(COLUMNS):
-        column = np.array([complex(*result.vectors[j][k]) for j in range(model.PORTS)]) / 32768
-        norm = np.linalg.norm(column)
-        if result.degenerate[k] or norm == 0:
-            scores.append((False, 1.0, 1.0))
-            continue
-        cosine = min(1.0, abs(np.vdot(vectors[:, k], column)) / norm)
-        sine = float(np.sqrt(1 - cosine ** 2))
-        exact = values[k]
-        error = abs(result.eigenvalues[k] * scale - exact) / exact if exact > 0 else float("inf")
-        scores.append((sine <= SINE_LIMIT and error <= VALUE_LIMIT, sine, error))
-    return scores, result.degenerate[:COLUMNS]
+class Outcome:
+    """One subband's columns: found, flagged, sine and eigenvalue error, and its iterations."""
+
+    def __init__(self, result, values, vectors, columns):
+        if result.saturated:
+            raise RuntimeError("a subband saturated, so PEAK is too high for this table")
+        scale = 2.0 ** (result.exponent - 33)
+        self.iterations = result.iterations
+        self.flagged = list(result.degenerate[:columns])
+        self.found = []
+        self.errors = []
+        for k in range(columns):
+            column = np.array([complex(*result.vectors[j][k]) for j in range(model.PORTS)]) / 32768
+            norm = np.linalg.norm(column)
+            if result.degenerate[k] or norm == 0:
+                self.found.append(False)
+                self.errors.append(None)
+                continue
+            cosine = min(1.0, abs(np.vdot(vectors[:, k], column)) / norm)
+            sine = float(np.sqrt(1 - cosine ** 2))
+            exact = values[k]
+            error = abs(result.eigenvalues[k] * scale - exact) / exact if exact > 1e-9 else float("inf")
+            self.found.append(sine <= SINE_LIMIT and error <= VALUE_LIMIT)
+            self.errors.append((sine, error))
 
 
-def run_draw(samples):
+def run_draw(samples, arithmetic, columns=COLUMNS, iterations=ITERATIONS, tolerance=0):
     """Cold start on the first report after reset, warm start on a second one."""
     values, vectors = reference(samples)
-    engine = model.Engine()
-    settings = model.Settings(1, VECTORS, COLUMNS, ITERATIONS, 0)
+    engine = model.Engine(arithmetic)
+    settings = model.Settings(1, VECTORS, columns, iterations, tolerance)
     outcome = {}
-    for start in ("cold", "warm"):
+    for start in STARTS:
         report = engine.run_report(settings, [samples])
         if report.cold != (start == "cold"):
             raise RuntimeError("report did not start %s" % start)
-        outcome[start] = measure(report.subbands[0], values, vectors)
+        outcome[start] = Outcome(report.subbands[0], values, vectors, columns)
     return outcome
+
+
+class Row:
+    """Counts over the draws of one setting, for one release and start."""
+
+    def __init__(self, outcomes, columns):
+        self.found = [sum(o.found[k] for o in outcomes) for k in range(columns)]
+        self.flagged = [sum(o.flagged[k] for o in outcomes) for k in range(columns)]
+        self.neither = [len(outcomes) - f - d for f, d in zip(self.found, self.flagged)]
+        self.iterations = sum(o.iterations for o in outcomes) / len(outcomes)
+        self.medians = []
+        for k in range(columns):
+            errors = [o.errors[k] for o in outcomes if o.found[k]]
+            if errors:
+                self.medians.append("%.1e, %.1e" % (np.median([e[0] for e in errors]),
+                                                    np.median([e[1] for e in errors])))
+            else:
+                self.medians.append("none")
+
+    def counts(self):
+        return ["%d (%d)" % (f, d) if d else "%d" % f for f, d in zip(self.found, self.flagged)]
+
+
+def study(samples_list, columns=COLUMNS, iterations=ITERATIONS, tolerance=0):
+    """{release name: {start: Row}} over the same draws."""
+    rows = {}
+    for arithmetic in RELEASES:
+        outcomes = [run_draw(samples, arithmetic, columns, iterations, tolerance)
+                    for samples in samples_list]
+        rows[arithmetic.name] = {start: Row([o[start] for o in outcomes], columns)
+                                 for start in STARTS}
+    return rows
 
 
 def simple_table(header, rows):
@@ -93,57 +140,124 @@ def simple_table(header, rows):
     return "\n".join(lines)
 
 
-def summarize(draws, start):
-    counts = []
-    medians = []
-    for k in range(COLUMNS):
-        scores = [draw[start][0][k] for draw in draws]
-        degenerate = sum(draw[start][1][k] for draw in draws)
-        found = [score for score in scores if score[0]]
-        counts.append("%d (%d)" % (len(found), degenerate) if degenerate else "%d" % len(found))
-        if found:
-            medians.append("%.1e, %.1e" % (np.median([s[1] for s in found]),
-                                          np.median([s[2] for s in found])))
-        else:
-            medians.append("none")
-    return counts, medians
+class Judge:
+    """Collects the misses of the release 1.1 targets."""
+
+    def __init__(self):
+        self.misses = []
+
+    def at_least(self, what, got, bound):
+        if got < bound:
+            self.misses.append("%s: %s, target at least %s" % (what, got, bound))
+
+    def at_most(self, what, got, bound):
+        if got > bound:
+            self.misses.append("%s: %s, target at most %s" % (what, got, bound))
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--draws", type=int, default=DRAWS, help="draws a row (targets need 50)")
+    args = parser.parse_args()
+    draws = args.draws
+
     rng = np.random.default_rng(SEED)
-    column_names = ["column %d" % k for k in range(COLUMNS)]
+    judge = Judge()
+    old, new = (arithmetic.name for arithmetic in RELEASES)
+
+    # Rank 4, geometric eigenvalues
     found_rows = []
     error_rows = []
     for ratio in RATIOS:
         values = spectrum(ratio)
-        draws = [run_draw(channel(rng, values)) for _ in range(DRAWS)]
+        rows = study([channel(rng, values) for _ in range(draws)])
         label = "1/%d" % ratio
-        for start in ("cold", "warm"):
-            counts, medians = summarize(draws, start)
-            found_rows.append([label, ", ".join("%.3g" % v for v in values), start] + counts)
-            error_rows.append([label, start] + medians)
+        for start in STARTS:
+            for name in (old, new):
+                row = rows[name][start]
+                found_rows.append([label, start, name] + row.counts()
+                                  + [" ".join("%d" % n for n in row.neither)])
+                error_rows.append([label, start, name] + row.medians)
+            before, after = rows[old][start], rows[new][start]
+            where = "%s %s" % (label, start)
+            if ratio in WEAKEST_FOUND:
+                judge.at_least("%s weakest column found" % where, after.found[-1],
+                               WEAKEST_FOUND[ratio] * draws // DRAWS)
+            if ratio in (10, 30):
+                for k in range(COLUMNS):
+                    judge.at_least("%s column %d found" % (where, k), after.found[k], before.found[k])
+            for k in range(COLUMNS):
+                judge.at_most("%s column %d neither found nor flagged" % (where, k),
+                              after.neither[k], before.neither[k])
+    values_text = {ratio: ", ".join("%.3g" % v for v in spectrum(ratio)) for ratio in RATIOS}
 
-    control = [run_draw(channel(rng, CONTROL)) for _ in range(DRAWS)]
-    control_found = sum(draw[start][0][COLUMNS - 1][0]
-                        for draw in control for start in ("cold", "warm"))
+    # Controls
+    control_rows = []
+    iteration_rows = []
 
-    print("Columns found in %d draws (degenerate in parentheses), seed %d" % (DRAWS, SEED))
+    def control(label, values, columns, limits, tolerances):
+        samples = [channel(rng, values) for _ in range(draws)]
+        empty = [k for k in range(columns) if values[k] == 0]
+        for limit in limits:
+            for tolerance in tolerances:
+                rows = study(samples, columns, limit, tolerance)
+                for start in STARTS:
+                    cells = []
+                    for name in (old, new):
+                        row = rows[name][start]
+                        cells.append(" ".join("%d" % row.flagged[k] for k in empty))
+                        where = "%s K %d limit %d p %d %s release %s" % (label, columns, limit,
+                                                                         tolerance, start, name)
+                        if name == new:
+                            for k in empty:
+                                judge.at_least("%s column %d flagged" % (where, k), row.flagged[k], draws)
+                    control_rows.append([label, "%d" % columns, "%d" % limit, "%d" % tolerance, start]
+                                        + cells)
+                    if tolerance == CONVERGENCE_TOLERANCE and limit == ITERATIONS:
+                        before, after = rows[old][start].iterations, rows[new][start].iterations
+                        iteration_rows.append([label, "%d" % columns, start,
+                                               "%.2f" % before, "%.2f" % after])
+                        judge.at_most("%s K %d p %d %s mean iterations" % (label, columns, tolerance, start),
+                                      round(after, 2), round(before, 2))
+
+    control("rank 3", RANK_3, COLUMNS, (1, 2, 4), (0, CONVERGENCE_TOLERANCE))
+    control("rank 2", RANK_2, COLUMNS, (ITERATIONS,), (0, CONVERGENCE_TOLERANCE))
+    control("rank 1", RANK_1, 2, (ITERATIONS,), (0, CONVERGENCE_TOLERANCE))
+    control("rank 1", RANK_1, COLUMNS, (ITERATIONS,), (0, CONVERGENCE_TOLERANCE))
+
+    print("Columns found in %d draws (flagged degenerate in parentheses), seed %d, K %d, "
+          "%d iterations, p 0" % (draws, SEED, COLUMNS, ITERATIONS))
     print()
-    print(simple_table(["weakest", "eigenvalues", "start"] + column_names, found_rows))
+    for ratio in RATIOS:
+        print("1/%d: eigenvalues %s" % (ratio, values_text[ratio]))
+    print()
+    print(simple_table(["weakest", "start", "release"] + ["column %d" % k for k in range(COLUMNS)]
+                       + ["neither"], found_rows))
     print()
     print("Median sine of the angle and relative eigenvalue error of the found columns")
     print()
-    print(simple_table(["weakest", "start"] + column_names, error_rows))
+    print(simple_table(["weakest", "start", "release"] + ["column %d" % k for k in range(COLUMNS)],
+                       error_rows))
+    print()
+    print("Controls: draws in which each column with no eigenvalue behind it is flagged degenerate")
+    print()
+    print(simple_table(["control", "K", "limit", "p", "start", "release " + old, "release " + new],
+                       control_rows))
+    print()
+    print("Mean iterations at p %d with a limit of %d" % (CONVERGENCE_TOLERANCE, ITERATIONS))
+    print()
+    print(simple_table(["control", "K", "start", "release " + old, "release " + new], iteration_rows))
     print()
     print("found: not degenerate, sine <= %g, eigenvalue error <= %g" % (SINE_LIMIT, VALUE_LIMIT))
-
-    counts, _ = summarize(control, "cold")
-    warm_counts, _ = summarize(control, "warm")
-    print("control, eigenvalues %s: column %d found %s cold, %s warm"
-          % (", ".join("%.3g" % v for v in CONTROL), COLUMNS - 1, counts[-1], warm_counts[-1]))
-    if control_found:
-        print("FAIL: a column with no eigenvalue behind it was counted as found")
+    for miss in judge.misses:
+        print("MISS " + miss)
+    if draws != DRAWS:
+        print("RANGE NOT JUDGED: %d draws a row, the targets need %d" % (draws, DRAWS))
         return 1
+    if judge.misses:
+        print("RANGE FAIL: %d targets missed" % len(judge.misses))
+        return 1
+    print("RANGE PASS")
     return 0
 
 

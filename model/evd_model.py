@@ -75,8 +75,8 @@ def cadd(a, b):
 
 # Inverse square root
 
-def isqrt_table():
-    """T[t] = round(65536 / sqrt((2t + 1) / 64)) for t = 16..63, found in integers."""
+def newton_table():
+    """Release 1.0 seeds: T[t] = round(65536 / sqrt((2t + 1) / 64)) for t = 16..63."""
     table = [0] * 64
     for t in range(16, 64):
         n = 2 * t + 1
@@ -89,38 +89,93 @@ def isqrt_table():
     return table
 
 
-ISQRT_TABLE = isqrt_table()
+def seed_table():
+    """S[t] = round(2^15 / sqrt(2t + 1)) for t = 64..255, found in integers."""
+    table = [0] * 256
+    for t in range(64, 256):
+        n = 2 * t + 1
+        y = int(32768 / n ** 0.5)
+        while n * (2 * y + 1) ** 2 <= 1 << 32:
+            y += 1
+        while n * (2 * y - 1) ** 2 > 1 << 32:
+            y -= 1
+        table[t] = y
+    return table
 
 
-def isqrt(x, newton=True):
-    """Return (y1, h) with 1/sqrt(x * 2^-22) close to y1 * 2^(h - 16).
+NEWTON_TABLE = newton_table()
+Y1_FRACTION = 19
+SEED_TABLE = seed_table()
 
-    newton=False returns the table value, only for the accuracy check.
-    """
+
+def normalize(x):
+    """Even shift 2h that brings x to m with bitlen(m) 22 or 23."""
     assert 1 <= x < (1 << 23)
     e = (23 - bitlen(x)) & ~1
-    h = e // 2
-    m = x << e
-    t = m >> 17
-    y0 = ISQRT_TABLE[t]
-    if not newton:
-        return y0, h
+    return x << e, e // 2
+
+
+def isqrt(x, refine=True):
+    """Return (y1, h) with 1/sqrt(x * 2^-22) close to y1 * 2^(h - Y1_FRACTION).
+
+    A 192-entry seed and one third-order step. refine=False returns the seed,
+    only for the accuracy check.
+    """
+    m, h = normalize(x)
+    y0 = SEED_TABLE[m >> 15]
+    if not refine:
+        return y0 << (Y1_FRACTION - 11), h
+    d = rne((1 << 44) - m * y0 * y0, 14)
+    p = y0 * d
+    q = rne(d * d, 30)
+    r = 6 * d + 5 * q
+    s = rne((p >> 16) * (r >> 10), 8)
+    return rne((y0 << 31) + p + 2 * s, 42 - Y1_FRACTION), h
+
+
+def isqrt_newton(x):
+    """Release 1.0: seed and one Newton step, 1/sqrt(x * 2^-22) close to y1 * 2^(h - 16)."""
+    m, h = normalize(x)
+    y0 = NEWTON_TABLE[m >> 17]
     a = rne(y0 * y0, 16)
     b = rne(m * a, 22)
     c = 3 * (1 << 16) - b
-    y1 = rne(y0 * c, 17)
-    return y1, h
+    return rne(y0 * c, 17), h
+
+
+class Arithmetic:
+    """Inverse square root, its fraction bits and the degenerate floor of the factor."""
+
+    def __init__(self, name, inverse_sqrt, fraction, relative_floor):
+        self.name = name
+        self.inverse_sqrt = inverse_sqrt
+        self.fraction = fraction
+        self.relative_floor = relative_floor
+
+    def degenerate(self, pivot, diagonal, largest):
+        if self.relative_floor:
+            return diagonal == 0 or pivot <= diagonal >> 10
+        return pivot <= largest >> FLOOR_SHIFT
+
+
+FLOOR_SHIFT = 19
+
+RELEASE_1_1 = Arithmetic("1.1", isqrt, Y1_FRACTION, False)
+RELEASE_1_0 = Arithmetic("1.0", isqrt_newton, 16, True)
+SEED_ONLY = Arithmetic("seed", lambda x: isqrt(x, refine=False), Y1_FRACTION, False)
 
 
 # Gram-Schmidt step
 
-def gram_schmidt(y, columns, newton=True, trace=None):
+def gram_schmidt(y, columns, arithmetic=RELEASE_1_1, trace=None):
     """Orthonormalize the product Y (16 rows of K pairs, Q3.13).
 
     Returns the new vector rows (16 rows of four Q1.15 pairs, zero at and
     beyond K and in degenerate columns), the eigenvalue estimates L and the
     degenerate flags, four of each.
     """
+    fraction = arithmetic.fraction
+
     # Gram matrix, exact
     gram = [[(0, 0)] * columns for _ in range(columns)]
     for a in range(columns):
@@ -137,6 +192,7 @@ def gram_schmidt(y, columns, newton=True, trace=None):
     shift = min(shift, 14)
     gram_n = [[narrow_pair(gram[a][b], shift, 24) if b >= a else None
                for b in range(columns)] for a in range(columns)]
+    largest_n = max(gram_n[a][a][0] for a in range(columns))
     y_shift = 11 - shift // 2
     y_n = [[(y[i][a][0] << y_shift, y[i][a][1] << y_shift)
             for a in range(columns)] for i in range(PORTS)]
@@ -153,12 +209,12 @@ def gram_schmidt(y, columns, newton=True, trace=None):
             energy += factor[m][k][0] ** 2 + factor[m][k][1] ** 2
         d = rne((diagonal << 22) - energy, 22)
         pivots[k] = d
-        if diagonal == 0 or d <= diagonal >> 10:
+        if arithmetic.degenerate(d, diagonal, largest_n):
             degenerate[k] = True
             continue
-        y1, h = isqrt(d, newton)
+        y1, h = arithmetic.inverse_sqrt(d)
         inverse[k] = (y1, h)
-        factor[k][k] = (rne((d * y1) << h, 16), 0)
+        factor[k][k] = (rne((d * y1) << h, fraction), 0)
         for j in range(k + 1, columns):
             g = gram_n[k][j]
             acc = (g[0] << 22, g[1] << 22)
@@ -166,7 +222,7 @@ def gram_schmidt(y, columns, newton=True, trace=None):
                 p = cmul_conj(factor[m][k], factor[m][j])
                 acc = (acc[0] - p[0], acc[1] - p[1])
             s = (rne(acc[0], 22), rne(acc[1], 22))
-            factor[k][j] = narrow_pair(((s[0] * y1) << h, (s[1] * y1) << h), 16, 24)
+            factor[k][j] = narrow_pair(((s[0] * y1) << h, (s[1] * y1) << h), fraction, 24)
 
     # Column-scaled inverse, W[j][j] = 1.0 = 2^16
     unit = 1 << 16
@@ -183,7 +239,8 @@ def gram_schmidt(y, columns, newton=True, trace=None):
                 acc = cadd(acc, cmul(factor[m][t], scaled_inverse[t][j]))
             s = (rne(acc[0], 22), rne(acc[1], 22))
             y1, h = inverse[m]
-            scaled_inverse[m][j] = narrow_pair((-((s[0] * y1) << h), -((s[1] * y1) << h)), 16, 24)
+            scaled_inverse[m][j] = narrow_pair((-((s[0] * y1) << h), -((s[1] * y1) << h)),
+                                               fraction, 24)
 
     # Orthonormal vectors
     vectors = [[(0, 0)] * MAX_COLUMNS for _ in range(PORTS)]
@@ -196,7 +253,7 @@ def gram_schmidt(y, columns, newton=True, trace=None):
                 acc = cadd(acc, cmul(y_n[i][m], scaled_inverse[m][j]))
             t = (rne(acc[0], 16), rne(acc[1], 16))
             y1, h = inverse[j]
-            vectors[i][j] = narrow_pair(((t[0] * y1) << h, (t[1] * y1) << h), 23, 16)
+            vectors[i][j] = narrow_pair(((t[0] * y1) << h, (t[1] * y1) << h), fraction + 7, 16)
 
     eigenvalues = [0] * MAX_COLUMNS
     flags = [False] * MAX_COLUMNS
@@ -206,7 +263,7 @@ def gram_schmidt(y, columns, newton=True, trace=None):
             eigenvalues[k] = factor[k][k][0] << (shift // 2)
 
     if trace is not None:
-        trace.update(gram=gram, shift=shift, gram_n=gram_n, pivots=pivots,
+        trace.update(gram=gram, shift=shift, gram_n=gram_n, largest=largest_n, pivots=pivots,
                      inverse=inverse, factor=factor, scaled_inverse=scaled_inverse)
     return vectors, eigenvalues, flags
 
@@ -335,7 +392,7 @@ def converged(eigenvalue, previous, degenerate, tolerance):
     return abs(eigenvalue - previous) < eigenvalue >> tolerance
 
 
-def run_subband(channel, start, settings, newton=True):
+def run_subband(channel, start, settings, arithmetic=RELEASE_1_1):
     flag = Flag()
     cov = covariance(channel, flag)
     exp = exponent(cov)
@@ -346,7 +403,7 @@ def run_subband(channel, start, settings, newton=True):
     previous = [0] * MAX_COLUMNS
     for iteration in range(1, settings.iterations + 1):
         y = product(scaled, vectors, columns, flag)
-        result, eigenvalues, degenerate = gram_schmidt(y, columns, newton)
+        result, eigenvalues, degenerate = gram_schmidt(y, columns, arithmetic)
         done = all(converged(eigenvalues[k], previous[k], degenerate[k], settings.tolerance)
                    for k in range(columns))
         previous = eigenvalues
@@ -359,8 +416,8 @@ def run_subband(channel, start, settings, newton=True):
 class Engine:
     """Block state that lives across the reports of one run, until a core reset."""
 
-    def __init__(self, newton=True):
-        self.newton = newton
+    def __init__(self, arithmetic=RELEASE_1_1):
+        self.arithmetic = arithmetic
         self.reset()
 
     def reset(self):
@@ -386,7 +443,7 @@ class Engine:
                 start = restart_degenerate(self.stored[s], self.stored_degenerate[s])
             else:
                 start = V0
-            result = run_subband(channels[s], start, settings, self.newton)
+            result = run_subband(channels[s], start, settings, self.arithmetic)
             self.stored[s] = result.vectors
             self.stored_degenerate[s] = result.degenerate
             self.valid[s] = True
@@ -512,8 +569,8 @@ def read_case(prefix):
     return reports
 
 
-def run_case(reports, newton=True):
-    engine = Engine(newton)
+def run_case(reports, arithmetic=RELEASE_1_1):
+    engine = Engine(arithmetic)
     return [engine.run_report(settings, channels) for settings, channels in reports]
 
 
@@ -577,14 +634,29 @@ def command_gs(args):
     print("%032x" % sum(eigenvalues[k] << (32 * k) for k in range(MAX_COLUMNS)))
     print("%x" % sum(int(degenerate[k]) << k for k in range(MAX_COLUMNS)))
     if args.verbose:
-        for key in ("shift", "gram", "gram_n", "pivots", "inverse", "factor", "scaled_inverse"):
+        for key in ("shift", "gram", "gram_n", "largest", "pivots", "inverse", "factor", "scaled_inverse"):
             print("// %s %s" % (key, trace[key]), file=sys.stderr)
     return 0
 
 
 def command_table(args):
-    for t in range(16, 64):
-        print("%2d %05x" % (t, ISQRT_TABLE[t]))
+    for t in range(64, 256):
+        print("%3d %03x" % (t, SEED_TABLE[t]))
+    return 0
+
+
+def command_isqrt(args):
+    """Largest distance of y1 from 2^19 / sqrt(m * 2^-22) over every normalized m."""
+    worst = (0.0, 0)
+    misrounded = 0
+    for m in range(1 << 21, 1 << 23):
+        y1, _ = isqrt(m)
+        error = abs(y1 - (1 << 30) / m ** 0.5)
+        misrounded += error > 0.5
+        worst = max(worst, (error, m))
+    print("inverse square root: %d mantissas, largest error %.5f LSB (relative %.2e) at m = %d, "
+          "%d not the nearest integer" % ((1 << 23) - (1 << 21), worst[0], worst[0] / 370728, worst[1],
+                                         misrounded))
     return 0
 
 
@@ -606,6 +678,9 @@ def main(argv=None):
 
     table = commands.add_parser("table", help="print the inverse square root table")
     table.set_defaults(handler=command_table)
+
+    scan = commands.add_parser("isqrt", help="scan every mantissa of the inverse square root")
+    scan.set_defaults(handler=command_isqrt)
 
     args = parser.parse_args(argv)
     return args.handler(args)
