@@ -104,6 +104,13 @@ says = "north_ready is unknown"
 release = true
 
 [[fault]]
+name = "reset_x_open_out"
+patch = "tests/faults/chain_open_no_reset.patch"
+command = "make check-reset-x"
+says = "south_valid is unknown"
+release = true
+
+[[fault]]
 name = "scan_swapped_inputs"
 build = "python3 tests/faults/swap_scan_inputs.py"
 command = "make check-scan"

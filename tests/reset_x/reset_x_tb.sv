@@ -192,7 +192,7 @@ module reset_x_tb;
     cfg_access(1'b0, addr, '0, rdata);
   endtask
 
-  // Both are called on a falling edge of core_clk and return on one
+  // These are called on a falling edge of core_clk and return on one
   task automatic send_beat(input logic [127:0] data, input bit first, input bit last);
     int cycles = 0;
     ce_data = data;
@@ -227,6 +227,14 @@ module reset_x_tb;
     north_valid = 1'b0;
   endtask
 
+  task automatic send_subband();
+    logic [127:0] beat;
+    for (int index = 0; index < 4; index++) begin
+      beat = {4{16'h1000 + 16'(index * 347), 16'h0800 - 16'(index * 211)}};
+      send_beat(beat, index == 0, index == 3);
+    end
+  endtask
+
   task automatic wait_packets(input int count);
     int cycles = 0;
     while (south_packets < count) begin
@@ -240,7 +248,6 @@ module reset_x_tb;
 
   // Sequence
   logic [31:0] value;
-  logic [127:0] beat;
 
   initial begin
     $timeformat(-9, 1, " ns", 10);
@@ -272,7 +279,16 @@ module reset_x_tb;
       faults++;
     end
 
-    // One short report, with a north packet passing through
+    // The chain's packet flags reach no port until the block merges its own
+    // report, and the first north packet gives them known values. So we read
+    // the idle bit and let a whole report go out before any north word, and a
+    // flag without reset shows up as an unknown status bit or south_valid.
+    cfg_read_reg(REG_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      $display("RESET_X FAIL: chain not idle after reset, STATUS reads %h", value);
+      faults++;
+    end
+
     cfg_write_reg(REG_SUBBANDS, 32'd1);
     cfg_write_reg(REG_VECTORS, 32'd1);
     cfg_write_reg(REG_COLUMNS, 32'd2);
@@ -280,16 +296,22 @@ module reset_x_tb;
     cfg_write_reg(REG_CTRL, 32'd1);
 
     @(negedge core_clk);
-    for (int index = 0; index < 4; index++) begin
-      beat = {4{16'h1000 + 16'(index * 347), 16'h0800 - 16'(index * 211)}};
-      send_beat(beat, index == 0, index == 3);
+    send_subband();
+    wait_packets(1);
+    if (south_words != REPORT_WORDS) begin
+      $display("RESET_X FAIL: %0d south words in the first report, expected %0d", south_words, REPORT_WORDS);
+      faults++;
     end
+
+    // A second report, with a north packet passing through
+    @(negedge core_clk);
+    send_subband();
     for (int index = 0; index < NORTH_WORDS; index++) begin
       send_north(64'h0123_4567_89ab_cdef ^ 64'(index), 8'h61, index == NORTH_WORDS - 1);
     end
-    wait_packets(2);
-    if (south_words != REPORT_WORDS + NORTH_WORDS) begin
-      $display("RESET_X FAIL: %0d south words, expected %0d", south_words, REPORT_WORDS + NORTH_WORDS);
+    wait_packets(3);
+    if (south_words != 2 * REPORT_WORDS + NORTH_WORDS) begin
+      $display("RESET_X FAIL: %0d south words, expected %0d", south_words, 2 * REPORT_WORDS + NORTH_WORDS);
       faults++;
     end
     repeat (10) @(negedge core_clk);
