@@ -39,7 +39,7 @@ module evd_gs (
   logic               q_slot;
   logic [2:0]         sg_half;
   logic [5:0][47:0]   w_pair;
-  logic [3:0][16:0]   y1;
+  logic [3:0][19:0]   y1;
   logic [3:0][3:0]    h;
 
   evd_gs_gram u_gram (

@@ -4,7 +4,9 @@
 // fixed program of 33 issues drives one complex multiply-accumulate: Cholesky
 // sums, W sums and the scalings by y1 * 2^h, with the four inverse square roots
 // in their own pipeline. The program is the same for every K, since columns at or
-// beyond K come in as zero and fall out as degenerate.
+// beyond K come in as zero and fall out as degenerate. A column is degenerate when
+// its pivot is at most the largest diagonal / 2^19, so column 0's flag waits for
+// the last diagonal.
 
 module evd_gs_factor (
   input  logic                     clk,
@@ -22,7 +24,7 @@ module evd_gs_factor (
   output logic                     q_slot,
   output logic [2:0]               sg_half,
   output logic [5:0][47:0]         w_pair,
-  output logic [3:0][16:0]         y1,
+  output logic [3:0][19:0]         y1,
   output logic [3:0][3:0]          h,
   input  logic                     q_finished,
   output logic [127:0]             lambda,
@@ -48,10 +50,11 @@ module evd_gs_factor (
   localparam logic [3:0] W23 = 4'd15;
   localparam logic [3:0] NONE = 4'd0;
 
-  localparam logic [5:0] Q_START_STEP = 6'd50;
-  localparam logic [5:0] LAST_STEP = 6'd54;
+  localparam logic [5:0] Q_START_STEP = 6'd56;
+  localparam logic [5:0] LAST_STEP = 6'd60;
+  localparam int FLOOR_SHIFT = 19;
 
-  // SCALE: dest = rne(dest * y1[column] * 2^h[column], 16), negated for W
+  // SCALE: dest = rne(dest * y1[column] * 2^h[column], 19), negated for W
   // CHOLESKY: dest = rne(dest * 2^22 - sum of conj(a) * b, 22)
   // INVERSE: dest = rne(U(dest) * 2^16 + sum of a * b, 22), an inverse entry before its scaling
   typedef enum logic [1:0] {
@@ -161,7 +164,9 @@ module evd_gs_factor (
   logic signed [24:0] post_im;
   logic               post_write;
   logic               post_pivot;
-  logic signed [24:0] pivot_gram;
+  logic signed [23:0] largest;
+  logic [4:0]         pivot_floor;
+  logic               floor_ready;
   logic               pivot_degenerate;
 
   // inverse square root
@@ -170,9 +175,12 @@ module evd_gs_factor (
   logic [1:0]  root_column;
   logic        root_degenerate;
   logic        root_valid;
-  logic [16:0] root_y1;
+  logic [19:0] root_y1;
   logic [3:0]  root_h;
   logic [1:0]  root_y1_column;
+  logic        root_masked;
+  logic [19:0] root_y1_kept;
+  logic [3:0]  root_h_kept;
 
   logic operand_clk;
   logic partial_clk;
@@ -218,39 +226,39 @@ module evd_gs_factor (
   // the program, at most one issue a step, from a list schedule of the K = 4 case
   function automatic instruction_t issue_at(input logic [5:0] at);
     case (at)
-      6'd7:   return '{OP_SCALE,    1'b1, 1'b1, U01,  NONE, U01, 2'd0};
-      6'd8:   return '{OP_SCALE,    1'b1, 1'b1, U02,  NONE, U02, 2'd0};
-      6'd9:   return '{OP_SCALE,    1'b1, 1'b1, U03,  NONE, U03, 2'd0};
-      6'd10:  return '{OP_CHOLESKY, 1'b1, 1'b1, U01,  U01,  U11, 2'd1};
-      6'd11:  return '{OP_CHOLESKY, 1'b1, 1'b1, U01,  U02,  U12, 2'd0};
-      6'd12:  return '{OP_CHOLESKY, 1'b1, 1'b1, U01,  U03,  U13, 2'd0};
-      6'd13:  return '{OP_INVERSE,  1'b1, 1'b1, NONE, NONE, W01, 2'd0};
-      6'd14:  return '{OP_SCALE,    1'b1, 1'b1, U00,  NONE, U00, 2'd0};
-      6'd16:  return '{OP_SCALE,    1'b1, 1'b1, W01,  NONE, W01, 2'd0};
-      6'd20:  return '{OP_SCALE,    1'b1, 1'b1, U12,  NONE, U12, 2'd1};
-      6'd21:  return '{OP_SCALE,    1'b1, 1'b1, U13,  NONE, U13, 2'd1};
-      6'd22:  return '{OP_CHOLESKY, 1'b1, 1'b0, U02,  U02,  U22, 2'd2};
-      6'd23:  return '{OP_CHOLESKY, 1'b0, 1'b1, U12,  U12,  U22, 2'd2};
-      6'd24:  return '{OP_CHOLESKY, 1'b1, 1'b0, U02,  U03,  U23, 2'd0};
-      6'd25:  return '{OP_CHOLESKY, 1'b0, 1'b1, U12,  U13,  U23, 2'd0};
-      6'd26:  return '{OP_INVERSE,  1'b1, 1'b1, NONE, NONE, W12, 2'd0};
-      6'd27:  return '{OP_SCALE,    1'b1, 1'b1, U11,  NONE, U11, 2'd1};
-      6'd29:  return '{OP_SCALE,    1'b1, 1'b1, W12,  NONE, W12, 2'd1};
-      6'd32:  return '{OP_INVERSE,  1'b1, 1'b1, U01,  W12,  W02, 2'd0};
-      6'd33:  return '{OP_SCALE,    1'b1, 1'b1, U23,  NONE, U23, 2'd2};
-      6'd34:  return '{OP_CHOLESKY, 1'b1, 1'b0, U03,  U03,  U33, 2'd3};
-      6'd35:  return '{OP_CHOLESKY, 1'b0, 1'b0, U13,  U13,  U33, 2'd3};
-      6'd36:  return '{OP_CHOLESKY, 1'b0, 1'b1, U23,  U23,  U33, 2'd3};
-      6'd37:  return '{OP_INVERSE,  1'b1, 1'b1, NONE, NONE, W23, 2'd0};
-      6'd38:  return '{OP_SCALE,    1'b1, 1'b1, W02,  NONE, W02, 2'd0};
-      6'd39:  return '{OP_SCALE,    1'b1, 1'b1, U22,  NONE, U22, 2'd2};
-      6'd40:  return '{OP_SCALE,    1'b1, 1'b1, W23,  NONE, W23, 2'd2};
-      6'd43:  return '{OP_INVERSE,  1'b1, 1'b1, U12,  W23,  W13, 2'd0};
-      6'd46:  return '{OP_SCALE,    1'b1, 1'b1, W13,  NONE, W13, 2'd1};
-      6'd47:  return '{OP_SCALE,    1'b1, 1'b1, U33,  NONE, U33, 2'd3};
-      6'd48:  return '{OP_INVERSE,  1'b1, 1'b0, U02,  W23,  W03, 2'd0};
-      6'd49:  return '{OP_INVERSE,  1'b0, 1'b1, U01,  W13,  W03, 2'd0};
-      6'd52:  return '{OP_SCALE,    1'b1, 1'b1, W03,  NONE, W03, 2'd0};
+      6'd9:   return '{OP_SCALE,    1'b1, 1'b1, U01,  NONE, U01, 2'd0};
+      6'd10:  return '{OP_SCALE,    1'b1, 1'b1, U02,  NONE, U02, 2'd0};
+      6'd11:  return '{OP_SCALE,    1'b1, 1'b1, U03,  NONE, U03, 2'd0};
+      6'd12:  return '{OP_CHOLESKY, 1'b1, 1'b1, U01,  U01,  U11, 2'd1};
+      6'd13:  return '{OP_CHOLESKY, 1'b1, 1'b1, U01,  U02,  U12, 2'd0};
+      6'd14:  return '{OP_CHOLESKY, 1'b1, 1'b1, U01,  U03,  U13, 2'd0};
+      6'd15:  return '{OP_INVERSE,  1'b1, 1'b1, NONE, NONE, W01, 2'd0};
+      6'd16:  return '{OP_SCALE,    1'b1, 1'b1, U00,  NONE, U00, 2'd0};
+      6'd18:  return '{OP_SCALE,    1'b1, 1'b1, W01,  NONE, W01, 2'd0};
+      6'd24:  return '{OP_SCALE,    1'b1, 1'b1, U12,  NONE, U12, 2'd1};
+      6'd25:  return '{OP_SCALE,    1'b1, 1'b1, U13,  NONE, U13, 2'd1};
+      6'd26:  return '{OP_CHOLESKY, 1'b1, 1'b0, U02,  U02,  U22, 2'd2};
+      6'd27:  return '{OP_CHOLESKY, 1'b0, 1'b1, U12,  U12,  U22, 2'd2};
+      6'd28:  return '{OP_CHOLESKY, 1'b1, 1'b0, U02,  U03,  U23, 2'd0};
+      6'd29:  return '{OP_CHOLESKY, 1'b0, 1'b1, U12,  U13,  U23, 2'd0};
+      6'd30:  return '{OP_INVERSE,  1'b1, 1'b1, NONE, NONE, W12, 2'd0};
+      6'd31:  return '{OP_SCALE,    1'b1, 1'b1, U11,  NONE, U11, 2'd1};
+      6'd33:  return '{OP_SCALE,    1'b1, 1'b1, W12,  NONE, W12, 2'd1};
+      6'd36:  return '{OP_INVERSE,  1'b1, 1'b1, U01,  W12,  W02, 2'd0};
+      6'd39:  return '{OP_SCALE,    1'b1, 1'b1, U23,  NONE, U23, 2'd2};
+      6'd40:  return '{OP_CHOLESKY, 1'b1, 1'b0, U03,  U03,  U33, 2'd3};
+      6'd41:  return '{OP_CHOLESKY, 1'b0, 1'b0, U13,  U13,  U33, 2'd3};
+      6'd42:  return '{OP_CHOLESKY, 1'b0, 1'b1, U23,  U23,  U33, 2'd3};
+      6'd43:  return '{OP_INVERSE,  1'b1, 1'b1, NONE, NONE, W23, 2'd0};
+      6'd44:  return '{OP_SCALE,    1'b1, 1'b1, W02,  NONE, W02, 2'd0};
+      6'd45:  return '{OP_SCALE,    1'b1, 1'b1, U22,  NONE, U22, 2'd2};
+      6'd46:  return '{OP_SCALE,    1'b1, 1'b1, W23,  NONE, W23, 2'd2};
+      6'd49:  return '{OP_INVERSE,  1'b1, 1'b1, U12,  W23,  W13, 2'd0};
+      6'd52:  return '{OP_SCALE,    1'b1, 1'b1, W13,  NONE, W13, 2'd1};
+      6'd54:  return '{OP_INVERSE,  1'b1, 1'b0, U02,  W23,  W03, 2'd0};
+      6'd55:  return '{OP_INVERSE,  1'b0, 1'b1, U01,  W13,  W03, 2'd0};
+      6'd56:  return '{OP_SCALE,    1'b1, 1'b1, U33,  NONE, U33, 2'd3};
+      6'd58:  return '{OP_SCALE,    1'b1, 1'b1, W03,  NONE, W03, 2'd0};
       default: return '{OP_NONE, 1'b0, 1'b0, NONE, NONE, NONE, 2'd0};
     endcase
   endfunction
@@ -279,7 +287,7 @@ module evd_gs_factor (
     b_next_re = '0;
     b_next_im = '0;
     if (next_instruction.op == OP_SCALE) begin
-      b_next_re = 24'(y1_bypass ? root_y1 : y1[next_instruction.column]);
+      b_next_re = 24'(y1_bypass ? root_y1_kept : y1[next_instruction.column]);
     end else if (next_instruction.b >= U01) begin
       b_next_re = b_bypass ? write_re[23:0] : value_re[next_instruction.b][23:0];
       b_next_im = b_bypass ? write_im[23:0] : value_im[next_instruction.b][23:0];
@@ -319,8 +327,8 @@ module evd_gs_factor (
         init_im = (50'(value_im[issue.dest - 4'd6]) <<< 16) + 50'sd2097152;
       end
       default: begin
-        init_re = 50'sd1 <<< (4'd15 - column_h);
-        init_im = 50'sd1 <<< (4'd15 - column_h);
+        init_re = 50'sd1 <<< (5'd18 - 5'(column_h));
+        init_im = 50'sd1 <<< (5'd18 - 5'(column_h));
       end
     endcase
   end
@@ -407,8 +415,24 @@ module evd_gs_factor (
 
   assign post_write = post_valid && post_last;
   assign post_pivot = post_write && post_op == OP_CHOLESKY && post_dest < U01;
-  assign pivot_gram = value_re[post_dest];
-  assign pivot_degenerate = pivot_gram == '0 || post_re <= (pivot_gram >>> 10);
+  assign pivot_degenerate = post_re <= $signed({20'd0, pivot_floor});
+
+  // largest normalized diagonal of the subband, diagonals first in the hand-off
+  always_ff @(posedge clk) begin
+    if (gn_valid && gn_index < U01) begin
+      largest <= gn_index == U00 || gn_re > largest ? gn_re : largest;
+    end
+  end
+
+  assign pivot_floor = 5'(largest >>> FLOOR_SHIFT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      floor_ready <= 1'b0;
+    end else begin
+      floor_ready <= gn_valid && gn_index == U33;
+    end
+  end
 
   // writes: the Gram hand-off, then the program's results
   always_comb begin
@@ -458,10 +482,12 @@ module evd_gs_factor (
     end
   end
 
-  // degenerate columns and the inverse square roots
+  // Degenerate columns and the inverse square roots. Column 0's pivot is its
+  // diagonal, whose root starts at the hand-off, before the floor is known:
+  // its flag is set once every diagonal is in, and its root is dropped then.
   always_ff @(posedge clk) begin
-    if (gn_valid && gn_index == U00) begin
-      degenerate[0] <= gn_re == '0;
+    if (floor_ready) begin
+      degenerate[0] <= (value_re[U00] <= $signed({20'd0, pivot_floor}));
     end
     if (post_pivot) begin
       degenerate[post_dest[1:0]] <= pivot_degenerate;
@@ -496,10 +522,14 @@ module evd_gs_factor (
     .y1_column  (root_y1_column)
   );
 
+  assign root_masked = root_y1_column == 2'd0 && degenerate[0];
+  assign root_y1_kept = root_masked ? '0 : root_y1;
+  assign root_h_kept = root_masked ? '0 : root_h;
+
   always_ff @(posedge clk) begin
     if (root_valid) begin
-      y1[root_y1_column] <= root_y1;
-      h[root_y1_column] <= root_h;
+      y1[root_y1_column] <= root_y1_kept;
+      h[root_y1_column] <= root_h_kept;
     end
   end
 
@@ -529,12 +559,12 @@ module evd_gs_factor (
     return q[24:0];
   endfunction
 
-  // rne(x, 16 - h) with the bias already in x, saturated to 24 bits
+  // rne(x, 19 - h) with the bias already in x, saturated to 24 bits
   function automatic logic signed [24:0] scale_result(input logic signed [49:0] x, input logic [3:0] shift_h);
     logic [4:0]         shift;
     logic signed [49:0] q;
     logic [49:0]        low_mask;
-    shift = 5'd16 - 5'(shift_h);
+    shift = 5'd19 - 5'(shift_h);
     q = x >>> shift;
     low_mask = (50'd1 << shift) - 50'd1;
     if ((x & low_mask) == '0) begin

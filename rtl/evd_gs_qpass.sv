@@ -13,7 +13,7 @@ module evd_gs_qpass (
   input  logic               slot,
   input  logic [2:0]         sg_half,
   input  logic [5:0][47:0]   w_pair,
-  input  logic [3:0][16:0]   y1,
+  input  logic [3:0][19:0]   y1,
   input  logic [3:0][3:0]    h,
   output logic               scr_ren,
   output logic [5:0]         scr_raddr,
@@ -81,11 +81,11 @@ module evd_gs_qpass (
   // scaling, two columns a cycle
   logic [1:0]         pair_column [2];
   logic signed [23:0] scale_t [4];
-  logic [16:0]        scale_y1 [2];
-  logic signed [33:0] scale_low [4];
-  logic signed [32:0] scale_high [4];
+  logic [19:0]        scale_y1 [2];
+  logic signed [34:0] scale_low [4];
+  logic signed [34:0] scale_high [4];
   logic [3:0]         scale_h [2];
-  logic signed [41:0] scaled [4];
+  logic signed [44:0] scaled [4];
   logic [3:0]         scaled_h [2];
   logic [15:0]        q_value [4];
   logic [63:0]        q_first;
@@ -288,8 +288,8 @@ module evd_gs_qpass (
 
   always_ff @(posedge scale_clk) begin
     for (int n = 0; n < 4; n++) begin
-      scale_low[n] <= scale_t[n] * $signed({1'b0, scale_y1[n/2][8:0]});
-      scale_high[n] <= scale_t[n] * $signed({1'b0, scale_y1[n/2][16:9]});
+      scale_low[n] <= scale_t[n] * $signed({1'b0, scale_y1[n/2][9:0]});
+      scale_high[n] <= scale_t[n] * $signed({1'b0, scale_y1[n/2][19:10]});
     end
     for (int p = 0; p < 2; p++) begin
       scale_h[p] <= h[pair_column[p]];
@@ -300,7 +300,7 @@ module evd_gs_qpass (
 
   always_ff @(posedge scaled_clk) begin
     for (int n = 0; n < 4; n++) begin
-      scaled[n] <= 42'(scale_low[n]) + (42'(scale_high[n]) <<< 9) + (42'sd1 <<< (5'd22 - 5'(scale_h[n/2])));
+      scaled[n] <= 45'(scale_low[n]) + (45'(scale_high[n]) <<< 10) + (45'sd1 <<< (5'd25 - 5'(scale_h[n/2])));
     end
     scaled_h <= scale_h;
   end
@@ -354,20 +354,20 @@ module evd_gs_qpass (
     return q[23:0];
   endfunction
 
-  // narrow(x, 23 - h, 16) with the bias already in x
-  function automatic logic [15:0] column_q(input logic signed [41:0] x, input logic [3:0] shift_h);
+  // narrow(x, 26 - h, 16) with the bias already in x
+  function automatic logic [15:0] column_q(input logic signed [44:0] x, input logic [3:0] shift_h);
     logic [4:0]         shift;
-    logic signed [41:0] q;
-    logic [41:0]        low_mask;
-    shift = 5'd23 - 5'(shift_h);
+    logic signed [44:0] q;
+    logic [44:0]        low_mask;
+    shift = 5'd26 - 5'(shift_h);
     q = x >>> shift;
-    low_mask = (42'd1 << shift) - 42'd1;
+    low_mask = (45'd1 << shift) - 45'd1;
     if ((x & low_mask) == '0) begin
       q[0] = 1'b0;
     end
-    if (q > 42'sd32767) begin
+    if (q > 45'sd32767) begin
       return 16'h7fff;
-    end else if (q < -42'sd32768) begin
+    end else if (q < -45'sd32768) begin
       return 16'h8000;
     end
     return q[15:0];
