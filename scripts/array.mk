@@ -49,3 +49,13 @@ check-array:
 	@$(PYTHON) scripts/array/array_report.py summary -o $(ARRAY_DIR)/array.rpt \
 	  --names pins $(addprefix "timing ",$(ARRAY_CORNERS)) route \
 	  --sections $(foreach section,$(ARRAY_SECTIONS),$(ARRAY_DIR)/$(section).rpt)
+
+# Hand-off interface against release 1.0's, from the committed views alone.
+# The reference is written once with --write-reference from the views of
+# commit d862e15, so the check needs no history.
+INTERFACE_VIEWS ?= views
+INTERFACE_REFERENCE := views/reference/release-1.0.interface
+
+.PHONY: check-interface
+check-interface:
+	@$(PYTHON) scripts/check_interface.py $(INTERFACE_VIEWS)/$(TOP).lef $(INTERFACE_VIEWS)/$(TOP).pins $(INTERFACE_REFERENCE)
