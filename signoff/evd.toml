@@ -156,3 +156,10 @@ build = "python3 tests/faults/array_pin_moved.py"
 command = "make check-array"
 says = "misses its twin"
 release = true
+
+[[fault]]
+name = "interface_pin_moved"
+build = "python3 tests/faults/array_pin_moved.py"
+command = "make check-interface"
+says = "pin south_data[0] moved"
+release = true
