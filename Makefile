@@ -111,10 +111,18 @@ views-commit: $(VIEW_HANDOFF)
 	cp $^ views/
 
 # Sign-off builds nothing, and compares the committed views with these.
-# SIGNOFF_FLAGS takes --release or --record for a release run.
+# SIGNOFF_FLAGS takes --release or --record for a release run. The release
+# checks follow it even when it fails, and the summary gives both. The exit
+# status is the sign-off's own when that failed, else the checks'.
 SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF)
-	$(SIGNOFF) $(SIGNOFF_FLAGS)
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_SUMMARY); echo "$(SIGNOFF) $(SIGNOFF_FLAGS)"; start=$$(date +%s); \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS); signoff_status=$$?; \
+	  if [ $$signoff_status = 0 ]; then verdict=pass; else verdict="FAIL (exit $$signoff_status)"; fi; \
+	  echo "signoff: $$verdict, $$(( $$(date +%s) - start )) s" > $(CHECKS_SUMMARY); \
+	  status=0; $(run_release_checks); cat $(CHECKS_SUMMARY); \
+	  if [ $$signoff_status != 0 ]; then exit $$signoff_status; fi; exit $$status
 
 # Continuous integration: the sources' checks (lock, design, bench,
 # mutants, coverage) run beside synthesis, the layout through placement

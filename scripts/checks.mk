@@ -40,6 +40,26 @@ OWN_CHECKS := check-scan check-reset-x check-clocks check-layout check-throughpu
 
 .PHONY: own-checks $(OWN_CHECKS)
 
+# Release checks, run by own-checks and by make signoff after the sign-off
+# command. check-models is in flow/views.mk, check-array and check-interface
+# in scripts/array.mk.
+RELEASE_CHECKS := $(OWN_CHECKS) check-range check-models check-array check-interface
+CHECKS_SUMMARY := $(CHECKS_DIR)/summary.txt
+
+# Every release check runs, even after one has failed. Each adds its verdict
+# and time to the summary, and the shell's status becomes 1 on any failure.
+# A check that ran nothing fails, because a target that is declared but has
+# no recipe yet would otherwise pass.
+# The make calls are reached only through this variable, so make -n on a
+# target that runs it prints the loop and starts nothing.
+run_release_checks = for check in $(RELEASE_CHECKS); do \
+	  log=$(CHECKS_DIR)/$$check.log; start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory $$check 2>&1; echo $$? > $$log.status; } | tee $$log; \
+	  if [ "$$(cat $$log.status)" = 0 ] && ! grep -qE "Nothing to be done for .$$check.|.$$check. is up to date" $$log; then \
+	    verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "$$check: $$verdict, $$(( $$(date +%s) - start )) s" >> $(CHECKS_SUMMARY); \
+	done
+
 check-scan: sim-scan-shift
 
 check-reset-x: sim-reset-x
@@ -67,11 +87,6 @@ check-layout:
 	@$(PYTHON) scripts/check_layout.py $(LAYOUT_DIR)/$(TOP)_final.def $(LAYOUT_LEFS) > $(CHECKS_DIR)/layout.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/layout.log; exit $$status
 
-# Every check runs, and the summary gives each one's verdict and time
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; rm -f $(CHECKS_DIR)/summary.txt; for check in $(OWN_CHECKS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check; then verdict=pass; else verdict=FAIL; status=1; fi; \
-	  echo "$$check: $$verdict, $$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/summary.txt; \
-	done; cat $(CHECKS_DIR)/summary.txt; exit $$status
+	@status=0; rm -f $(CHECKS_SUMMARY); $(run_release_checks); cat $(CHECKS_SUMMARY); exit $$status
