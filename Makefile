@@ -126,8 +126,9 @@ signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF)
 
 # Continuous integration: the sources' checks (lock, design, bench,
 # mutants, coverage) run beside synthesis, the layout through placement
-# with its own checks, equivalence, early sign-off and the floorplan and
-# scan plan, each with its own share of the cores
+# with its own checks, equivalence, early sign-off, the floorplan and scan
+# plan, the model's range study and the committed views' interface, each
+# with its own share of the cores
 CI_SIGNOFF_JOBS ?= 6
 CI_LAYOUT_THREADS ?= 8
 
@@ -144,12 +145,14 @@ ci-layout:
 	$(MAKE) equiv SYNTH_THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) early SIGNOFF_JOBS=$(CI_LAYOUT_THREADS)
 	$(MAKE) layout-check
+	$(MAKE) check-range
+	$(MAKE) check-interface
 
 .PHONY: help
 help:
 	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | equiv"
 	@echo "     signoff-ci | early | layout-check | signoff | views | views-commit | ci"
-	@echo "     own-checks | check-models | check-throughput | check-array"
+	@echo "     own-checks | check-models | check-throughput | check-array | check-range | check-interface"
 
 include scripts/checks.mk
 include tests/faults/faults.mk

@@ -70,6 +70,13 @@ check-throughput:
 	@$(MAKE) --no-print-directory sim-throughput; status=$$?; \
 	  $(PYTHON) scripts/check_throughput.py --lanes $(THROUGHPUT_LANES) --status $$status $(THROUGHPUT_LOGS)
 
+# Usable eigenvalue range of the model, release 1.1 against release 1.0
+.PHONY: check-range
+check-range:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) model/eig_range.py > $(CHECKS_DIR)/range.log 2>&1; status=$$?; \
+	  grep -E '^(MISS|FAIL|RANGE)' $(CHECKS_DIR)/range.log; exit $$status
+
 check-clocks:
 	$(call require_files,$(FINAL_DB) $(FINAL_SPEF))
 	@mkdir -p $(CHECKS_DIR)

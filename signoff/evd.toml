@@ -163,3 +163,10 @@ build = "python3 tests/faults/array_pin_moved.py"
 command = "make check-interface"
 says = "pin south_data[0] moved"
 release = true
+
+[[fault]]
+name = "range_relative_floor"
+patch = "tests/faults/range_relative_floor.patch"
+command = "make check-range"
+says = "RANGE FAIL"
+release = true
