@@ -2,8 +2,9 @@
 """Write the bit-exact test cases in tests/cases from the reference model."""
 
 import argparse
-import bisect
 import cmath
+import functools
+import itertools
 import math
 import os
 import random
@@ -67,6 +68,16 @@ def white_channel(rng, count, peak=0.7):
     return fit([[complex_gauss(rng) for _ in range(PORTS)] for _ in range(count)], peak)
 
 
+def line_of_sight(rng, count):
+    """One direction, a random gain per vector."""
+    direction = steering(rng.uniform(-1.0, 1.0), rng.uniform(0, 2 * math.pi))
+    vectors = []
+    for _ in range(count):
+        gain = complex_gauss(rng)
+        vectors.append([gain * a for a in direction])
+    return fit(vectors, 0.7)
+
+
 def orthonormal(vector, basis):
     for b in basis:
         c = sum(x.conjugate() * y for x, y in zip(b, vector))
@@ -81,39 +92,44 @@ def cold_column(k):
 
 # Pivots for the inverse square root
 
-def newton_remainder(x):
-    """Low 17 bits of y0 * c, the part that y1 = rne(y0 * c, 17) drops."""
-    e = (23 - model.bitlen(x)) & ~1
-    m = x << e
-    y0 = model.ISQRT_TABLE[m >> 17]
-    a = model.rne(y0 * y0, 16)
-    b = model.rne(m * a, 22)
-    return (y0 * (3 * (1 << 16) - b)) & 0x1FFFF
+DROPPED = 42 - model.Y1_FRACTION
+HALF = 1 << (DROPPED - 1)
+
+# Walking one over the bits that the last rounding of the inverse square root
+# drops, alone and beside the half bit. Random channels reach these remainders
+# only by chance, so every reachable one gets a cold K = 1 subband of its own.
+ISQRT_REMAINDERS = ([0] + [1 << b for b in range(DROPPED)]
+                    + [HALF | (1 << b) for b in range(DROPPED - 1)])
 
 
-def pivots_with_remainder(remainder):
-    """Every pivot of 21 or 22 bits whose Newton step leaves this remainder.
+def refined_sum(m):
+    """Y of the inverse square root of a normalized m, before y1 = rne(Y, 23)."""
+    y0 = model.SEED_TABLE[m >> 15]
+    d = model.rne((1 << 44) - m * y0 * y0, 14)
+    p = y0 * d
+    r = 6 * d + 5 * model.rne(d * d, 30)
+    return (y0 << 31) + p + 2 * model.rne((p >> 16) * (r >> 10), 8)
 
-    A K = 1 pivot has 21 or 22 bits, so m is x itself or 4x. For each table
-    entry we step through the values of b instead of the 2^17 values of m.
+
+def isqrt_remainder(x):
+    m, _ = model.normalize(x)
+    return refined_sum(m) & (2 * HALF - 1)
+
+
+@functools.lru_cache(maxsize=None)
+def remainder_pivots():
+    """K = 1 pivots of 21 and 22 bits for each remainder of ISQRT_REMAINDERS.
+
+    Such a pivot normalizes to m = x or m = 4x, and together they give every m
+    that a pivot below 2^22 can give, so a remainder missing here is missing
+    for every column.
     """
-    found = []
-    for t in range(16, 64):
-        y0 = model.ISQRT_TABLE[t]
-        a = model.rne(y0 * y0, 16)
-        first = model.rne((t << 17) * a, 22)
-        last = model.rne((((t + 1) << 17) - 1) * a, 22)
-        for b in range(first, last + 1):
-            if (y0 * (3 * (1 << 16) - b)) & 0x1FFFF != remainder:
-                continue
-            centre = (b << 22) // a
-            for m in range(max(t << 17, centre - 256), min((t + 1) << 17, centre + 256)):
-                if model.rne(m * a, 22) != b:
-                    continue
-                if m < 1 << 22:
-                    found.append(m)
-                elif m & 3 == 0:
-                    found.append(m >> 2)
+    found = {remainder: [] for remainder in ISQRT_REMAINDERS}
+    mantissas = itertools.chain(range(1 << 21, 1 << 22), range(1 << 22, 1 << 23, 4))
+    for m in mantissas:
+        pivots = found.get(refined_sum(m) & (2 * HALF - 1))
+        if pivots is not None:
+            pivots.append(m if m < 1 << 22 else m >> 2)
     return found
 
 
@@ -127,33 +143,69 @@ def gram_trace(channel, columns):
     return trace
 
 
-def channel_with_pivot(rng, targets):
-    """One vector whose cold K = 1 pivot is one of targets, by a local search."""
-    targets = sorted(targets)
+def channel_with_pivot(rng, target, port=5):
+    """Two vectors whose cold K = 1 pivot is target.
 
-    def gap(channel):
-        d = gram_trace(channel, 1)["pivots"][0]
-        i = bisect.bisect_left(targets, d)
-        return min(abs(d - targets[j]) for j in (i - 1, i) if 0 <= j < len(targets))
+    One step of a sample moves the pivot by several units, so we bring the
+    first vector to at most 64 under the target and leave one of its ports
+    empty. The second vector has that port alone and adds to one row of the
+    product only, so the pivot rises with its amplitude in steps below one.
+    """
+    def trace(channel):
+        return gram_trace(channel, 1)
 
+    def lone(amplitude):
+        sample = [(0, 0)] * PORTS
+        sample[port] = (amplitude, 0)
+        return sample
+
+    column = cold_column(0)
     while True:
-        sample = [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(PORTS)]
-        best = gap([sample])
-        for _ in range(5000):
-            trial = list(sample)
-            port = rng.randrange(PORTS)
-            step = rng.choice((1, 4, 16, 64, 256, 1024)) * rng.choice((-1, 1))
-            re, im = trial[port]
-            if rng.random() < 0.5:
-                re = max(-32768, min(32767, re + step))
+        noise = [complex_gauss(rng) for _ in range(PORTS)]
+
+        def first(angle):
+            mixed = [math.cos(angle) * c + math.sin(angle) * n for c, n in zip(column, noise)]
+            mixed[port] = 0
+            return fit([mixed], 0.8)[0]
+
+        # Turning away from column 0 lowers the raw diagonal from about 2^32.
+        # The largest shift that the turn reaches gives the finest steps.
+        high = trace([first(0.0)])["gram"][0][0][0]
+        low = trace([first(1.2)])["gram"][0][0][0]
+        shifts = [s for s in range(14, -1, -2) if low < target << s < high]
+        if not shifts:
+            continue
+        goal = target << shifts[0]
+        near, far = 0.0, 1.2
+        sample = None
+        for _ in range(40):
+            middle = (near + far) / 2
+            candidate = first(middle)
+            result = trace([candidate])
+            if target - 64 <= result["pivots"][0] < target:
+                sample = candidate
+                break
+            if result["gram"][0][0][0] >= goal:
+                near = middle
             else:
-                im = max(-32768, min(32767, im + step))
-            trial[port] = (re, im)
-            distance = gap([trial])
-            if distance == 0:
-                return [trial]
-            if distance <= best:
-                sample, best = trial, distance
+                far = middle
+        if sample is None:
+            continue
+
+        # lone port below the strongest one, so the exponent holds
+        below = 0
+        above = int(0.9 * max(abs(complex(*value)) for value in sample))
+        if trace([sample, lone(above)])["pivots"][0] < target:
+            continue
+        while above - below > 1:
+            middle = (below + above) // 2
+            if trace([sample, lone(middle)])["pivots"][0] < target:
+                below = middle
+            else:
+                above = middle
+        channel = [sample, lone(above)]
+        if trace(channel)["pivots"][0] == target:
+            return channel
 
 
 def degenerate_kind(trace, k):
@@ -165,7 +217,7 @@ def degenerate_kind(trace, k):
         return "negative"
     if d == 0:
         return "zero"
-    if d <= diagonal >> 10:
+    if d <= trace["largest"] >> model.FLOOR_SHIFT:
         return "small"
     return "regular"
 
@@ -213,15 +265,7 @@ def case_degenerate(rng):
         settings = model.Settings(2, 1, columns, 2, 0, carrier=4)
         reports.append((settings, [white_channel(rng, 1, 0.8) for _ in range(2)]))
 
-    # line of sight: one direction, a random gain per vector
-    channels = []
-    for s in range(2):
-        direction = steering(rng.uniform(-1.0, 1.0), rng.uniform(0, 2 * math.pi))
-        vectors = []
-        for _ in range(8):
-            g = complex_gauss(rng)
-            vectors.append([g * a for a in direction])
-        channels.append(fit(vectors, 0.7))
+    channels = [line_of_sight(rng, 8) for _ in range(2)]
     reports.append((model.Settings(2, 8, 4, 2, 0, carrier=4), channels))
     return reports
 
@@ -258,13 +302,16 @@ def case_saturation(rng):
                                     for _ in range(PORTS - 1)]
 
     # The strong direction is almost orthogonal to cold-start column 0, so
-    # column 0 of the first product is tiny and the inverse W saturates.
+    # column 0 of the first product is tiny and the inverse W saturates. At
+    # 2^-10 the pivot of column 0 falls under the floor, and at 2^-9 that of
+    # column 1 goes negative. The other direction is as strong, which keeps
+    # the second product below full scale.
     weak = orthonormal(cold_column(0), [])
     strong = orthonormal(cold_column(1), [weak])
     other = orthonormal(cold_column(2), [weak, strong])
-    angle = 2.0 ** -10
+    angle = 2.0 ** -8
     strong = [math.sqrt(1 - angle ** 2) * a + angle * b for a, b in zip(strong, weak)]
-    steep = fit([strong, [0.5 * x for x in other]], 0.9) + [[(0, 0)] * PORTS for _ in range(62)]
+    steep = fit([strong, other], 0.9) + [[(0, 0)] * PORTS for _ in range(62)]
 
     # Port 5 has the imaginary part -32768 in every vector. Its entries differ
     # when the build negates that part with saturation instead of exactly,
@@ -297,23 +344,22 @@ def case_twin(rng):
     return reports
 
 
-# Walking one over the bits that the last rounding of the inverse square
-# root drops, with and without the half bit. Random channels reach these
-# remainders only by chance, so every reachable one gets a cold K = 1
-# subband of its own.
-NEWTON_REMAINDERS = [0] + [1 << b for b in range(16)] + [0x10000 | (1 << b) for b in range(16)]
+def quotient(x):
+    return refined_sum(model.normalize(x)[0]) >> DROPPED
 
 
 def case_pivots(rng):
+    # Beside the half bit, an even quotient shows a bit that the rounding
+    # leaves out of its sticky bit, where an odd one rounds up either way.
     channels = []
-    for remainder in NEWTON_REMAINDERS:
-        targets = pivots_with_remainder(remainder)
-        if targets:
-            channels.append(channel_with_pivot(rng, targets))
+    for remainder in ISQRT_REMAINDERS:
+        pivots = sorted(remainder_pivots()[remainder], key=lambda x: quotient(x) & 1)
+        if pivots:
+            channels.append(channel_with_pivot(rng, pivots[0]))
 
     reports = []
     for start in range(0, len(channels), 15):
-        settings = model.Settings(len(channels[start:start + 15]), 1, 1, 1, 0, carrier=1, cold=1)
+        settings = model.Settings(len(channels[start:start + 15]), 2, 1, 1, 0, carrier=1, cold=1)
         reports.append((settings, channels[start:start + 15]))
 
     # Degenerate columns of every kind at K = 4: a silent subband (every
@@ -379,7 +425,8 @@ def steep_inverse_saturates(report):
     y = model.product(scaled, model.V0, settings.columns, flag)
     trace = {}
     model.gram_schmidt(y, settings.columns, trace=trace)
-    return trace["scaled_inverse"][0][1][0] == -(1 << 23)
+    regular = all(degenerate_kind(trace, k) == "regular" for k in range(settings.columns))
+    return regular and trace["scaled_inverse"][0][1][0] == -(1 << 23)
 
 
 def check(name, reports, results):
@@ -416,12 +463,17 @@ def check(name, reports, results):
     if name == "twin":
         assert not results[1].cold
     if name == "pivots":
+        pivots = [gram_trace(channel, 1)["pivots"][0]
+                  for settings, channels in reports[:-1] for channel in channels]
         remainders = []
-        for settings, channels in reports[:-1]:
-            for channel in channels:
-                remainders.append(newton_remainder(gram_trace(channel, 1)["pivots"][0]))
-        reachable = [r for r in NEWTON_REMAINDERS if pivots_with_remainder(r)]
+        for d in pivots:
+            assert model.rne(refined_sum(model.normalize(d)[0]), DROPPED) == model.isqrt(d)[0], d
+            remainders.append(isqrt_remainder(d))
+        reachable = [r for r in ISQRT_REMAINDERS if remainder_pivots()[r]]
         assert remainders == reachable, [hex(r) for r in remainders]
+        for d, remainder in zip(pivots, remainders):
+            if any(quotient(x) & 1 == 0 for x in remainder_pivots()[remainder]):
+                assert quotient(d) & 1 == 0, (d, hex(remainder))
         assert all(report.cold for report in results)
         kinds = [{degenerate_kind(gram_trace(channel, 4), k) for k in range(4)}
                  for channel in reports[-1][1]]
