@@ -106,27 +106,39 @@ proc clear_of {position spans clearance} {
   return 1
 }
 
-# West pins below the macro row, clear of the M6 straps
-proc place_west_pins {names} {
-  global pins pdn
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set macro_bottom [expr {[$die yMax] / double($dbu)}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == [$die yMax]} {
-      set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+# Pins where release 1.0's abstract has them, from its interface record,
+# so that the views stay a drop-in replacement
+proc place_planned_pins {names} {
+  global pins
+  set plan {}
+  set stream [open $pins(plan)]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "pin"} {
+      lassign $line - name - - layer x0 y0 x1 y1
+      dict set plan $name [list $layer $x0 $y0 $x1 $y1]
     }
   }
-  set top [expr {$macro_bottom - $pins(west_margin)}]
-  set_io_pin_constraint -pin_names $names -region [format "left:%.3f-%.3f" $pins(west_margin) $top]
-  set excluded {}
-  foreach span [strap_spans $pdn(m6) $top] {
-    lassign $span low high
-    lappend excluded -exclude [format "left:%.3f-%.3f" [expr {$low - 0.2}] [expr {$high + 0.2}]]
+  close $stream
+  # The shapes are drawn as recorded: place_pin would round a 0.069 um M6
+  # pin up to the next multiple of its grid
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $names {
+    if {![dict exists $plan $name]} {
+      error "Pin $name is not in $pins(plan)"
+    }
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    lassign [dict get $plan $name] layer x0 y0 x1 y1
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+      expr {round($value * $dbu)}
+    }]
+    $bpin setPlacementStatus FIRM
   }
-  place_pins -hor_layers $pins(west_layers) -ver_layers $pins(chain_layer) {*}$excluded \
-    -exclude top:* -exclude bottom:* -exclude right:*
 }
 
 proc west_pin_names {} {

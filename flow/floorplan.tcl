@@ -196,7 +196,7 @@ foreach north $north_pins x [lrange $slots $first [expr {$first + [llength $nort
     -location [list $x [expr {$pins(chain_depth) / 2}]]
 }
 
-# West pins below the input buffers, off the M6 straps
+# Clock pin below the input buffers, off the M6 straps
 set m6_spans [strap_spans $pdn(m6) $height]
 set clock_layer [$tech findLayer $pins(clock_layer)]
 set clock_y {}
@@ -217,7 +217,7 @@ foreach port [get_ports *] {
     error "Floorplan: port $name has no side"
   }
 }
-place_west_pins $west_pins
+place_planned_pins $west_pins
 
 save_stage floorplan
 report_design_area

@@ -7,7 +7,7 @@ LAYOUT_SDC ?= $(BUILD)/synth/$(TOP).sdc
 LAYOUT_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 # A folder of per-stage Tcl hooks (floorplan.tcl, place.tcl and so on) for the tool's own commands
 LAYOUT_HOOKS ?=
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl views/reference/release-1.0.interface
 LAYOUT_DB = $(LAYOUT_DIR)/$(TOP)_$1.odb $(LAYOUT_DIR)/$(TOP)_$1.def
 OPENROAD ?= openroad
 KLAYOUT ?= klayout

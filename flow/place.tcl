@@ -200,9 +200,8 @@ foreach flops $chains {
 }
 close $chain_file
 
-# Ports get buffers; the west pins follow the chains and the placement
+# Ports get buffers
 buffer_ports
-place_west_pins [west_pin_names]
 
 # Timing-driven placement from the first one
 global_placement -timing_driven -routability_driven -density $place(density) -skip_initial_place

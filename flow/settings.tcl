@@ -76,7 +76,8 @@ set floorplan(row_min_width) 14.0
 # Pins
 set pins(west_patterns) {core_clk core_rst_n cfg_clk cfg_rst_n ce_* cfg_* scan_*}
 set pins(west_layers) {M4 M6}
-set pins(west_margin) 1.0
+# West pins keep release 1.0's places
+set pins(plan) [file normalize [file join [file dirname [info script]] .. views reference release-1.0.interface]]
 set pins(clock) core_clk
 set pins(clock_layer) M6
 set pins(clock_below_macros) 2.0
