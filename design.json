@@ -72,6 +72,7 @@
       "+test=chain",
       "+test=cases +group=1",
       "+test=cases +group=2",
+      "+test=cases +group=3",
       "+test=handoff"
     ]
   },

@@ -233,6 +233,203 @@ def channel_with_kinds(rng, wanted, amplitude):
             return channel
 
 
+# Channels shaped on the cold-start columns
+
+@functools.lru_cache(maxsize=None)
+def cold_basis():
+    """Cold-start columns 0 to 3, made orthonormal in turn (u0 to u3)."""
+    basis = []
+    for k in range(model.MAX_COLUMNS):
+        basis.append(orthonormal(cold_column(k), basis))
+    return tuple(basis)
+
+
+def outside_vectors(rng, count, amplitude):
+    """Orthogonal random vectors away from the cold-start columns."""
+    vectors = []
+    for _ in range(count):
+        vectors.append(orthonormal(unit_vector(rng), list(cold_basis()) + vectors))
+    return [[amplitude * x for x in vector] for vector in vectors]
+
+
+def shaped_channel(weights, outside=None, peak=0.9):
+    """Vectors sum_j weights[n][j] * u_j, plus outside[n].
+
+    Column k of the first product lies in the span of columns 0 to k-1 when
+    column k of the weights lies in the span of their columns 0 to k-1, and
+    its pivot grows with the square of the part that does not. The outside
+    part adds to the covariance and to the product, not to its dependences.
+    """
+    vectors = []
+    for n, row in enumerate(weights):
+        vector = [sum(w * u[p] for w, u in zip(row, cold_basis())) for p in range(PORTS)]
+        if outside:
+            vector = [x + y for x, y in zip(vector, outside[n])]
+        vectors.append(vector)
+    return fit(vectors, peak)
+
+
+def bisect_scale(family, columns, measure, target, low=1e-6, high=1.0):
+    """Channel family(e), e in [low, high], whose first step gives measure == target.
+
+    The measure must rise with e, by steps of a few units at most near the
+    target. Returns None when the bisection steps over the target.
+    """
+    def value(e):
+        return measure(gram_trace(family(e), columns))
+
+    if not value(low) < target <= value(high):
+        return None
+    for _ in range(48):
+        middle = math.sqrt(low * high)
+        channel = family(middle)
+        found = measure(gram_trace(channel, columns))
+        if found == target:
+            return channel
+        if found < target:
+            low = middle
+        else:
+            high = middle
+    return None
+
+
+def random_weights(rng, rows, columns):
+    return [[complex_gauss(rng) for _ in range(columns)] for _ in range(rows)]
+
+
+# Pivots at the floor. Each entry is (column, pivot minus floor, largest
+# diagonal in column 3). With column 3 largest, column 0 at the floor is
+# degenerate only because of column 3's diagonal, which comes last.
+FLOOR_PLAN = ([(k, offset, False) for k in range(4) for offset in (0, 1)]
+              + [(0, 0, True), (0, 1, True)])
+MIDDLE_COLUMNS = [1, 2]
+
+
+def floor_holds(trace, column, offset, last):
+    floor = trace["largest"] >> model.FLOOR_SHIFT
+    diagonals = [trace["gram_n"][k][k][0] for k in range(4)]
+    kinds = [degenerate_kind(trace, k) for k in range(4)]
+    if trace["pivots"][column] != floor + offset:
+        return False
+    if kinds[column] != ("small" if offset == 0 else "regular"):
+        return False
+    if any(kinds[k] != "regular" for k in range(4) if k != column):
+        return False
+    if last:
+        if diagonals[3] <= max(diagonals[:3]):
+            return False
+        if offset == 0 and trace["pivots"][0] <= max(diagonals[:3]) >> model.FLOOR_SHIFT:
+            return False
+    return True
+
+
+def floor_subband(rng, column, offset, last):
+    """Four vectors at K = 4 for one entry of FLOOR_PLAN, the other columns regular."""
+    while True:
+        weights = random_weights(rng, 4, 4)
+        if last:
+            for row in weights:
+                row[1] *= 0.6
+                row[2] *= 0.6
+                row[3] *= 1.5
+        mix = [complex_gauss(rng) for _ in range(column)]
+        direction = [complex_gauss(rng) for _ in range(4)]
+
+        def family(e):
+            shaped = [list(row) for row in weights]
+            for row, extra in zip(shaped, direction):
+                row[column] = sum(m * row[j] for j, m in enumerate(mix)) + e * extra
+            return shaped_channel(shaped)
+
+        def measure(trace):
+            return trace["pivots"][column] - (trace["largest"] >> model.FLOOR_SHIFT)
+
+        channel = bisect_scale(family, 4, measure, offset)
+        if channel is not None and floor_holds(gram_trace(channel, 4), column, offset, last):
+            return channel
+
+
+def middle_holds(trace, column):
+    kinds = [degenerate_kind(trace, k) for k in range(4)]
+    others = [kinds[k] for k in range(4) if k != column]
+    return kinds[column] != "regular" and others == ["regular"] * 3
+
+
+def middle_subband(rng, column):
+    """Four vectors at K = 4, column a combination of the columns before it."""
+    while True:
+        weights = random_weights(rng, 4, 4)
+        mix = [complex_gauss(rng) for _ in range(column)]
+        for row in weights:
+            row[column] = sum(m * row[j] for j, m in enumerate(mix))
+        channel = shaped_channel(weights)
+        if middle_holds(gram_trace(channel, 4), column):
+            return channel
+
+
+# Widest values. Pivots of one vector at K = 1 give y1 at both ends, and at
+# K = 2 column 0 has a pivot of 8 (y1 at its largest again) with column 1
+# almost parallel to it and its diagonal near 2^22, so U[0][1] is close to
+# its largest value and W[0][1] saturates. Each entry of WIDE_PLAN is the
+# part (0 real, 1 imaginary) and the sign of G[0][1].
+Y1_LARGEST = 741455
+Y1_SMALLEST = 370728
+WIDE_PIVOTS = [(1 << 21, Y1_LARGEST), ((1 << 21) + 3, Y1_LARGEST),
+               ((1 << 21) - 1, Y1_SMALLEST), ((1 << 21) - 10, Y1_SMALLEST)]
+WIDE_PLAN = [(0, 1), (0, -1), (1, 1), (1, -1)]
+WIDE_PIVOT = 8
+WIDE_FACTOR = 0.9 * (1 << 22)
+
+
+def wide_holds(trace, part, sign):
+    limit = 1 << 23
+    kinds = [degenerate_kind(trace, k) for k in range(2)]
+    return (trace["pivots"][0] == WIDE_PIVOT
+            and kinds == ["regular", "regular"]
+            and trace["inverse"][0][0] == Y1_LARGEST
+            and sign * trace["factor"][0][1][part] >= WIDE_FACTOR
+            and trace["scaled_inverse"][0][1][part] == (-limit if sign > 0 else limit - 1))
+
+
+def wide_subband(rng, part, sign):
+    """Two vectors at K = 2 for one entry of WIDE_PLAN."""
+    tilt = 0.1
+    angle = math.atan2(part * sign, (1 - part) * sign)
+    while True:
+        unit = outside_vectors(rng, 2, 1.0)
+
+        def family(e, gain=1.0, turn=0.0):
+            weights = [[e * cmath.exp(1j * turn), math.cos(tilt)], [0, math.sin(tilt)]]
+            outside = [[gain * x for x in vector] for vector in unit]
+            return shaped_channel(weights, outside)
+
+        # The outside part lowers the product, which brings the diagonal of
+        # column 1 just under 2^22 after the normalization.
+        def diagonal(gain):
+            return gram_trace(family(1e-3, gain), 2)["gram"][1][1][0]
+
+        near, far = 1.0, 20.0
+        largest, smallest = diagonal(near), diagonal(far)
+        levels = [0.965 * (1 << (22 + s)) for s in range(14, -1, -2)]
+        levels = [level for level in levels if smallest < level < largest]
+        if not levels:
+            continue
+        for _ in range(40):
+            gain = math.sqrt(near * far)
+            if diagonal(gain) > levels[0]:
+                near = gain
+            else:
+                far = gain
+        gain = near
+
+        phase = cmath.phase(complex(*gram_trace(family(1e-3, gain), 2)["gram_n"][0][1]))
+        turn = angle - phase
+        channel = bisect_scale(lambda e: family(e, gain, turn), 2,
+                               lambda trace: trace["pivots"][0], WIDE_PIVOT)
+        if channel is not None and wide_holds(gram_trace(channel, 2), part, sign):
+            return channel
+
+
 # Cases
 
 def case_workload(rng):
@@ -398,6 +595,31 @@ def case_latching(rng):
     return reports
 
 
+def case_floor(rng):
+    channels = [floor_subband(rng, *plan) for plan in FLOOR_PLAN]
+    channels += [middle_subband(rng, column) for column in MIDDLE_COLUMNS]
+    return [(model.Settings(len(channels), 4, 4, 1, 0, carrier=2, cold=1), channels)]
+
+
+def case_rank(rng):
+    # One vector at K = 1 to 4, then line of sight at K = 4 (warm) and K = 2
+    reports = []
+    for columns in (1, 2, 3, 4):
+        settings = model.Settings(2, 1, columns, 2, 0, carrier=4)
+        reports.append((settings, [white_channel(rng, 1, 0.8) for _ in range(2)]))
+    for columns in (4, 2):
+        settings = model.Settings(2, 4, columns, 2, 0, carrier=4)
+        reports.append((settings, [line_of_sight(rng, 4) for _ in range(2)]))
+    return reports
+
+
+def case_widest(rng):
+    pivots = [channel_with_pivot(rng, pivot) for pivot, _ in WIDE_PIVOTS]
+    factors = [wide_subband(rng, part, sign) for part, sign in WIDE_PLAN]
+    return [(model.Settings(len(pivots), 2, 1, 1, 0, carrier=5, cold=1), pivots),
+            (model.Settings(len(factors), 2, 2, 1, 0, carrier=5), factors)]
+
+
 CASES = [
     ("workload", case_workload, 1),
     ("lone", case_lone, 2),
@@ -411,6 +633,9 @@ CASES = [
     ("pivots", case_pivots, 10),
     ("relay", case_relay, 11),
     ("latching", case_latching, 12),
+    ("floor", case_floor, 13),
+    ("rank", case_rank, 14),
+    ("widest", case_widest, 15),
 ]
 
 
@@ -480,6 +705,31 @@ def check(name, reports, results):
         assert kinds[0] == {"zero diagonal"}, kinds
         assert "negative" in kinds[1] and "zero" in kinds[2], kinds
         assert {"zero diagonal", "regular"} <= kinds[3], kinds
+    if name == "floor":
+        channels = reports[0][1]
+        purposes = [(floor_holds, plan) for plan in FLOOR_PLAN]
+        purposes += [(middle_holds, (column,)) for column in MIDDLE_COLUMNS]
+        assert len(channels) == len(purposes)
+        for s, (channel, (holds, plan)) in enumerate(zip(channels, purposes)):
+            trace = gram_trace(channel, 4)
+            assert holds(trace, *plan), (s, plan, trace["pivots"], trace["largest"])
+            assert flags(0, s) == [degenerate_kind(trace, k) != "regular" for k in range(4)]
+    if name == "rank":
+        assert [r.cold for r in results] == [True, True, True, True, False, True]
+        for r, report in enumerate(results):
+            columns = report.settings.columns
+            for s in range(report.settings.subbands):
+                assert flags(r, s) == [False] + [True] * (columns - 1), (r, s, flags(r, s))
+    if name == "widest":
+        for channel, (pivot, y1) in zip(reports[0][1], WIDE_PIVOTS):
+            trace = gram_trace(channel, 1)
+            assert trace["pivots"][0] == pivot and trace["inverse"][0][0] == y1, trace["inverse"]
+        assert model.isqrt((1 << 21) + 4)[0] < Y1_LARGEST
+        assert model.isqrt((1 << 21) - 11)[0] > Y1_SMALLEST
+        for s, (channel, plan) in enumerate(zip(reports[1][1], WIDE_PLAN)):
+            trace = gram_trace(channel, 2)
+            assert wide_holds(trace, *plan), (plan, trace["factor"], trace["scaled_inverse"])
+            assert flags(1, s) == [False, False]
 
 
 # Files

@@ -1577,7 +1577,7 @@ module evd_tb;
       run_case("kchange", 100000);
       run_case("crosspol", 100000);
       run_case("pivots", 100000);
-    end else begin
+    end else if (group == 2) begin
       run_case("saturation", 200000);
       south_gap_percent = 50;
       run_case("twin", 100000);
@@ -1586,6 +1586,12 @@ module evd_tb;
       // must wait until its vectors have been read
       south_gap_percent = 0;
       stall_sink_in_case("twin", 5, 8000);
+    end else if (group == 3) begin
+      run_case("floor", 100000);
+      run_case("rank", 100000);
+      run_case("widest", 100000);
+    end else begin
+      fail($sformatf("unknown group %0d", group));
     end
   endtask
 
