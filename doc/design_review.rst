@@ -6,7 +6,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each row below is a fault they
 showed with a concrete case, the fix now in the specification, and the test or
 run that covers it. Rows S1 to S5 come from a second reading of the plan
-against the requirements, in which nothing was run.
+against the requirements, in which nothing was run. Rows E1 to E6 come from the
+review of the first plan for release 1.1, a lower relative floor and a second
+floor against the largest diagonal applied as an ECO on the routed database,
+whose cases were worked through the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +152,73 @@ against the requirements, in which nothing was run.
        it, and case ``latching`` writes S, N, K, the iteration limit and a
        cold start while a report is received, iterated and sent), and case
        ``kchange`` in bench run ``cases`` group 1
+   * - E1
+     - K = 2 with every row (5794, 0) in both columns, rank 1. Release 1.0's
+       inverse square root gives y1 = 92,628 for an exact 92,659.8 (3.4e-4
+       low), so column 1's pivot reads 1,441, 2^-10.5 of its diagonal, where
+       the true pivot is 0. The relative floor flags it, but a floor of 2^-16
+       would report a copy of column 0.
+     - high
+     - The inverse square root is accurate to the pivot's resolution (20-bit
+       y1 within 0.5007 LSB) before the floor is lowered.
+     - case ``rank`` (line of sight at K = 2 and K = 4) in bench run ``cases``
+       group 3 and case ``degenerate`` in group 1, bit-exact; the rank-1
+       rows of ``make check-range`` (every empty column flagged in 50 of 50);
+       ``python3 model/evd_model.py isqrt``
+   * - E2
+     - With release 1.0's inverse square root no pair of relative and
+       absolute floors meets the targets: where the weakest column at 1/300 is
+       found in 45 of 50, the rank-3 control is flagged in at most 44, because
+       its rounding pivot lies above the real 1/300 pivot.
+     - high
+     - One absolute floor, the largest normalized diagonal / 2^19, replaces
+       the relative floor. The inverse square root, the factor, the Q pass's
+       scale multipliers and the step program change, so the block is laid
+       out again.
+     - ``make check-range`` (1/100 found in 50 of 50 and 1/300 in 49, cold
+       and warm); every bench run bit-exact on the RTL and the sign-off
+       gate-level runs on the routed netlist
+   * - E3
+     - The rank-3 control at an iteration limit of 1 from a cold start, and
+       middle columns of rank-1 and rank-2 channels, were not targets, so a
+       change could lose them while the only control tested column 3.
+     - high
+     - The targets add iteration limits 1, 2 and 4, p = 0 and 4, a rank-1
+       channel at K = 2 and 4, a rank-2 control, and columns neither found
+       nor flagged no higher than release 1.0 at any ratio.
+     - ``make check-range``. Two control rows miss their targets and are
+       listed with their figures: the rank-3 control at limit 1, cold (41 of
+       50) and the rank-2 control (46 and 49 of 50), see the specification's
+       "Usable eigenvalue range"
+   * - E4
+     - A floor against the largest diagonal needs that diagonal when columns
+       2 and 3 are tested, but the factor overwrites Gn11 and Gn00 in place,
+       so a new register is needed, and an ECO would leave it off every scan
+       chain.
+     - high
+     - The factor keeps the largest diagonal in a register of its own, and
+       the block is laid out again with every flop on a chain.
+     - ``make check-scan`` on the routed netlist (8 chains shifted, 0 wrong
+       bits) and the layout check that every flop without an asynchronous
+       reset is a scan flop
+   * - E5
+     - With p = 4, rank-1 subbands that ended after two iterations ran to the
+       limit in 31 of 50 draws under the first plan, and the cycle figures
+       were measured at four iterations only.
+     - medium
+     - Mean iterations at p = 4 on the controls must not rise, and the cycle
+       figures are measured again after the step program changes.
+     - the mean-iteration rows of ``make check-range`` (rank 1 and rank 3 as
+       release 1.0; the rank-2 control is listed, 3.20 and 2.08 against 3.02
+       and 2.00); bench runs ``workload`` and ``lone`` and
+       ``make check-throughput``
+   * - E6
+     - Column 0's degenerate bit and root were set three cycles before Gn33
+       arrives, so a test against the largest diagonal must not use column
+       0's result before every diagonal is in.
+     - medium
+     - Column 0's flag is set at step 4, once the last diagonal is in, and its
+       y1 is dropped then if the column is degenerate (specification, "Factor
+       step program").
+     - case ``floor`` in bench run ``cases`` group 3, where column 3's
+       diagonal is the largest and column 0 is flagged only because of it
