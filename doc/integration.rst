@@ -12,13 +12,54 @@ report sink. What each port does is in the Oyapock-EVD interface document.
 These notes give what the views don't say: how to place, clock, reset, power,
 route over and test the column.
 
+Release 1.1
+===========
+
+Release 1.1 replaces release 1.0 (commit d862e15) without a change at the top.
+Its ports, pin shapes and places, pin order, outline, supply pins and M7
+reservation are release 1.0's, and ``make check-interface`` holds the
+committed LEF abstract and pin order to release 1.0's, so that a pin moved by
+one track fails it. What changed for the chip lead:
+
+* The LEF abstract closes M1 to M6 over the whole block, and M8 and M9 as
+  well, with one obstruction each. M7 keeps its obstruction with the top's
+  1,451 tracks left open, as before. Release 1.0's abstract drew about 17,000
+  of the block's routed shapes on M1 to M6, with gaps a top router could use,
+  and implant layers. The new abstract carries routing layers only, and it no
+  longer changes when the block is laid out again.
+* The Liberty models were written again from the new layout, and their port
+  figures moved. At SS the widest changes are the ``ce_data`` hold
+  requirement (up to 95 ps higher, at most 229.7 ps), the ``ce_data`` setup
+  requirement (up to 106 ps lower), the ``south_data`` clock-to-output time
+  (up to 78 ps later, at most 807.8 ps) and the ``core_clk`` latency (about
+  23 ps longer). ``python3 scripts/compare_models.py`` gives every group of
+  arcs, old against new. The top must be timed again with the new models.
+  The column check below passes on them.
+* The block finds weaker eigenvectors. From a warm start the weakest of four
+  eigenvalues is found in 50 of 50 draws at 1/100 of the dominant one and in
+  49 at 1/300, where release 1.0 found 16 and 3 (specification, "Usable
+  eigenvalue range").
+* The degenerate flag of a column now means that its pivot is at most
+  1/2^19 of the subband's largest normalized Gram diagonal, not 1/2^10 of its
+  own. Software still reads the flags rather than assume that column k holds
+  eigenvector k, since a flagged column is left out of the orthogonalization
+  of the columns after it.
+
+Nothing else changed: the register map, the report format, the chain
+protocol, the resets, the scan chains' ports and the supply pins are release
+1.0's. A lone subband iterates in six more cycles (specification, "Factor
+step program"), within the same limits.
+
 Hand-off views
 ==============
 
 The views are written from the routed block. The LEF abstract, the Liberty
 models and the pin order are committed under ``views/``, and every sign-off
 run checks that a rebuild from the checkout gives the same files (Liberty
-figures within 1% or 0.5 ps). The rest are build products.
+figures within 1% or 0.5 ps). The rest are build products. Release 1.0's
+interface, read once from its views, is kept in
+``views/reference/release-1.0.interface``, and the layout draws the west pins
+from it.
 
 =========================== ================================ ==================
 view                        file                             written by
@@ -107,25 +148,25 @@ route   the router takes one net along each reserved M7 track, from the
 ======= ======================================================================
 
 All three hops give the same figures, since the copies are identical. On the
-views of release 1.0 the check reports (slack and skew in ps, the clock
+views of release 1.1 the check reports (slack and skew in ps, the clock
 uncertainty counted):
 
 ====== =========== ========== =========== ========== ============ ============
 corner words setup words hold ready setup ready hold lower copy   lower copy
                                                      later by     earlier by
 ====== =========== ========== =========== ========== ============ ============
-SS     314.6       235.5      347.5       276.9      235.5        276.9
-FF     605.6       119.3      642.0       135.8      119.3        135.8
+SS     272.0       230.8      323.5       249.1      230.8        249.1
+FF     584.4       118.2      624.6       120.2      118.2        120.2
 ====== =========== ========== =========== ========== ============ ============
 
 A later clock at the lower copy of a hop costs hold on the words and setup on
 ``ready``, and an earlier one costs setup on the words and hold on ``ready``.
-The column therefore takes up to 119 ps of ``core_clk`` skew between
+The column therefore takes up to 118 ps of ``core_clk`` skew between
 neighbouring copies in either direction, bounded by hold on the chain words at
-FF (``south_data[8]`` into ``north_data[8]``). For example, ``core_clk`` may
-reach copy 2 up to 119.3 ps after copy 1, or up to 135.8 ps before it. The
-carrier bus routed on all 1,451 reserved tracks over the four copies with no
-router violation.
+FF (``south_data[33]`` into ``north_data[33]``). For example, ``core_clk`` may
+reach copy 2 up to 118.2 ps after copy 1, or up to 120.2 ps before it
+(release 1.0: 119.3 and 135.8 ps). The carrier bus routed on all 1,451
+reserved tracks over the four copies with no router violation.
 
 Clocks
 ======
@@ -144,18 +185,18 @@ flip-flops, from ``make check-clocks``.
 ========== ============================ =====================
 corner     ``core_clk`` min, mean, max  ``cfg_clk`` min, max
 ========== ============================ =====================
-SS         233.6, 273.6, 317.3          48.0, 52.5
-TT         173.7, 203.2, 248.2          37.2, 40.6
-FF         139.5, 164.0, 209.5          30.6, 33.5
+SS         249.9, 271.6, 331.8          47.7, 52.1
+TT         188.3, 206.3, 258.3          37.0, 40.4
+FF         153.8, 170.0, 218.0          30.4, 33.4
 ========== ============================ =====================
 
 The maximum is at a memory clock pin. The chain's port registers are clocked
-within 12.1 ps of the copy's mean arrival, and every chain port is timed from
+within 7.2 ps of the copy's mean arrival, and every chain port is timed from
 that mean, so the top balances its tree to the four ``core_clk`` pins and
 delivers the clock to them with matched arrival. The array check above gives
 the skew between neighbouring copies that the chain takes before a hop fails.
 
-Inside the block, hold at FF has +4.5 ps to spare, at a memory's write-data
+Inside the block, hold at FF has +7.9 ps to spare, at a memory's write-data
 input. A top that times the column flat, with each copy's netlist and SPEF,
 can read internal hold a few ps worse than the block alone, so such a top
 should check hold inside the copies at FF and not only at their ports.
@@ -279,17 +320,17 @@ block has no wire or via on it, and the block keeps its wider M7 shapes
 0.072 um clear of them. The other M7 tracks hold the block's wires and its
 narrow M7 power straps, and are closed to the top by the LEF's obstructions.
 
-M8 and M9 carry the block's power grid and no signals, and the top routes no
-signal over the block on them. There is no other keep-out over the block: the
-top's routing on M1 to M6 and on the closed M7 tracks over the block is
-barred by the abstract.
+M8 and M9 carry the block's power grid and no signals. The abstract closes
+M1 to M6, M8 and M9 over the whole block with one obstruction a layer, and the
+top reaches the signal pins on their own layers from outside the block.
+There is no other keep-out over the block.
 
 Scan
 ====
 
 Each copy has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 6 hold the ``core_clk`` flip-flops and are balanced at 1,898 or 1,899
-flops, and chain 7 holds the 85 ``cfg_clk`` flip-flops. The flops are
+0 to 6 hold the ``core_clk`` flip-flops and are balanced at 1,946 flops each,
+and chain 7 holds the 85 ``cfg_clk`` flip-flops. The flops are
 ``SDFHx1``, which has only an inverted output, so a bit is inverted once for
 every flop it passes, and the pattern generator has to know each chain's
 order (the layout writes it to ``build/layout/reports/scan_chains.txt``).
