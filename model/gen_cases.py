@@ -102,13 +102,41 @@ ISQRT_REMAINDERS = ([0] + [1 << b for b in range(DROPPED)]
                     + [HALF | (1 << b) for b in range(DROPPED - 1)])
 
 
-def refined_sum(m):
-    """Y of the inverse square root of a normalized m, before y1 = rne(Y, 23)."""
+def refined_sum(m, q_flip=0):
+    """Y of the inverse square root of a normalized m, before y1 = rne(Y, 23).
+
+    q_flip inverts bits of q = rne(d^2, 30), to find pivots that show them.
+    """
     y0 = model.SEED_TABLE[m >> 15]
     d = model.rne((1 << 44) - m * y0 * y0, 14)
     p = y0 * d
-    r = 6 * d + 5 * model.rne(d * d, 30)
+    r = 6 * d + 5 * (model.rne(d * d, 30) ^ q_flip)
     return (y0 << 31) + p + 2 * model.rne((p >> 16) * (r >> 10), 8)
+
+
+def pivot_mantissas():
+    """Every m that a pivot below 2^22 normalizes to, with that pivot."""
+    for m in itertools.chain(range(1 << 21, 1 << 22), range(1 << 22, 1 << 23, 4)):
+        yield m, m if m < 1 << 22 else m >> 2
+
+
+# The low bits of q reach y1 for only a few mantissas (bit 1 for 4 of all
+# 6,291,456), so random pivots never show a fault in them. Each bit of q gets
+# the first pivot whose y1 changes when that bit is inverted.
+Q_BITS = 18
+
+
+@functools.lru_cache(maxsize=None)
+def q_bit_pivots():
+    found = {}
+    for m, pivot in pivot_mantissas():
+        y1 = model.rne(refined_sum(m), DROPPED)
+        for bit in range(Q_BITS):
+            if bit not in found and model.rne(refined_sum(m, 1 << bit), DROPPED) != y1:
+                found[bit] = pivot
+        if len(found) == Q_BITS:
+            break
+    return [found[bit] for bit in range(Q_BITS)]
 
 
 def isqrt_remainder(x):
@@ -125,11 +153,10 @@ def remainder_pivots():
     for every column.
     """
     found = {remainder: [] for remainder in ISQRT_REMAINDERS}
-    mantissas = itertools.chain(range(1 << 21, 1 << 22), range(1 << 22, 1 << 23, 4))
-    for m in mantissas:
+    for m, pivot in pivot_mantissas():
         pivots = found.get(refined_sum(m) & (2 * HALF - 1))
         if pivots is not None:
-            pivots.append(m if m < 1 << 22 else m >> 2)
+            pivots.append(pivot)
     return found
 
 
@@ -559,6 +586,7 @@ def case_pivots(rng):
         settings = model.Settings(len(channels[start:start + 15]), 2, 1, 1, 0, carrier=1, cold=1)
         reports.append((settings, channels[start:start + 15]))
 
+
     # Degenerate columns of every kind at K = 4: a silent subband (every
     # diagonal zero), rank one with a negative and with a zero pivot, and a
     # faint one whose only regular column has a pivot of one, beside zero
@@ -568,6 +596,9 @@ def case_pivots(rng):
     zero = channel_with_kinds(rng, {"zero"}, 20000)
     faint = channel_with_kinds(rng, {"zero diagonal", "regular"}, 6)
     reports.append((model.Settings(4, 1, 4, 2, 0, carrier=1), [silent, negative, zero, faint]))
+
+    q_channels = [channel_with_pivot(rng, pivot) for pivot in q_bit_pivots()]
+    reports.append((model.Settings(Q_BITS, 2, 1, 1, 0, carrier=1, cold=1), q_channels))
     return reports
 
 
@@ -688,8 +719,10 @@ def check(name, reports, results):
     if name == "twin":
         assert not results[1].cold
     if name == "pivots":
+        q_pivots = [gram_trace(channel, 1)["pivots"][0] for channel in reports[-1][1]]
+        assert q_pivots == q_bit_pivots(), q_pivots
         pivots = [gram_trace(channel, 1)["pivots"][0]
-                  for settings, channels in reports[:-1] for channel in channels]
+                  for settings, channels in reports[:-2] for channel in channels]
         remainders = []
         for d in pivots:
             assert model.rne(refined_sum(model.normalize(d)[0]), DROPPED) == model.isqrt(d)[0], d
@@ -701,7 +734,7 @@ def check(name, reports, results):
                 assert quotient(d) & 1 == 0, (d, hex(remainder))
         assert all(report.cold for report in results)
         kinds = [{degenerate_kind(gram_trace(channel, 4), k) for k in range(4)}
-                 for channel in reports[-1][1]]
+                 for channel in reports[-2][1]]
         assert kinds[0] == {"zero diagonal"}, kinds
         assert "negative" in kinds[1] and "zero" in kinds[2], kinds
         assert {"zero diagonal", "regular"} <= kinds[3], kinds
