@@ -129,7 +129,7 @@ signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF)
 # with its own checks, equivalence, early sign-off, the floorplan and scan
 # plan, the model's range study and the committed views' interface, each
 # with its own share of the cores
-CI_SIGNOFF_JOBS ?= 8
+CI_SIGNOFF_JOBS ?= 12
 CI_LAYOUT_THREADS ?= 6
 
 .PHONY: ci ci-sources ci-layout
