@@ -75,37 +75,24 @@ def cadd(a, b):
 
 # Inverse square root
 
-def newton_table():
-    """Release 1.0 seeds: T[t] = round(65536 / sqrt((2t + 1) / 64)) for t = 16..63."""
-    table = [0] * 64
-    for t in range(16, 64):
+def inverse_sqrt_table(first, last, bits):
+    """T[t] = round(2^bits / sqrt(2t + 1)) for t = first..last - 1, found in integers."""
+    table = [0] * last
+    for t in range(first, last):
         n = 2 * t + 1
-        y = int(524288 / n ** 0.5)
-        while n * (2 * y + 1) ** 2 <= 4 << 38:
+        y = int(2 ** bits / n ** 0.5)
+        while n * (2 * y + 1) ** 2 <= 1 << (2 * bits + 2):
             y += 1
-        while n * (2 * y - 1) ** 2 > 4 << 38:
+        while n * (2 * y - 1) ** 2 > 1 << (2 * bits + 2):
             y -= 1
         table[t] = y
     return table
 
 
-def seed_table():
-    """S[t] = round(2^15 / sqrt(2t + 1)) for t = 64..255, found in integers."""
-    table = [0] * 256
-    for t in range(64, 256):
-        n = 2 * t + 1
-        y = int(32768 / n ** 0.5)
-        while n * (2 * y + 1) ** 2 <= 1 << 32:
-            y += 1
-        while n * (2 * y - 1) ** 2 > 1 << 32:
-            y -= 1
-        table[t] = y
-    return table
-
-
-NEWTON_TABLE = newton_table()
+# Release 1.0's seeds, round(65536 / sqrt((2t + 1) / 64)), and release 1.1's
+NEWTON_TABLE = inverse_sqrt_table(16, 64, 19)
+SEED_TABLE = inverse_sqrt_table(64, 256, 15)
 Y1_FRACTION = 19
-SEED_TABLE = seed_table()
 
 
 def normalize(x):
