@@ -18,14 +18,35 @@ grid-2      24a1da6   GDS, DRC, IR   +40.3  0     +7.1   0        0     26,060  
 ci-3        694007a   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.0.rst``
 record-1    1246070   sign-off       +47.3  0     +4.5   0        0     26,060   ``release-1.0.rst``
 release-1.0 d862e15   sign-off       +47.3  0     +4.5   0        0     26,060   ``release-1.0.rst``
+ci-4        a023aeb   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
+ci-5        3fec580   CI (stopped)   n/a    n/a   n/a    n/a      n/a   n/a      this table
+record-2    f0dbd06   sign-off       +28.4  0     +7.9   0        0     26,823   ``release-1.1.rst``
+ci-6        132ac7c   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+release-1.1 132ac7c   sign-off       +28.4  0     +7.9   0        0     26,823   ``release-1.1.rst``
+drc-seed2   132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
+drc-seed3   132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
 =========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2`` and ``grid-2`` is the flow's
-own estimate; ``release1``, ``record-1`` and ``release-1.0`` give the sign-off
-command's figures, with extracted parasitics at every corner. Area in the last
-four rows is the sign-off cell area (13,072 um2) plus the memories (12,874
-um2) and taps. Run ``ci-3`` is ``bash .ci/run`` in a fresh clone with an empty
-home folder: it passed in 1,553 s while another flow shared the machine.
+own estimate; ``release1``, ``record-1``, ``release-1.0``, ``record-2`` and
+``release-1.1`` give the sign-off command's figures, with extracted parasitics
+at every corner. Area is the sign-off cell area plus the memories (12,874 um2)
+and taps (113.6 um2): 13,072 um2 of cells in release 1.0, 13,835.5 in release
+1.1. The DRC column counts judged markers; the runs ``drc-seed2`` and
+``drc-seed3`` judged the release build's GDS in other windows.
+
+The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
+
+- ``ci-3``: passed in 1,553 s while another flow shared the machine.
+- ``ci-4``: passed in 1,676 s on a quiet machine, with six jobs for the
+  sources' checks and eight threads for the layout. The sign-off command gives
+  each simulator build four jobs, so the mutants' build waited for the bench's
+  and the coverage's.
+- ``ci-5``: eight jobs and six threads; stopped after about 17 minutes, when
+  the mutants' build was seen still waiting for a job.
+- ``ci-6``: twelve jobs and six threads, as committed; passed in 955 s on a
+  quiet machine (bench 759 s, coverage 820 s and mutants 952 s into the run;
+  the layout half ended after about 12 minutes).
 
 The mutant check was also run alone on commit 3c15294 (run ``mutants-2``,
 ``signoff run --only mutants``), after tests were added for the survivors of
