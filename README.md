@@ -19,8 +19,8 @@ scratch on the south edge.
 
 | release | commit | what it is |
 |---|---|---|
-| 1.1 | 132ac7c (tag `release-1.1`) | accurate pivots and a rank floor in the Gram-Schmidt unit; the block laid out again as a drop-in replacement for 1.0; `runs/release-1.1.rst` |
-| 1.0 | d862e15 (tag `release-1.0`) | the first signed-off block; `runs/release-1.0.rst` |
+| 1.1 | 132ac7c | accurate pivots and a rank floor in the Gram-Schmidt unit; the block laid out again as a drop-in replacement for 1.0; `runs/release-1.1.rst` |
+| 1.0 | d862e15 | the first signed-off block; `runs/release-1.0.rst` |
 
 Each release builds from its own commit. Release 1.1 keeps release 1.0's
 outline, pins, pin order, supply pins and M7 reservation (`make
