@@ -1658,6 +1658,8 @@ module evd_tb;
     $finish;
   endtask
 
+  bit test_started = 1'b0;
+
   initial begin
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
       watchdog_cycles = 400000;
@@ -1765,22 +1767,100 @@ module evd_tb;
     repeat (4) @(posedge cfg_clk);
     core_wait(1);
 
-    case (test_name)
-      "workload":   test_workload();
-      "lone":       test_lone();
-      "stall":      test_stall();
-      "core_reset": test_core_reset();
-      "cfg_reset":  test_cfg_reset();
-      "regs":       test_regs();
-      "protocol":   test_protocol();
-      "chain":      test_chain();
-      "cases":      test_cases();
-      "handoff":    test_handoff();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "lone", "stall", "core_reset", "cfg_reset", "regs", "protocol", "chain", "cases", "handoff"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    test_started = 1'b1;
+  end
 
+  // Each test runs in an initial block of its own, started once the resets
+  // above are done, so that the simulator builds each test as a process of
+  // its own rather than one process that holds every test.
+  task automatic end_test();
     core_wait(20);
     finish_run();
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
   end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "lone") begin
+      test_lone();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stall") begin
+      test_stall();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "regs") begin
+      test_regs();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "protocol") begin
+      test_protocol();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "chain") begin
+      test_chain();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cases") begin
+      test_cases();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "handoff") begin
+      test_handoff();
+      end_test();
+    end
+  end
+
 
 endmodule
