@@ -25,6 +25,9 @@ ci-6        132ac7c   CI             n/a    n/a   n/a    n/a      n/a   n/a     
 release-1.1 132ac7c   sign-off       +28.4  0     +7.9   0        0     26,823   ``release-1.1.rst``
 drc-seed2   132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
 drc-seed3   132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
+ci-7        7503d4a   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+ci-8        49bcbb8   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+gatesim-2   49bcbb8   gate-level sim n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
 =========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2`` and ``grid-2`` is the flow's
@@ -47,6 +50,19 @@ The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 - ``ci-6``: twelve jobs and six threads, as committed; passed in 955 s on a
   quiet machine (bench 759 s, coverage 820 s and mutants 952 s into the run;
   the layout half ended after about 12 minutes).
+- ``ci-7``: the same CI on the release record's commit; passed in 1,236 s.
+  Nothing else of ours ran, but every step took about 30% longer than in
+  ``ci-6`` (bench 1,016 s, mutants 1,232 s), which points to the machine's
+  own speed. The bench's build was the slowest step: 242 s to
+  translate and about 12 minutes to compile one process that held every test.
+- ``ci-8``: after the bench started each test in a process of its own
+  (49bcbb8); passed in 840 s, with the sources' checks done at 532 s (bench
+  278 s, coverage 334 s, mutants 532 s) and the layout half, now the longer,
+  at about 14 minutes. Bench figures, coverage and mutants equal ``ci-6``'s.
+
+Run ``gatesim-2`` is ``signoff run --only gatesim`` on the release build with
+the bench of 49bcbb8, after the bench's change (SIGNOFF PARTIAL, gatesim 24 of
+24 items passed in 966 s, each item's text equal to the release run's).
 
 The mutant check was also run alone on commit 3c15294 (run ``mutants-2``,
 ``signoff run --only mutants``), after tests were added for the survivors of

@@ -317,6 +317,24 @@ took 1,676 s on a quiet machine (run ``ci-4``, commit a023aeb), because the
 mutants' build waited for a job; twelve jobs let it start at once, and no
 check was dropped.
 
+After the release, run ``ci-7`` (commit 7503d4a, documents only since 132ac7c)
+passed in 1,236 s, over the 20-minute aim: nothing else of ours ran, but every
+step took about 30% longer than in ``ci-6``. The slowest step was the bench's
+simulator build. The one initial block that started every test held all of
+them, with their tasks inlined, in one process of about 117,000 generated
+lines: 242 s to translate and about 12 minutes to compile on one core, while
+the runs themselves took under a minute. Commit 49bcbb8 starts each test in an
+initial block of its own; the same build then took 23 s and 3 minutes on four
+jobs, the twelve bench runs printed the same lines as before, and an unknown
+test still failed the bench. Run ``ci-8`` on 49bcbb8 passed in 840 s: the
+sources' checks ended at 532 s with the same bench figures, coverage (98.8%
+lines, 97.2% branches) and mutants (100% and 95%, the same survivor), and the
+layout half, at about 14 minutes, is now the longer. Run ``gatesim-2`` ran
+sign-off's gate-level simulation of the release build with that bench (SIGNOFF
+PARTIAL, gatesim 24 of 24 items passed in 966 s, each item's text equal to the
+release run's). The release was signed off with the bench of 132ac7c; the
+bench of 49bcbb8 checks the same things.
+
 Not run
 =======
 

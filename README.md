@@ -63,7 +63,7 @@ run compares with, and its figures are equal.
 | RTL coverage | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
 | placed standard cells | about 50,000 (estimate) | 78,770 synthesized, 91,168 placed | synthesis, sign-off placement |
-| CI | 20 minutes | 955 s in a fresh clone, empty home, quiet machine (run `ci-6`) | `bash .ci/run` |
+| CI | 20 minutes | 840 s in a fresh clone with an empty home (run `ci-8`, commit 49bcbb8); 955 s and 1,236 s before the bench's change (runs `ci-6`, `ci-7`) | `bash .ci/run` |
 
 ## Status
 
@@ -73,6 +73,14 @@ comparison with the record, and every release check of our own passed on the
 same build: scan, four-state reset, clocks, layout, throughput, range, models,
 column and interface. The block is signed off at release 1.1. `signoff/pending`
 is empty.
+
+After the release, commit 49bcbb8 starts each bench test in an initial block
+of its own, which cut the bench's simulator build from about 16 minutes to
+under 4 and CI to 840 s (run `ci-8`). The bench runs print the same lines as
+before; the bench, coverage and mutant figures of run `ci-8` and the
+gate-level runs of run `gatesim-2` on the release build equal the release
+run's: gatesim 24 of 24 items passed, with the same texts. Nothing else
+changed since 132ac7c but documents.
 
 The RTL changed after release 1.0's freeze only in the Gram-Schmidt unit
 (inverse square root, factor, Q pass and step program), for the
