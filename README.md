@@ -50,6 +50,7 @@ run compares with, and its figures are equal.
 | outline, fixed at RTL freeze | 3:2, long edges N and S; 51,750 to 51,770 um2 | 278.64 x 185.76 um, 51,760 um2 | sign-off goals, own check-layout |
 | SLVT share | <= 25% of cells | 5.8% | own check-layout |
 | signal layers, M7 one track in three free | M1 to M7 | no wire or via on 1,451 reserved tracks | own check-layout |
+| twin pins | exact offset, layer, width | 75 of 75 | own check-layout, check-array |
 | drop-in for release 1.0 | same LEF size, pins, supply pins, M7 tracks, pin order | equal | own check-interface |
 | static IR drop | <= 2% per rail | 0.53% (3.73 mV) on VDD and on VSS, at 64.7 mW | sign-off ir, power |
 | sustained iteration (18 subbands, N 64, K 4) | <= 400 cycles | 345 at three lanes, 259 at four | bench, own check-throughput |
@@ -67,10 +68,10 @@ run compares with, and its figures are equal.
 
 ## Status
 
-Run `release-1.1` ended in **SIGNOFF PASS** with the release bars
-(31 checks passed; frozen, antenna and levels not applicable), including the ten planted faults of our own checks and the
-comparison with the record, and every release check of our own passed on the
-same build: scan, four-state reset, clocks, layout, throughput, range, models,
+Run `release-1.1` ended in **SIGNOFF PASS** with the release bars (31 checks
+passed; frozen, antenna and levels not applicable), including the ten planted
+faults of our own checks and the comparison with the record, and every
+release check of our own passed on the same build: scan, four-state reset, clocks, layout, throughput, range, models,
 column and interface. The block is signed off at release 1.1. `signoff/pending`
 is empty.
 
