@@ -59,3 +59,36 @@ INTERFACE_REFERENCE := views/reference/release-1.0.interface
 .PHONY: check-interface
 check-interface:
 	@$(PYTHON) scripts/check_interface.py $(INTERFACE_VIEWS)/$(TOP).lef $(INTERFACE_VIEWS)/$(TOP).pins $(INTERFACE_REFERENCE)
+
+# One copy reached from a top through every signal pin, from the hand-off
+# views alone. Each pin gets a port on the top's edge in line with it, and
+# the router runs on M2 to M7 with the layout's run records off, as above.
+PIN_ACCESS_VIEWS ?= views
+PIN_ACCESS_DIR := $(BUILD)/pinaccess
+PIN_ACCESS_LEF := $(PIN_ACCESS_VIEWS)/$(TOP).lef
+PIN_ACCESS_DEF := $(PIN_ACCESS_DIR)/top.def
+PIN_ACCESS_NETS := $(PIN_ACCESS_DIR)/top_nets.txt
+PIN_ACCESS_REPORT := $(PIN_ACCESS_DIR)/pin_access.rpt
+PIN_ACCESS_OUTPUTS := $(PIN_ACCESS_DEF) $(PIN_ACCESS_NETS) $(PIN_ACCESS_REPORT) $(PIN_ACCESS_DIR)/top_routed.def \
+                      $(PIN_ACCESS_DIR)/route_drc.rpt $(PIN_ACCESS_DIR)/route.log
+
+# A routing run past the time limit is stopped and fails by its status, and a
+# report that was not written fails the check.
+PIN_ACCESS_TIME_LIMIT ?= 600
+
+.PHONY: check-pin-access
+check-pin-access: THREADS = $(ARRAY_THREADS)
+check-pin-access: override PNR_CHECKS = 0
+check-pin-access:
+	@mkdir -p $(PIN_ACCESS_DIR)
+	@rm -f $(PIN_ACCESS_OUTPUTS)
+	@$(PYTHON) scripts/array/build_top.py $(PIN_ACCESS_LEF) $(ARRAY_TECH_LEF) \
+	  --def $(PIN_ACCESS_DEF) --nets $(PIN_ACCESS_NETS) || true
+	@PIN_ACCESS_TECH_LEF=$(abspath $(ARRAY_TECH_LEF)) PIN_ACCESS_LEF=$(abspath $(PIN_ACCESS_LEF)) \
+	  PIN_ACCESS_DEF=$(abspath $(PIN_ACCESS_DEF)) PIN_ACCESS_DRC=$(abspath $(PIN_ACCESS_DIR)/route_drc.rpt) \
+	  PIN_ACCESS_ROUTED_DEF=$(abspath $(PIN_ACCESS_DIR)/top_routed.def) \
+	  timeout $(PIN_ACCESS_TIME_LIMIT) $(PNR_RUN) scripts/array/pin_access.tcl > $(PIN_ACCESS_DIR)/route.log 2>&1; \
+	  $(PYTHON) scripts/array/pin_access_report.py $(PIN_ACCESS_NETS) $(PIN_ACCESS_DIR)/route_drc.rpt \
+	    $(PIN_ACCESS_DIR)/top_routed.def $(PIN_ACCESS_DIR)/route.log $(ARRAY_TECH_LEF) --status $$? \
+	    -o $(PIN_ACCESS_REPORT) \
+	  || { test -s $(PIN_ACCESS_REPORT) || echo "FAIL pin access: no report written, see $(PIN_ACCESS_DIR)"; exit 1; }

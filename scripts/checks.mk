@@ -36,14 +36,14 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
               $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-OWN_CHECKS := check-scan check-reset-x check-clocks check-layout check-throughput
+OWN_CHECKS := check-scan check-reset-x check-clocks check-layout check-throughput count-hold
 
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Release checks, run by own-checks and by make signoff after the sign-off
 # command. check-models is in flow/views.mk, check-array and check-interface
 # in scripts/array.mk.
-RELEASE_CHECKS := $(OWN_CHECKS) check-range check-models check-array check-interface
+RELEASE_CHECKS := $(OWN_CHECKS) check-range check-models check-array check-interface check-pin-access
 CHECKS_SUMMARY := $(CHECKS_DIR)/summary.txt
 
 # Every release check runs, even after one has failed. Each adds its verdict
@@ -93,6 +93,14 @@ check-layout:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/check_layout.py $(LAYOUT_DIR)/$(TOP)_final.def $(LAYOUT_LEFS) > $(CHECKS_DIR)/layout.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/layout.log; exit $$status
+
+# Hold cells of the final layout, each chain counted once by the kind of
+# pin it ends on
+count-hold:
+	$(call require_files,$(LAYOUT_DIR)/$(TOP)_final.def)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/hold_chains.py $(LAYOUT_DIR)/$(TOP)_final.def > $(CHECKS_DIR)/hold_chains.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/hold_chains.txt; exit $$status
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)

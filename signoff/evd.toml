@@ -165,6 +165,21 @@ says = "pin south_data[0] moved"
 release = true
 
 [[fault]]
+name = "pin_access_blocked"
+build = "python3 tests/faults/pin_access_blocked.py"
+command = "make check-pin-access"
+says = "routing violations on ce_data[0]"
+release = true
+
+[[fault]]
+name = "hold_output_cut"
+build = "python3 tests/faults/hold_output_cut.py"
+command = "make count-hold"
+says = "HOLD COUNT FAIL"
+needs = ["build/layout/evd_final.def"]
+release = true
+
+[[fault]]
 name = "range_relative_floor"
 patch = "tests/faults/range_relative_floor.patch"
 command = "make check-range"
