@@ -46,6 +46,27 @@ proc read_timing_setup {{sdc ""}} {
   set_dont_use $dont_use_cells
 }
 
+# Hold repair alone may use the kit's hold cells
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
+# Global routes and their parasitics, on which the repairs after the tree
+# work: the placement's estimate put the flip-flops' clock 36 ps early at
+# the fast corner against the extracted routes, and the memories' clock
+# pins too late against them
+proc global_routes {} {
+  global routing route results_dir
+  set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+  foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $results_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+}
+
 # A stage's hook, from a folder that the build may name, so that a tool's
 # own settings and checks stay out of these scripts
 proc stage_hook {stage} {

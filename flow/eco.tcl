@@ -17,7 +17,62 @@ proc worst {side} {
   return [lindex $text end]
 }
 
-if {[worst max] < 0 || [worst min] < 0} {
+# Hold cells ahead of the memories that the extracted routes show to be
+# needless: the hold cells on a memory input's path, back through cells of
+# one load that are hold cells or plain buffers and inverters, whose input
+# keeps the hold margin without their delay. The estimates before routing
+# put the memories' long clock branches later than extraction does.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc min_arrival {pin} {
+  expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+
+set needless {}
+set needless_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set nets {}
+    set delay 0.0
+    set net [$iterm getNet]
+    while {[llength [$net getITerms]] == 2 && [$net getSigType] ne "CLOCK"} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[regexp {^hold\d+$} [$driver getName]]} {
+        lappend chain [$driver getName]
+        lappend nets [$net getName] [[[$driver findITerm A] getNet] getName]
+        set delay [expr {$delay + [min_arrival [get_pins [$driver getName]/Y]] - [min_arrival [get_pins [$driver getName]/A]]}]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $chain] && [get_property $pin slack_min] - $delay >= $cts(hold_margin)} {
+      lappend needless {*}$chain
+      lappend needless_nets {*}$nets
+    }
+  }
+}
+set needless [lsort -unique $needless]
+set needless_nets [lsort -unique $needless_nets]
+puts "ECO: [llength $needless] hold cells ahead of memory inputs are needless"
+
+if {[llength $needless] || [worst max] < 0 || [worst min] < $cts(routed_hold)} {
   # Cells before the repair, to find what it moved or changed
   set before {}
   foreach inst [$block getInsts] {
@@ -28,11 +83,14 @@ if {[worst max] < 0 || [worst min] < 0} {
   # meet keep their wires
   remove_fillers
   global_route -start_incremental
-  if {[worst max] < 0} {
-    repair_timing -setup -setup_margin $place(setup_margin)
+  if {[llength $needless]} {
+    remove_buffers $needless
   }
-  if {[worst min] < 0} {
-    repair_timing -hold -hold_margin $cts(hold_margin)
+  if {[worst max] < 0} {
+    repair_timing -setup -setup_margin $route(setup_margin)
+  }
+  if {[worst min] < $cts(routed_hold)} {
+    repair_hold $cts(hold_margin)
     # A hold buffer can take over a long net, as the shared bank addresses
     repair_design
   }
@@ -54,6 +112,12 @@ if {[worst max] < 0 || [worst min] < 0} {
           dict set touched [$net getName] $net
         }
       }
+    }
+  }
+  foreach name $needless_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {

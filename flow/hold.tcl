@@ -8,13 +8,15 @@ set ::clock_tree_built 1
 load_stage cts $shift_sdc_file
 stage_hook hold
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+global_routes
 
-repair_timing -hold -hold_margin $cts(hold_margin)
+global_route -start_incremental
+repair_hold $cts(hold_margin)
 repair_design
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 save_stage hold
 stage_report hold

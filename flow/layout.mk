@@ -33,7 +33,7 @@ $(call LAYOUT_DB,pdn) &: $(LAYOUT_DIR)/$(TOP)_floorplan.odb flow/pdn.tcl $(LAYOU
 $(call LAYOUT_DB,placed) &: $(LAYOUT_DIR)/$(TOP)_pdn.odb flow/place.tcl $(LAYOUT_COMMON) $(call layout_hook,place)
 	$(call layout_step,place)
 
-$(call LAYOUT_DB,cts) &: $(LAYOUT_DIR)/$(TOP)_placed.odb flow/cts.tcl $(LAYOUT_COMMON) $(call layout_hook,cts)
+$(call LAYOUT_DB,cts) &: $(LAYOUT_DIR)/$(TOP)_placed.odb flow/cts.tcl $(LAYOUT_COMMON) $(call layout_hook,cts) $(call layout_hook,cts_tree)
 	$(call layout_step,cts)
 
 $(call LAYOUT_DB,hold) &: $(LAYOUT_DIR)/$(TOP)_cts.odb flow/hold.tcl $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) $(call layout_hook,hold)

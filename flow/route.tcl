@@ -7,19 +7,15 @@ load_stage hold
 stage_hook route
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
-foreach {layer adjustment} $route(adjustment) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $results_dir/reports/congestion.rpt
-estimate_parasitics -global_routing
+global_routes
 stage_report global_route
+clock_report global_route
 
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $place(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_hold $cts(hold_margin)
 repair_design
 detailed_placement
 global_route -end_incremental

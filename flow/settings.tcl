@@ -18,8 +18,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # Corners: slow for setup, fast for hold
 set corners {slow SS fast FF}
 
-# Cells that no step may add
+# Cells that no step may add; hold repair alone may use the kit's hold cells
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Inputs and results, overridden by make
 set repo_root [file normalize [file join [file dirname [info script]] ..]]
@@ -140,15 +141,31 @@ set place(setup_margin) 0.0
 set cts(wire_layers) {M5 M6}
 set cts(buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
-set cts(memory_buffer) BUFx6f_ASAP7_75t_L
+set cts(memory_buffer) BUFx12f_ASAP7_75t_L
+set cts(memory_root) BUFx16f_ASAP7_75t_L
+# Stages ahead of the register tree's root, which the memory root skips
+set cts(register_delay) {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(cluster_diameter) 60
+# Memory clock pins aim this far before the flip-flop mean at the fast
+# corner. A branch takes at least the given delay, so only tree nets that
+# arrive that much before the aim are tried as its tap, and each branch
+# chooses again once the others are built.
+set cts(memory_offset) 60
+set cts(memory_branch_delay) 25
+set cts(memory_passes) 2
 # Times in ps, the libraries' unit
 set cts(max_skew) 80
 set cts(max_insertion) 350
 set cts(port_window) 20
 set cts(port_patterns) {ce_* north_* south_*}
 set cts(hold_margin) 10
+# Hold on the extracted routes below this starts a repair round at the
+# margin above; the block keeps 6 ps at the fast corner for a flat top
+set cts(routed_hold) 8
 
 # Routing
+# Setup repair after the tree keeps this much in hand
+set route(setup_margin) 15
 set route(adjustment) {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set fill_cells {}
 foreach tag $vt_tags {
