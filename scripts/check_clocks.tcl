@@ -6,6 +6,21 @@ set max_skew 80.0
 set port_window 20.0
 set chain_window 40.0
 set port_patterns {ce_* north_* south_*}
+# Memory clock pins arrive this far before the flip-flop mean, in ps by
+# memory and corner, as the specification's "Memory clocks" derives them
+# (scripts/memory_windows.py on run rc-1's memory path reports)
+set memory_windows {
+  u_covbank0 {SS {-31 210} TT {0 201} FF {19 194}}
+  u_covbank1 {SS {-35 194} TT {-2 188} FF {17 185}}
+  u_covbank2 {SS {-14 189} TT {13 184} FF {29 182}}
+  u_covbank3 {SS {-15 244} TT {10 223} FF {25 212}}
+  u_covbank4 {SS {-31 216} TT {0 204} FF {19 197}}
+  u_eigbank0 {SS {8 161} TT {27 162} FF {40 161}}
+  u_eigbank1 {SS {21 161} TT {37 164} FF {47 163}}
+  u_inbuf0 {SS {-8 168} TT {15 170} FF {29 168}}
+  u_inbuf1 {SS {-9 171} TT {14 172} FF {28 169}}
+  u_scratch {SS {8 153} TT {29 159} FF {43 161}}
+}
 
 set corner $::env(EVD_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -82,17 +97,23 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Memories, which the timer counts among the registers
+# Memory clock pins, by master and pin use, since the timer counts the
+# memories among the registers with one clock pin each
 set memories {}
 set memory_arrivals {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set memories [$inst getName] 1
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
-      set time [arrival $pin]
-      if {$time ne ""} {
-        dict set memory_arrivals [get_full_name $pin] $time
-      }
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict set memories [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set time [arrival $pin]
+    if {$time ne ""} {
+      dict set memory_arrivals [get_full_name $pin] $time
     }
   }
 }
@@ -124,12 +145,22 @@ set skew [expr {$latest - $earliest}]
 puts [format "core_clk %s: %d flip-flops at %.1f to %.1f ps, skew %.1f ps, mean %.1f ps" \
   $corner [llength $times] $earliest $latest $skew $mean]
 set insertion $latest
-if {[dict size $memory_arrivals]} {
-  set pins [lsort -real -stride 2 -index 1 $memory_arrivals]
-  lassign [lrange $pins end-1 end] last_pin last_time
-  set insertion [expr {max($latest, $last_time)}]
-  puts [format "core_clk %s: %d memory clock pins at %.1f to %.1f ps (%s)" $corner [dict size $memory_arrivals] \
-    [lindex $pins 1] $last_time $last_pin]
+foreach {pin time} $memory_arrivals {
+  set memory [lindex [split $pin .] 0]
+  if {![dict exists $memory_windows $memory]} {
+    fault "memory clock pin $pin has no window"
+    continue
+  }
+  lassign [dict get $memory_windows $memory $corner] earliest_offset latest_offset
+  set offset [expr {$mean - $time}]
+  puts [format "core_clk %s: memory clock pin %s at %.1f ps, %.1f ps before the mean" $corner $pin $time $offset]
+  if {$offset < $earliest_offset || $offset > $latest_offset} {
+    fault [format "memory clock pin %s is %.1f ps before the mean, outside %.0f to %.0f ps" $pin $offset $earliest_offset $latest_offset]
+  }
+  set insertion [expr {max($insertion, $time)}]
+}
+if {[dict size $memory_arrivals] != 11} {
+  fault "[dict size $memory_arrivals] memory clock pins on core_clk, not 11"
 }
 puts [format "core_clk %s: insertion %.1f ps" $corner $insertion]
 if {$insertion > $max_insertion} {

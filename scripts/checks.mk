@@ -43,7 +43,8 @@ OWN_CHECKS := check-scan check-reset-x check-clocks check-layout check-throughpu
 # Release checks, run by own-checks and by make signoff after the sign-off
 # command. check-models is in flow/views.mk, check-array and check-interface
 # in scripts/array.mk.
-RELEASE_CHECKS := $(OWN_CHECKS) check-range check-models check-array check-interface check-pin-access
+RELEASE_CHECKS := $(OWN_CHECKS) check-range check-models check-array check-interface check-pin-access \
+                  report-memory-paths
 CHECKS_SUMMARY := $(CHECKS_DIR)/summary.txt
 
 # Every release check runs, even after one has failed. Each adds its verdict
@@ -86,6 +87,19 @@ check-clocks:
 	  EVD_SDC=$(abspath $(FUNC_SDC)) $(CHECK_PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(core_clk|FAIL)' $$log; \
 	  grep -q "^CLOCKS PASS $$corner" $$log || { echo "$$corner: failed, see $$log"; status=1; }; \
+	done; exit $$status
+
+# Write and read paths of each memory at every corner, for the release
+# record; a corner without all eleven clock pins fails
+report-memory-paths:
+	$(call require_files,$(FINAL_DB) $(FINAL_SPEF))
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/memory_paths_$$corner.txt; \
+	  EVD_CORNER=$$corner EVD_DB=$(abspath $(FINAL_DB)) EVD_SPEF=$(abspath $(FINAL_SPEF)) \
+	  EVD_SDC=$(abspath $(FUNC_SDC)) $(CHECK_PNR_RUN) scripts/memory_paths.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(memory|u_)' $$log; \
+	  test "$$(grep -cE '^u_\S+ +(clk|wclk|rclk) ' $$log)" = 11 || { echo "$$corner: not all eleven memory clock pins, see $$log"; status=1; }; \
 	done; exit $$status
 
 check-layout:

@@ -127,6 +127,14 @@ needs = ["build/layout/evd_final.odb", "build/layout/evd_final.spef"]
 release = true
 
 [[fault]]
+name = "clocks_memory_on_tree"
+build = "make fault-memory-clock"
+command = "make check-clocks"
+says = "memory clock pin u_eigbank1.u_macro/clk is"
+needs = ["build/layout/evd_final.odb", "build/layout/evd_final.spef"]
+release = true
+
+[[fault]]
 name = "layout_south_pin_moved"
 build = "python3 tests/faults/shift_south_pin.py"
 command = "make check-layout"

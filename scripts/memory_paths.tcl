@@ -1,0 +1,95 @@
+# Write and read paths of each memory in the routed block at one corner
+# (EVD_CORNER: SS, TT or FF), with the memory clock pin's offset before the
+# flip-flop mean
+
+set corner $::env(EVD_CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $::env(EVD_DB)
+read_sdc $::env(EVD_SDC)
+read_spef $::env(EVD_SPEF)
+set_propagated_clock [all_clocks]
+
+proc arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# Flip-flop mean, as the clock check takes it
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set sum [expr {$sum + [arrival $pin]}]
+  incr count
+}
+set mean [expr {$sum / $count}]
+
+# Worst path of a kind: slack, its ends, and the delay of hold cells on it
+proc worst {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  set held 0.0
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set time [get_property $point arrival]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$previous ne "" && [llength $cell] && [regexp {^hold\d+$} [get_full_name $cell]]
+        && [get_property $pin direction] eq "output"} {
+      set held [expr {$held + $time - $previous}]
+    }
+    set previous $time
+  }
+  list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] $held
+}
+
+puts [format "memory paths %s: flip-flop mean %.1f ps" $corner $mean]
+puts [format "%-20s %-6s %8s %8s %8s %8s %8s %8s" memory pin offset w_setup w_hold w_bare r_setup r_hold]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+  set write_setup [worst max -to $inputs]
+  set write_hold [worst min -to $inputs]
+  # Write hold without the hold cells on each input's path
+  set bare {}
+  foreach input $inputs {
+    set path [worst min -to $input]
+    if {[llength $path] && ($bare eq "" || [lindex $path 0] - [lindex $path 3] < [lindex $bare 0])} {
+      set bare [list [expr {[lindex $path 0] - [lindex $path 3]}] [lindex $path 1] [lindex $path 2]]
+    }
+  }
+  set read_setup [worst max -from [get_cells $name]]
+  set read_hold [worst min -from [get_cells $name]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    puts [format "%-20s %-6s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $name $pin \
+      [expr {$mean - [arrival [get_pins $name/$pin]]}] [lindex $write_setup 0] [lindex $write_hold 0] \
+      [lindex $bare 0] [lindex $read_setup 0] [lindex $read_hold 0]]
+  }
+  foreach {kind path} [list "write setup" $write_setup "write hold" $write_hold "bare hold" $bare \
+                          "read setup" $read_setup "read hold" $read_hold] {
+    puts [format "  %-11s %s -> %s" $kind [lindex $path 1] [lindex $path 2]]
+  }
+}
