@@ -471,6 +471,66 @@ clocks at 100 MHz, clock gates forced on and the reset synchronizers bypassed.
 Chains 0 to 6 hold the core flip-flops, balanced, and chain 7 the ``cfg_clk``
 flip-flops. No chain ends on a synchronizer's first stage.
 
+Memory clocks
+=============
+
+The memories' clock pins are not sinks of the register tree. Each memory
+hangs on a branch of its own, and the scratch's ``wclk`` and ``rclk`` share
+one. A branch is a buffer on a memory root, which keeps the branch's long
+wire off the tree, and a buffer at the foot of the memory's pin channel,
+which drives the clock pin at the macro's far edge, about 84 um away. The
+memory root takes ``core_clk`` straight from the port, while the register
+tree's root sits behind two more buffers, so every memory is clocked before
+the flip-flops. Most of a branch's delay is wire, which changes little
+between corners, so the lead is largest at SS.
+
+We call that lead the offset: the mean flip-flop arrival less the memory
+clock pin's arrival, both taken midway between early and late as sign-off
+reads them. The window of each memory's offset at each corner comes from its
+write and read paths on the routed block (``make report-memory-paths``, then
+``python3 scripts/memory_windows.py`` on the three reports):
+
+* The floor is where the tightest write input, counted without any hold cell
+  on its path, would still meet the memory's 50 ps hold and the 10 ps
+  uncertainty with 6 ps to spare, the margin the block keeps for a flat top,
+  plus a guard band of 5 ps for the memories' typical-only view. With write
+  hold slack S (hold cells' delay taken out) at offset O, the floor is
+  O - S + 11 ps.
+* The ceiling is where the earliest read data would still meet hold at the
+  registers it reaches with 6 ps to spare: O + R - 6 ps for read hold slack R.
+  The constraints' 10% derate on the memories already covers their
+  typical-only view there. Write setup gives a second ceiling, O + W less the
+  20 ps setup target and a 5 ps guard band, which lies at 372 ps or more at
+  SS and higher at the faster corners, so it never binds.
+
+The windows and offsets of run rc-1, in ps:
+
+============ ============ ====== ============ ====== ============ ======
+memory       SS window    SS     TT window    TT     FF window    FF
+============ ============ ====== ============ ====== ============ ======
+u_covbank0   -31 to 210   158.0  0 to 201     111.1  19 to 194    85.1
+u_covbank1   -35 to 194   154.7  -2 to 188    108.7  17 to 185    83.2
+u_covbank2   -14 to 189   143.7  13 to 184    99.5   29 to 182    75.0
+u_covbank3   -15 to 244   139.0  10 to 223    95.1   25 to 212    70.9
+u_covbank4   -31 to 216   133.1  0 to 204     89.9   19 to 197    66.1
+u_eigbank0   8 to 161     127.0  27 to 162    84.8   40 to 161    61.5
+u_eigbank1   21 to 161    118.2  37 to 164    76.5   47 to 163    53.6
+u_inbuf0     -8 to 168    151.5  15 to 170    105.8  29 to 168    80.4
+u_inbuf1     -9 to 171    155.3  14 to 172    109.0  28 to 169    83.3
+u_scratch    8 to 153     101.7  29 to 159    73.8   43 to 161    58.4
+============ ============ ====== ============ ====== ============ ======
+
+``u_eigbank1`` is the tightest: it is the farthest from the memory root, so
+its offset is the smallest, and its write data from ``u_eigstore.port_wdata``
+arrives soonest. ``make check-clocks`` holds each of the eleven clock pins to
+its window at every corner.
+
+The flow picks each branch's tap at the tree stage, aiming 60 ps before the
+flip-flop mean at FF on the placement's estimate, among the memory root and
+the tree's own nets. The memory root is the earliest tap and every branch
+but the scratch's takes it. The scratch, whose branch is the shortest, taps
+the register tree's root net.
+
 Reference model
 ===============
 
