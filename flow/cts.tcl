@@ -186,7 +186,8 @@ puts [format "Clock tree: flip-flop mean %.1f ps at the fast corner, %.1f ps at 
 # first, and the leaves come in the order of the tree, the later branch
 # first at each fork. A shift hop then seldom captures later than it
 # launches, and most hops share all but the last clock wire. The last flop
-# stays last, and the cfg_clk chain keeps its order.
+# stays last, and the cfg_clk chain keeps its order. The placement's order
+# comes from its own file, so the stage can run again from its database.
 proc tree_path {net} {
   set path {}
   while {$net ne "NULL"} {
@@ -213,7 +214,7 @@ proc tree_path {net} {
 }
 
 set chains {}
-set stream [open $results_dir/reports/scan_chains.txt]
+set stream [open $results_dir/reports/scan_chains_placed.txt]
 while {[gets $stream line] >= 0} {
   dict lappend chains [lindex $line 0] [$block findInst [lindex $line 1]]
 }

@@ -156,7 +156,7 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
-set chain_file [open $results_dir/reports/scan_chains.txt w]
+set chain_file [open $results_dir/reports/scan_chains_placed.txt w]
 set chain 0
 foreach flops $chains {
   # A chain may not end on a synchronizer's first stage, nor on any flop
