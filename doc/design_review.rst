@@ -9,7 +9,10 @@ run that covers it. Rows S1 to S5 come from a second reading of the plan
 against the requirements, in which nothing was run. Rows E1 to E6 come from the
 review of the first plan for release 1.1, a lower relative floor and a second
 floor against the largest diagonal applied as an ECO on the routed database,
-whose cases were worked through the reference model.
+whose cases were worked through the reference model. Rows G1 to G4 come from
+a reading of the release 1.2 plan (the memories' clock and the hold cells it
+costs) against release 1.1's record, flow scripts, constraints and the
+memories' views, in which nothing was run.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +225,48 @@ whose cases were worked through the reference model.
        step program").
      - case ``floor`` in bench run ``cases`` group 3, where column 3's
        diagonal is the largest and column 0 is flagged only because of it
+   * - G1
+     - Hold at FF fell 13.2 ps from the tree stage (+10.0) to the extracted
+       routes (-3.2) in release 1.1. A guard band sized from the routed to
+       sign-off gap leaves most repaired ends near -12 ps after routing, and a
+       block that ends near +1 ps fails hold inside the copies of a flat top.
+     - high
+     - The repairs after the tree work on global routes, with estimates that
+       follow the kit's extraction rules, so hold is repaired on figures that
+       extraction keeps; the ECO stage repairs on the extracted routes below
+       8 ps. The block keeps at least +6 ps of hold at FF.
+     - the flow's stage table in the release 1.2 record (hold at FF +10.0 ps
+       on global routes and +10.0 ps extracted, run rc-1); sign-off slack at
+       each corner; ``make check-array`` at FF
+   * - G2
+     - With chains ordered by leaf only and the kit's HB cells barred, only
+       the memory chains could go: about 5,600 hold buffers would remain
+       against a target of 2,000.
+     - high
+     - Chains also ordered by falling clock arrival, in the tree's order;
+       HB1xp67 to HB4xp67 free for hold repair alone; targets of 2,500 hold
+       cells and 88,000 placed cells.
+     - ``make count-hold`` on release 1.1 (7,449, of which 4,615 on memory
+       inputs) and on release 1.2, in the release record
+   * - G3
+     - The scratch has two clock pins on ``core_clk``, and the tree script
+       found memory pins with a register query that sees one clock pin a
+       macro, so ``wclk`` stayed on the tree builder's net with its 71 write
+       inputs.
+     - medium
+     - The eleven memory clock pins are found by master and pin use, and
+       both scratch pins share one branch.
+     - ``make check-clocks`` lists each of the eleven pins with its offset at
+       SS, TT and FF, and fails with other than eleven
+   * - G4
+     - A branch scales with the tree between corners (flip-flop mean 271.6,
+       206.3 and 170.0 ps), so one offset with a narrow window holds at one
+       corner only.
+     - medium
+     - Each memory's offset has a window at each corner, its floor from the
+       write hold with no hold cell and its ceiling from the read data's hold
+       and the write setup, each with its guard band (specification, "Memory
+       clocks").
+     - ``make check-clocks`` against the windows; ``make
+       report-memory-paths`` for the write and read slack at each corner, in
+       the release record
