@@ -12,6 +12,37 @@ report sink. What each port does is in the Oyapock-EVD interface document.
 These notes give what the views don't say: how to place, clock, reset, power,
 route over and test the column.
 
+Release 1.2
+===========
+
+Release 1.2 replaces release 1.1 without a change at the top. The RTL, the
+netlist, the ports, pin shapes and places, pin order, outline, supply pins,
+M7 reservation and LEF abstract are release 1.1's, and ``make
+check-interface`` still holds the committed views to release 1.0's
+interface. Only the layout changed: the memories now hang on clock branches
+of their own, ahead of the flip-flops, and hold is repaired with the kit's
+hold cells, so the block carries 1,096 hold cells where release 1.1 had
+7,449. What changed for the chip lead:
+
+* The Liberty models were written again, and ``core_clk``'s clock tree paths
+  moved. The latest path is about 24 ps shorter at every corner (333.2 to
+  358.8 ps at SS, 252.8 to 282.6 ps at TT, 208.4 to 238.2 ps at FF). The
+  earliest path now ends at a memory clock pin and is 62 to 130 ps shorter
+  (151.5 to 168.3 ps at SS, 122.6 to 143.2 ps at TT, 105.3 to 126.9 ps at
+  FF). A top that balances its own tree against the block should use the
+  latest path, which the flip-flops set, as before.
+* The register tree now starts two buffers behind the clock pin, so the
+  block's flip-flops are clocked later against its ports. Inputs need more
+  setup and less hold (``north_data`` up to 67 ps more setup at SS), and
+  outputs come later (``south_data`` up to 57 ps at SS, at most 809.5 ps).
+  The column check passes on the new models at SS and FF.
+* Hold inside the block is +9.7 ps at FF, against +7.9 ps in release 1.1.
+  A flat top reads hold inside the copies a few ps worse than the block
+  alone, which that margin covers.
+
+``python3 scripts/compare_models.py`` gives every group of arcs, old against
+new. Nothing else changed.
+
 Release 1.1
 ===========
 
@@ -148,25 +179,26 @@ route   the router takes one net along each reserved M7 track, from the
 ======= ======================================================================
 
 All three hops give the same figures, since the copies are identical. On the
-views of release 1.1 the check reports (slack and skew in ps, the clock
+views of release 1.2 the check reports (slack and skew in ps, the clock
 uncertainty counted):
 
 ====== =========== ========== =========== ========== ============ ============
 corner words setup words hold ready setup ready hold lower copy   lower copy
                                                      later by     earlier by
 ====== =========== ========== =========== ========== ============ ============
-SS     272.0       230.8      323.5       249.1      230.8        249.1
-FF     584.4       118.2      624.6       120.2      118.2        120.2
+SS     279.6       255.2      317.4       263.6      255.2        263.6
+FF     597.5       128.9      608.7       127.8      128.9        127.8
 ====== =========== ========== =========== ========== ============ ============
 
 A later clock at the lower copy of a hop costs hold on the words and setup on
 ``ready``, and an earlier one costs setup on the words and hold on ``ready``.
-The column therefore takes up to 118 ps of ``core_clk`` skew between
-neighbouring copies in either direction, bounded by hold on the chain words at
-FF (``south_data[33]`` into ``north_data[33]``). For example, ``core_clk`` may
-reach copy 2 up to 118.2 ps after copy 1, or up to 120.2 ps before it
-(release 1.0: 119.3 and 135.8 ps). The carrier bus routed on all 1,451
-reserved tracks over the four copies with no router violation.
+The column therefore takes up to 127 ps of ``core_clk`` skew between
+neighbouring copies in either direction, bounded by hold on ``ready`` at FF
+(``north_ready`` into ``south_ready``) and on the chain words just above it
+(``south_tag[1]`` into ``north_tag[1]``). For example, ``core_clk`` may reach
+copy 2 up to 128.9 ps after copy 1, or up to 127.8 ps before it (release 1.1:
+118.2 and 120.2 ps). The carrier bus routed on all 1,451 reserved tracks over
+the four copies with no router violation.
 
 Clocks
 ======
@@ -180,26 +212,30 @@ Both clocks enter on the west edge, and each copy builds its own tree. Its
 latency from the clock pin is given below in ps, for a rising edge. The
 minimum and maximum are the Liberty models' clock tree paths at a 20 ps slew
 on the pin, and the mean is the routed block's mean arrival at its
-flip-flops, from ``make check-clocks``.
+flip-flops, from ``make check-clocks``, which applies the constraints'
+derates and so reads a little later than the models.
 
 ========== ============================ =====================
 corner     ``core_clk`` min, mean, max  ``cfg_clk`` min, max
 ========== ============================ =====================
-SS         249.9, 271.6, 331.8          47.7, 52.1
-TT         188.3, 206.3, 258.3          37.0, 40.4
-FF         153.8, 170.0, 218.0          30.4, 33.4
+SS         125.2, 307.4, 306.9          46.9, 51.5
+TT         105.8, 231.1, 236.1          36.4, 39.9
+FF         94.4, 188.7, 197.4           30.1, 33.0
 ========== ============================ =====================
 
-The maximum is at a memory clock pin. The chain's port registers are clocked
-within 7.2 ps of the copy's mean arrival, and every chain port is timed from
-that mean, so the top balances its tree to the four ``core_clk`` pins and
-delivers the clock to them with matched arrival. The array check above gives
-the skew between neighbouring copies that the chain takes before a hop fails.
+The minimum is at a memory clock pin, since the memories are clocked ahead of
+the flip-flops (specification, "Memory clocks"), and the maximum at a
+flip-flop. The chain's port registers are clocked within 5.6 ps of the copy's
+mean arrival, and every chain port is timed from that mean, so the top
+balances its tree to the four ``core_clk`` pins and delivers the clock to them
+with matched arrival. The array check above gives the skew between
+neighbouring copies that the chain takes before a hop fails.
 
-Inside the block, hold at FF has +7.9 ps to spare, at a memory's write-data
-input. A top that times the column flat, with each copy's netlist and SPEF,
-can read internal hold a few ps worse than the block alone, so such a top
-should check hold inside the copies at FF and not only at their ports.
+Inside the block, hold at FF has +9.7 ps to spare, between two registers of
+the scheduler (``u_sched.read_b_1`` to ``u_sched.operands_off``). A top that
+times the column flat, with each copy's netlist and SPEF, can read internal
+hold a few ps worse than the block alone, so such a top should check hold
+inside the copies at FF and not only at their ports.
 
 The port budgets of the block, as external delay on both inputs and outputs,
 are:
