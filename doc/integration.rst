@@ -231,11 +231,12 @@ balances its tree to the four ``core_clk`` pins and delivers the clock to them
 with matched arrival. The array check above gives the skew between
 neighbouring copies that the chain takes before a hop fails.
 
-Inside the block, hold at FF has +9.7 ps to spare, between two registers of
-the scheduler (``u_sched.read_b_1`` to ``u_sched.operands_off``). A top that
-times the column flat, with each copy's netlist and SPEF, can read internal
-hold a few ps worse than the block alone, so such a top should check hold
-inside the copies at FF and not only at their ports.
+Inside the block, hold at FF has +9.7 ps to spare, on a scan-chain hop
+between two registers of the scheduler (``u_sched.read_b_1`` into the scan
+input of ``u_sched.operands_off``). A top that times the column flat, with
+each copy's netlist and SPEF, can read internal hold a few ps worse than the
+block alone, so such a top should check hold inside the copies at FF and not
+only at their ports.
 
 The port budgets of the block, as external delay on both inputs and outputs,
 are:

@@ -503,7 +503,7 @@ write and read paths on the routed block (``make report-memory-paths``, then
   20 ps setup target and a 5 ps guard band, which lies at 372 ps or more at
   SS and higher at the faster corners, so it never binds.
 
-The windows and offsets of run rc-1, in ps:
+The windows and offsets of run rc-1, which run release-1.2 reproduced, in ps:
 
 ============ ============ ====== ============ ====== ============ ======
 memory       SS window    SS     TT window    TT     FF window    FF

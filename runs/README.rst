@@ -28,15 +28,29 @@ drc-seed3   132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a     
 ci-7        7503d4a   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
 ci-8        49bcbb8   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
 gatesim-2   49bcbb8   gate-level sim n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+trials      work tree GDS            +26.2  0     n/a    n/a      n/a   n/a      ``release-1.2.rst``
+                                     to                                          (Attempts)
+                                     +38.4
+rc-1        23cc12e   GDS, own       +26.3  0     +10.0  0        n/a   26,223   ``release-1.2.rst``
+                      checks
+record-3    23cc12e   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.2.rst``
+drc-seed4   23cc12e   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
+drc-seed5   23cc12e   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
+release-1.2 fd8c400   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.2.rst``
+drc-seed6   fd8c400   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
+ci-9        fd8c400   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.2.rst``
 =========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
-Slack in the rows ``outline-1``, ``outline-2`` and ``grid-2`` is the flow's
-own estimate; ``release1``, ``record-1``, ``release-1.0``, ``record-2`` and
-``release-1.1`` give the sign-off command's figures, with extracted parasitics
+Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials`` and
+``rc-1`` is the flow's own estimate; ``release1``, ``record-1``,
+``release-1.0``, ``record-2``, ``release-1.1``, ``record-3`` and
+``release-1.2`` give the sign-off command's figures, with extracted parasitics
 at every corner. Area is the sign-off cell area plus the memories (12,874 um2)
 and taps (113.6 um2): 13,072 um2 of cells in release 1.0, 13,835.5 in release
-1.1. The DRC column counts judged markers; the runs ``drc-seed2`` and
-``drc-seed3`` judged the release build's GDS in other windows.
+1.1 and 13,235.3 in release 1.2. The DRC column counts judged markers; the
+runs ``drc-seed2`` to ``drc-seed6`` judged a release build's GDS in other
+windows (``drc-seed4`` and ``drc-seed5`` that of ``rc-1``, whose geometry
+release 1.2 reproduced).
 
 The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 
@@ -59,6 +73,9 @@ The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
   (49bcbb8); passed in 840 s, with the sources' checks done at 532 s (bench
   278 s, coverage 334 s, mutants 532 s) and the layout half, now the longer,
   at about 14 minutes. Bench figures, coverage and mutants equal ``ci-6``'s.
+- ``ci-9``: the release 1.2 commit; passed in 713 s with one DRC run on the
+  machine (bench 192 s, coverage 234 s, mutants 430 s); the layout half, with
+  its early sign-off run of 393 s, set the time.
 
 Run ``gatesim-2`` is ``signoff run --only gatesim`` on the release build with
 the bench of 49bcbb8, after the bench's change (SIGNOFF PARTIAL, gatesim 24 of
