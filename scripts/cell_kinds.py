@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+from hold_chains import DefError, by_kind, count_chains, read_def
+
 # Instance name prefixes of the layout's own cells
 KINDS = [
     ("clock buffers", re.compile(r"^(clkbuf|clkload|clone|cts)")),
@@ -17,7 +19,6 @@ KINDS = [
     ("taps", re.compile(r"^(TAP|PHY_)")),
 ]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|FILLCELL)")
-MACROS = ("fakeram", "fakeregfile")
 
 
 def read_netlist(path):
@@ -31,41 +32,6 @@ def read_netlist(path):
     return cells
 
 
-def read_def(path):
-    components = {}
-    nets = []
-    section = None
-    text = []
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("COMPONENTS"):
-                section = "components"
-                continue
-            if line.startswith("END COMPONENTS"):
-                section = None
-                continue
-            if line.startswith("NETS"):
-                section = "nets"
-                continue
-            if line.startswith("END NETS"):
-                break
-            if section == "components" and line.lstrip().startswith("- "):
-                fields = line.split()
-                components[fields[1].replace("\\", "")] = fields[2]
-            elif section == "nets":
-                # only the connection list matters, which ends at the first '+'
-                if line.lstrip().startswith("- "):
-                    text = [line]
-                elif text:
-                    text.append(line)
-                if text and (";" in line or "+" in line):
-                    joined = " ".join(text).split("+")[0]
-                    pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", joined)
-                    nets.append([(inst.replace("\\", ""), pin) for inst, pin in pins])
-                    text = []
-    return components, nets
-
-
 def kind_of(name, master):
     for label, pattern in KINDS:
         if pattern.match(name):
@@ -77,50 +43,6 @@ def kind_of(name, master):
     return "other new cells"
 
 
-def sink_kind(components, load, pin):
-    master = components.get(load, "PIN")
-    if master == "PIN":
-        return "output ports"
-    if master.startswith(MACROS):
-        return "memory inputs"
-    if master.startswith("SDF") and pin == "SI":
-        return "scan inputs (SI)"
-    if master.startswith(("SDF", "DFF", "ICG")):
-        return f"register {pin} pins"
-    return "logic"
-
-
-def hold_chains(components, nets):
-    # each chain of hold buffers, counted by the kind of pin it ends on;
-    # the logic after a chain is followed, six cells deep, to the pins it reaches
-    drives = {}
-    for pins in nets:
-        for inst, pin in pins:
-            if pin == "Y":
-                drives[inst] = [(i, p) for i, p in pins if (i, p) != (inst, pin)]
-    driven_by_hold = {i for name, loads in drives.items() if name.startswith("hold")
-                      for i, p in loads if i.startswith("hold")}
-
-    per_kind = collections.Counter()
-    for head in drives:
-        if not head.startswith("hold") or head in driven_by_hold:
-            continue
-        cells = 0
-        ends = set()
-        stack = [(head, 0)]
-        while stack:
-            inst, depth = stack.pop()
-            if inst.startswith("hold"):
-                cells += 1
-            for load, pin in drives.get(inst, []):
-                if load.startswith("hold") or (load in drives and depth < 6):
-                    stack.append((load, depth + 1))
-                else:
-                    ends.add(sink_kind(components, load, pin))
-        per_kind[" + ".join(sorted(ends)) or "no load"] += cells
-    return per_kind
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("synth", help="synthesized netlist")
@@ -128,7 +50,12 @@ def main():
     args = parser.parse_args()
 
     synth = read_netlist(args.synth)
-    components, nets = read_def(args.final_def)
+    try:
+        components, nets = read_def(args.final_def)
+        chains = count_chains(components, nets)[1]
+    except DefError as error:
+        print(f"FAIL: {error}", file=sys.stderr)
+        return 1
     if not synth or not components:
         print("FAIL: no cells read", file=sys.stderr)
         return 1
@@ -158,9 +85,9 @@ def main():
         print(f"{label:23s} {count:7d}  ({top})")
     print(f"placed cells            {placed:7d}  (added {placed - len(synth):+d}, fill and decap left out)")
     print()
-    print("hold buffers by the pins their chains end on")
-    for label, count in hold_chains(components, nets).most_common():
-        print(f"  {label:40s} {count:6d}")
+    print("hold cells by the kind of pin their chains end on (scripts/hold_chains.py)")
+    for label, number in by_kind(chains)[0].most_common():
+        print(f"  {label:40s} {number:6d}")
     return 0
 
 

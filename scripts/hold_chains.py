@@ -134,6 +134,20 @@ def count_chains(components, nets):
     return holds, chains
 
 
+def by_kind(chains):
+    """Cells and chains of each end kind, and the chains with mixed ends."""
+    # A chain with ends of several kinds goes to the first kind of KINDS
+    cells = collections.Counter()
+    count = collections.Counter()
+    mixed = 0
+    for head, members, ends in chains:
+        kind = next(kind for kind in KINDS if ends[kind])
+        cells[kind] += len(members)
+        count[kind] += 1
+        mixed += len([kind for kind in KINDS if ends[kind]]) > 1
+    return cells, count, mixed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF of a placed or routed stage")
@@ -147,17 +161,8 @@ def main():
         print(f"HOLD COUNT FAIL: {error}")
         return 1
 
-    # A chain with ends of several kinds goes to the first kind of KINDS
-    cells = collections.Counter()
-    count = collections.Counter()
-    mixed = 0
+    cells, count, mixed = by_kind(chains)
     masters = collections.Counter(components[name] for name in holds)
-    for head, members, ends in chains:
-        kind = next(kind for kind in KINDS if ends[kind])
-        cells[kind] += len(members)
-        count[kind] += 1
-        mixed += len([kind for kind in KINDS if ends[kind]]) > 1
-
     print(f"{'end kind':14s} {'chains':>7s} {'cells':>7s}")
     for kind in KINDS:
         print(f"{kind:14s} {count[kind]:7d} {cells[kind]:7d}")
