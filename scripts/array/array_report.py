@@ -148,6 +148,42 @@ def read_drc(path):
     return violations, unread
 
 
+def read_router_log(path, faults):
+    """The router's log and the violation count it printed last; faults for what is missing."""
+    log = Path(path)
+    if not log.is_file():
+        faults.append(f"{path} is missing")
+        return "", None
+    text = log.read_text()
+    for line in text.splitlines():
+        if re.search(r"\[ERROR|^Error", line):
+            faults.append(f"{log.name}: {line.strip()}")
+    counts = re.findall(r"Number of violations = (\d+)", text)
+    if not counts:
+        faults.append(f"{log.name}: the router printed no violation count")
+        return text, None
+    return text, int(counts[-1])
+
+
+def read_violations(path, told, faults, lines):
+    """The router's violation report, held to the log's count and summed up in lines."""
+    violations = []
+    if Path(path).is_file():
+        violations, unread = read_drc(path)
+        faults += unread
+        if told is not None and told != len(violations):
+            faults.append(f"the router's log tells {told} violations and its report holds {len(violations)}")
+    else:
+        faults.append(f"{path} is missing")
+    lines.append(f"detailed route: {len(violations)} violations in the router's report,"
+                 f" {'none' if told is None else told} in its log")
+    for (kind, layer), count in Counter((kind, layer) for kind, layer, _, _ in violations).most_common():
+        lines.append(f"  {count} {kind} on {layer}")
+    for kind, layer, sources, box in violations[:3]:
+        lines.append(f"  for example {kind} on {layer} at {box} um, {sources}")
+    return violations
+
+
 def routed_wires(def_path):
     """{net: (wire segments as (layer, x0, y0, x1, y1), count of other route parts such as vias)} of the routed DEF."""
     text = Path(def_path).read_text()
@@ -195,38 +231,11 @@ def route(args):
     lines.append(f"{len(tracks)} nets, one per reserved M7 track, each from a pin on the column's north edge to one on"
                  " its south edge")
 
-    told = None
-    log = Path(args.log)
-    if log.is_file():
-        text = log.read_text()
-        for line in text.splitlines():
-            if re.search(r"\[ERROR|^Error", line):
-                faults.append(f"{log.name}: {line.strip()}")
-        counts = re.findall(r"Number of violations = (\d+)", text)
-        if counts:
-            told = int(counts[-1])
-        else:
-            faults.append(f"{log.name}: the router printed no violation count")
-        congestion = re.search(r"^\[WARNING GRT-0115\].*$", text, re.M)
-        if congestion:
-            lines.append("global route: congestion accepted, as the global router counts the M7 obstructions"
-                         " over whole gcells")
-    else:
-        faults.append(f"{args.log} is missing")
-
-    violations = []
-    if Path(args.drc).is_file():
-        violations, unread = read_drc(args.drc)
-        faults += unread
-        if told is not None and told != len(violations):
-            faults.append(f"the router's log tells {told} violations and its report holds {len(violations)}")
-    else:
-        faults.append(f"{args.drc} is missing")
-    lines.append(f"detailed route: {len(violations)} violations in the router's report, {told} in its log")
-    for (kind, layer), count in Counter((kind, layer) for kind, layer, _, _ in violations).most_common():
-        lines.append(f"  {count} {kind} on {layer}")
-    for kind, layer, sources, box in violations[:3]:
-        lines.append(f"  for example {kind} on {layer} at {box} um, {sources}")
+    text, told = read_router_log(args.log, faults)
+    if re.search(r"^\[WARNING GRT-0115\].*$", text, re.M):
+        lines.append("global route: congestion accepted, as the global router counts the M7 obstructions"
+                     " over whole gcells")
+    violations = read_violations(args.drc, told, faults, lines)
 
     on_track = 0
     astray = []

@@ -8,7 +8,7 @@ from collections import Counter
 from pathlib import Path
 
 from abstract import ViewError, lef_statements, read_technology
-from array_report import read_drc, write_section
+from array_report import read_router_log, read_violations, write_section
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 LISTED = 4
@@ -188,35 +188,8 @@ def judge(args):
         lines.append(f"{len(expected)} signal nets, each from a top port to its block pin: "
                      + ", ".join(f"{count} {edge} {layer}" for (edge, layer), count in sorted(kinds.items())))
 
-    told = None
-    log = Path(args.log)
-    if log.is_file():
-        text = log.read_text()
-        for line in text.splitlines():
-            if re.search(r"\[ERROR|^Error", line):
-                faults.append(f"{log.name}: {line.strip()}")
-        counts = re.findall(r"Number of violations = (\d+)", text)
-        if counts:
-            told = int(counts[-1])
-        else:
-            faults.append(f"{log.name}: the router printed no violation count")
-    else:
-        faults.append(f"{args.log} is missing")
-
-    violations = []
-    if Path(args.drc).is_file():
-        violations, unread = read_drc(args.drc)
-        faults += unread
-        if told is not None and told != len(violations):
-            faults.append(f"the router's log tells {told} violations and its report holds {len(violations)}")
-    else:
-        faults.append(f"{args.drc} is missing")
-    lines.append(f"detailed route: {len(violations)} violations in the router's report,"
-                 f" {'none' if told is None else told} in its log")
-    for (kind, layer), count in Counter((kind, layer) for kind, layer, _, _ in violations).most_common():
-        lines.append(f"  {count} {kind} on {layer}")
-    for kind, layer, sources, box in violations[:3]:
-        lines.append(f"  for example {kind} on {layer} at {box} um, {sources}")
+    told = read_router_log(args.log, faults)[1]
+    violations = read_violations(args.drc, told, faults, lines)
     if violations:
         named = sorted({name for _, _, sources, _ in violations for name in re.findall(r"net:(\S+)", sources)})
         faults.append(f"{len(violations)} routing violations" + (f" on {listed(named)}" if named else ""))
