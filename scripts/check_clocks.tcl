@@ -22,31 +22,13 @@ set memory_windows {
   u_scratch {SS {8 153} TT {29 159} FF {43 161}}
 }
 
-set corner $::env(EVD_CORNER)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+source [file join [file dirname [info script]] corner_timing.tcl]
 set faults {}
 
 proc fault {message} {
   lappend ::faults $message
   puts "FAIL: $message"
 }
-
-# Libraries of the corner; the memories have one typical view
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-      read_liberty $file
-    }
-  }
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-
-read_db $::env(EVD_DB)
-read_sdc $::env(EVD_SDC)
-read_spef $::env(EVD_SPEF)
-set_propagated_clock [all_clocks]
 
 # Every cell but fill and taps has a timing view
 set missing {}

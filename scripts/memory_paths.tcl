@@ -2,22 +2,7 @@
 # (EVD_CORNER: SS, TT or FF), with the memory clock pin's offset before the
 # flip-flop mean
 
-set corner $::env(EVD_CORNER)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-      read_liberty $file
-    }
-  }
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-read_db $::env(EVD_DB)
-read_sdc $::env(EVD_SDC)
-read_spef $::env(EVD_SPEF)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] corner_timing.tcl]
 
 proc arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}

@@ -1,0 +1,22 @@
+# Routed block at one corner (EVD_CORNER: SS, TT or FF) with its extracted
+# parasitics, for the clock check and the memory path report
+
+set corner $::env(EVD_CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# Libraries of the corner; the memories have one typical view
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $::env(EVD_DB)
+read_sdc $::env(EVD_SDC)
+read_spef $::env(EVD_SPEF)
+set_propagated_clock [all_clocks]
