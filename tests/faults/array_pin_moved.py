@@ -24,18 +24,23 @@ def layer_pitch(tech_lef, layer):
     return float(pitch[1])
 
 
+def pin_shape(lef, text, name):
+    """A pin's block in the LEF text and its one shape: layer, x0, y0, x1, y1."""
+    pin = re.search(rf"^  PIN {re.escape(name)}\n(.*?)^  END {re.escape(name)}\n", text, re.M | re.S)
+    if not pin:
+        sys.exit(f"{lef}: no pin {name}")
+    shapes = re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin[1])
+    if len(shapes) != 1:
+        sys.exit(f"{lef}: {name} has {len(shapes)} shapes, not one")
+    return pin, shapes[0]
+
+
 def main():
     lef = Path(sys.argv[1] if len(sys.argv) > 1 else "views/evd.lef")
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     text = lef.read_text()
 
-    pin = re.search(rf"^  PIN {re.escape(PIN)}\n(.*?)^  END {re.escape(PIN)}\n", text, re.M | re.S)
-    if not pin:
-        sys.exit(f"{lef}: no pin {PIN}")
-    shapes = re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin[1])
-    if len(shapes) != 1:
-        sys.exit(f"{lef}: {PIN} has {len(shapes)} shapes, not one")
-    layer, x0, y0, x1, y1 = shapes[0]
+    pin, (layer, x0, y0, x1, y1) = pin_shape(lef, text, PIN)
     step = layer_pitch(os.path.join(platform, TECH_LEF), layer)
 
     rect = re.search(r"RECT\s+\S+ \S+ \S+ \S+ ;", pin[1])

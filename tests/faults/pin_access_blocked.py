@@ -11,6 +11,8 @@ import re
 import sys
 from pathlib import Path
 
+from array_pin_moved import pin_shape
+
 PIN = "ce_data[0]"
 BEYOND = 0.096
 
@@ -19,13 +21,7 @@ def main():
     lef = Path(sys.argv[1] if len(sys.argv) > 1 else "views/evd.lef")
     text = lef.read_text()
 
-    pin = re.search(rf"^  PIN {re.escape(PIN)}\n(.*?)^  END {re.escape(PIN)}\n", text, re.M | re.S)
-    if not pin:
-        sys.exit(f"{lef}: no pin {PIN}")
-    shapes = re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin[1])
-    if len(shapes) != 1:
-        sys.exit(f"{lef}: {PIN} has {len(shapes)} shapes, not one")
-    layer, x0, y0, x1, y1 = shapes[0]
+    layer, x0, y0, x1, y1 = pin_shape(lef, text, PIN)[1]
     if float(x0) != 0:
         sys.exit(f"{lef}: {PIN} does not start at the west edge")
 
