@@ -51,6 +51,18 @@ proc flop_mean {corner} {
   expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}
 }
 
+# A placed clock buffer driving a clock net of its own, clknet_ for clkbuf_
+proc clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
 # Register tree behind buffers of its own, and a memory root beside them on
 # the clock port's net. The memories' branches start from the memory root,
 # so the register tree's extra stages set how far they can lead it, and the
@@ -64,25 +76,17 @@ foreach iterm $root_pins {
 set feed $port_net
 set index 0
 foreach master $cts(register_delay) {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_register_delay_$index"]
-  $buffer setLocation $root_x $root_y
-  $buffer setPlacementStatus PLACED
+  set buffer [clock_buffer "clkbuf_register_delay_$index" $master $root_x $root_y]
   [$buffer findITerm A] connect $feed
-  set feed [odb::dbNet_create $block "clknet_register_delay_$index"]
-  $feed setSigType CLOCK
-  [$buffer findITerm Y] connect $feed
+  set feed [[$buffer findITerm Y] getNet]
   incr index
 }
 foreach iterm $root_pins {
   $iterm connect $feed
 }
-set memory_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(memory_root)] "clkbuf_memory_root"]
-$memory_root setLocation $root_x $root_y
-$memory_root setPlacementStatus PLACED
+set memory_root [clock_buffer clkbuf_memory_root $cts(memory_root) $root_x $root_y]
 [$memory_root findITerm A] connect $port_net
-set net [odb::dbNet_create $block "clknet_memory_root"]
-$net setSigType CLOCK
-[$memory_root findITerm Y] connect $net
+set net [[$memory_root findITerm Y] getNet]
 estimate_parasitics -placement
 
 set taps [list [list $net $root_x $root_y [pin_arrival clkbuf_memory_root/Y fast]]]
@@ -102,7 +106,6 @@ set taps [lsort -real -index 3 $taps]
 
 set target [expr {[flop_mean fast] - $cts(memory_offset)}]
 puts [format "Clock tree: memory pins aimed at %.1f ps at the fast corner, %.1f ps before the flip-flop mean" $target $cts(memory_offset)]
-set memory_buffer [[ord::get_db] findMaster $cts(memory_buffer)]
 set row [expr {round($row_height * $dbu)}]
 set branches {}
 dict for {name clock_pins} $memory_pins {
@@ -117,21 +120,12 @@ dict for {name clock_pins} $memory_pins {
   set foot_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round($floorplan(macro_halo_x) * $dbu) - 4 * $row : [$box xMax] + round($floorplan(macro_halo_x) * $dbu)}]
 
   set index [llength $branches]
-  set foot [odb::dbInst_create $block $memory_buffer "clkbuf_memory_${index}_foot"]
-  $foot setLocation $foot_x $foot_y
-  $foot setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_memory_${index}_foot"]
-  $net setSigType CLOCK
-  [$foot findITerm Y] connect $net
+  set foot [clock_buffer "clkbuf_memory_${index}_foot" $cts(memory_buffer) $foot_x $foot_y]
   foreach pin $clock_pins {
-    [$inst findITerm $pin] connect $net
+    [$inst findITerm $pin] connect [[$foot findITerm Y] getNet]
   }
-  set tap [odb::dbInst_create $block $memory_buffer "clkbuf_memory_${index}_tap"]
-  $tap setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_memory_${index}_tap"]
-  $net setSigType CLOCK
-  [$tap findITerm Y] connect $net
-  [$foot findITerm A] connect $net
+  set tap [clock_buffer "clkbuf_memory_${index}_tap" $cts(memory_buffer) $root_x $root_y]
+  [$foot findITerm A] connect [[$tap findITerm Y] getNet]
   lappend branches [list $name [lindex $clock_pins 0] $tap]
 }
 
