@@ -400,6 +400,20 @@ checks, equivalence, early sign-off, the floorplan check, the range study
 and the interface check) took the whole 713 s, most of it in the early
 sign-off run (393 s). Release 1.1's last CI had taken 840 s (run ``ci-8``).
 
+After the release
+=================
+
+Five later commits (42e6dd7 to 1d7db19) share code that the release had
+written twice and change no result: the reports of check-array,
+check-pin-access, check-clocks and report-memory-paths on the release build
+are as before, the planted faults of the changed checks still fail with
+their messages, ``make own-checks`` passed, and the clock tree stage with
+its shared buffer procedure, rerun from the release's placed database at
+eight threads, gave a final DEF byte-equal to the release run's.
+``scripts/cell_kinds.py`` now takes its hold-chain section from
+``scripts/hold_chains.py``; its old section summed to 1,246 on this build,
+since it counted a chain under every kind it reached through logic.
+
 Attempts
 ========
 

@@ -86,6 +86,16 @@ path report. The block is signed off at release 1.2. Every target of the
 release is met but power, which is listed below with its best figure.
 `signoff/pending` is empty.
 
+After the release commit, five commits shared code that the release had
+written twice (the hold-chain count in `scripts/cell_kinds.py`, the router
+log reading of the array and pin access reports, the corner loading of the
+clock check and memory path report, a pin lookup of two fault scripts, and
+the clock buffers of the tree stage). None changes a result: the reports and
+fault messages are unchanged, `make own-checks` passed on the release build,
+and the tree stage, rerun from the release's placed database at eight
+threads, gave a byte-equal final DEF. `scripts/cell_kinds.py` now prints the
+one hold-cell count by end kind instead of release 1.1's older count.
+
 Release 1.2 changed the layout only: the memories' eleven clock pins hang on
 branches of their own from a memory root that takes the clock port directly,
 while the register tree starts two buffers later, so each memory is clocked
