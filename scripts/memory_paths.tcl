@@ -44,6 +44,14 @@ proc worst {delay args} {
     [get_full_name [get_property $path endpoint]] $held
 }
 
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
 puts [format "memory paths %s: flip-flop mean %.1f ps" $corner $mean]
 puts [format "%-20s %-6s %8s %8s %8s %8s %8s %8s" memory pin offset w_setup w_hold w_bare r_setup r_hold]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -76,5 +84,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach {kind path} [list "write setup" $write_setup "write hold" $write_hold "bare hold" $bare \
                           "read setup" $read_setup "read hold" $read_hold] {
     puts [format "  %-11s %s -> %s" $kind [lindex $path 1] [lindex $path 2]]
+  }
+
+  # The clock gate ahead of each clock pin, through at most one buffer
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver [$iterm getNet]]
+    if {![string match ICG* [[$driver getMaster] getName]]} {
+      set driver [clock_driver [[$driver findITerm A] getNet]]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set enable [get_pins [$driver getName]/ENA]
+      puts [format "  %-11s %s: %s, enable setup %.1f, hold %.1f" "gate" [[$iterm getMTerm] getName] [$driver getName] \
+        [lindex [worst max -to $enable] 0] [lindex [worst min -to $enable] 0]]
+    }
   }
 }
