@@ -1,4 +1,4 @@
-include = "signoff/evd.limits.toml"
+include = ["signoff/evd.limits.toml", "signoff/evd_common.toml"]
 design = "design.json"
 
 # -D stage=placed judges an earlier layout with --only
@@ -10,89 +10,25 @@ synth = "build/synth/evd.v"
 def = "build/layout/evd_$stage.def"
 gds = "build/layout/evd_final.gds"
 
-# SRAM macros, with the project's own simulation models
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/evd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/evd_shift.sdc"]
-
-# Register port
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.req_hold"]
-reason = "four-phase request, held until the acknowledge returns, into the core side's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.ack_core"]
-reason = "four-phase acknowledge, held until the request falls, into the cfg_clk side's two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.write_hold", "u_cfg_port.addr_hold", "u_cfg_port.wdata_hold"]
-reason = "direction, address and write data are held from before the request rises until the acknowledge returns, and the core side reads them only behind its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.rdata_core"]
-reason = "read data is held with the acknowledge until the request falls, and the cfg_clk side loads it only behind its synchronized acknowledge"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously into its own two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in shift, and the tester drives the resets as inputs timed to their clocks"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in by the layout after the floorplan, and the RTL ties the scan outputs low"
-
-[[extra_bench]]
-top = "evd_chain4_tb"
-files = ["tb/evd_chain4_tb.sv"]
-plusargs = ["+seed=1"]
-
-# Hand-off views
+# Release 1.2's hand-off views
 [[rebuilt]]
-committed = "views/evd.lef"
+committed = "views/release-1.2/evd.lef"
 built = "build/views/work/evd.lef"
 
 [[rebuilt]]
-committed = "views/evd_SS.lib"
+committed = "views/release-1.2/evd_SS.lib"
 built = "build/views/work/evd_SS.lib"
 
 [[rebuilt]]
-committed = "views/evd_TT.lib"
+committed = "views/release-1.2/evd_TT.lib"
 built = "build/views/work/evd_TT.lib"
 
 [[rebuilt]]
-committed = "views/evd_FF.lib"
+committed = "views/release-1.2/evd_FF.lib"
 built = "build/views/work/evd_FF.lib"
 
 [[rebuilt]]
-committed = "views/evd.pins"
+committed = "views/release-1.2/evd.pins"
 built = "build/views/work/evd.pins"
 
 # Own checks, each seen to fail on a planted fault at a release
