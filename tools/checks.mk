@@ -51,3 +51,8 @@ sim-throughput:
 	    tb/evd_tb.sv $(THROUGHPUT_CONFIG) $$args +period_ns=1 > $(THROUGHPUT_DIR)/$$test.log 2>&1 \
 	    || { echo "run $$args ended with status $$?"; status=1; }; \
 	done; exit $$status
+
+# Simulator options and error lines of the gated memory clock check
+SIM_TOP_FLAG ?= --top
+CHECK_SIM_CELLS ?= $(addprefix -v ,$(KIT_CELL_MODELS))
+SIM_ERROR_PATTERN ?= (?i:(?P<file>\S+?):(?P<line>\d+):\s*error)|poppy:(?i:.*error)
