@@ -44,7 +44,7 @@ OWN_CHECKS := check-scan check-reset-x check-clocks check-layout check-throughpu
 # command. check-models is in flow/views.mk, check-array and check-interface
 # in scripts/array.mk.
 RELEASE_CHECKS := $(OWN_CHECKS) check-range check-models check-array check-interface check-pin-access \
-                  report-memory-paths
+                  report-memory-paths check-gated-clocks
 CHECKS_SUMMARY := $(CHECKS_DIR)/summary.txt
 
 # Every release check runs, even after one has failed. Each adds its verdict

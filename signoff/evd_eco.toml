@@ -53,3 +53,12 @@ built = "build/eco/views/work/evd_FF.lib"
 [[rebuilt]]
 committed = "views/evd.pins"
 built = "build/eco/views/work/evd.pins"
+
+# Own check of the gates, seen to fail on a planted fault at a release
+[[fault]]
+name = "gated_clock_enable_high"
+build = "python3 tests/faults/gate_enable_high.py"
+command = "make check-gated-clocks LAYOUT_DIR=build/eco/layout CHECKS_DIR=build/eco/checks"
+says = "GATED CLOCKS FAIL: u_eigbank1.u_macro/clk toggles with ce_in low"
+needs = ["build/eco/layout/evd_final.v"]
+release = true
