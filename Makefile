@@ -99,6 +99,7 @@ VIEW_FILES += $(LAYOUT_DIR)/$(TOP)_final.gds $(LAYOUT_DIR)/$(TOP)_final.v \
 
 $(LAYOUT_DIR)/$(TOP)_final.spef: $(LAYOUT_DIR)/$(TOP)_final.odb ;
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: views views-commit
 views: $(VIEW_FILES)
@@ -111,30 +112,41 @@ views-commit: $(VIEW_HANDOFF)
 	cp $^ views/
 
 # Sign-off builds nothing, and compares the committed views with these.
-# SIGNOFF_FLAGS takes --release or --record for a release run. The release
-# checks follow it even when it fails, and the summary gives both. The exit
-# status is the sign-off's own when that failed, else the checks'.
+# It judges release 1.2's build, then the ECO's, and the release checks
+# run on the ECO's build. SIGNOFF_FLAGS takes --release or --record for a
+# release run. The checks follow even when a sign-off fails, and the
+# summaries give all. The exit status is that of the first sign-off that
+# failed, else the checks'.
 SIGNOFF_FLAGS ?=
-signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF)
-	@mkdir -p $(CHECKS_DIR)
-	@rm -f $(CHECKS_SUMMARY); echo "$(SIGNOFF) $(SIGNOFF_FLAGS)"; start=$$(date +%s); \
-	  $(SIGNOFF) $(SIGNOFF_FLAGS); signoff_status=$$?; \
-	  if [ $$signoff_status = 0 ]; then verdict=pass; else verdict="FAIL (exit $$signoff_status)"; fi; \
-	  echo "signoff: $$verdict, $$(( $$(date +%s) - start )) s" > $(CHECKS_SUMMARY); \
-	  status=0; $(run_release_checks); cat $(CHECKS_SUMMARY); \
-	  if [ $$signoff_status != 0 ]; then exit $$signoff_status; fi; exit $$status
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG)
+
+signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views
+	@mkdir -p $(ECO_DIR)/checks
+	@verdicts=$(ECO_DIR)/checks/signoff.txt; rm -f $$verdicts; signoff_status=0; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    echo "signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; start=$$(date +%s); \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	    if [ $$status = 0 ]; then verdict=pass; else verdict="FAIL (exit $$status)"; fi; \
+	    if [ $$signoff_status = 0 ]; then signoff_status=$$status; fi; \
+	    echo "signoff $$config: $$verdict, $$(( $$(date +%s) - start )) s" >> $$verdicts; \
+	  done; \
+	  $(ECO_MAKE) own-checks; checks_status=$$?; cat $$verdicts; \
+	  if [ $$signoff_status != 0 ]; then exit $$signoff_status; fi; exit $$checks_status
 
 # Continuous integration: the sources' checks (lock, design, bench,
 # mutants, coverage) run beside synthesis, the layout through placement
 # with its own checks, equivalence, early sign-off, the floorplan and scan
-# plan, the model's range study and the committed views' interface, each
-# with its own share of the cores
+# plan, the model's range study and the committed views' interface, and
+# beside the ECO's patch, its configuration's lock, design and bench, and
+# the early sign-off of its synthesized netlist, each with its own share
+# of the cores
 CI_SIGNOFF_JOBS ?= 12
 CI_LAYOUT_THREADS ?= 6
+CI_ECO_THREADS ?= 4
 
-.PHONY: ci ci-sources ci-layout
+.PHONY: ci ci-sources ci-layout ci-eco
 ci:
-	$(MAKE) -j2 --output-sync=target ci-sources ci-layout
+	$(MAKE) -j3 --output-sync=target ci-sources ci-layout ci-eco
 
 ci-sources:
 	$(MAKE) signoff-ci SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
@@ -148,12 +160,20 @@ ci-layout:
 	$(MAKE) check-range
 	$(MAKE) check-interface
 
+ci-eco:
+	$(MAKE) eco-rtl
+	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
+	$(MAKE) eco-synth SYNTH_THREADS=$(CI_ECO_THREADS)
+	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco_early
+
 .PHONY: help
 help:
 	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | equiv"
 	@echo "     signoff-ci | early | layout-check | signoff | views | views-commit | ci"
+	@echo "     eco-rtl | eco-synth | eco-predict | eco-layout | eco-gds | eco-views | eco-views-commit | eco-own-checks"
 	@echo "     own-checks | check-models | check-throughput | check-array | check-range | check-interface"
 
 include scripts/checks.mk
 include tests/faults/faults.mk
 include scripts/array.mk
+include scripts/gated_clocks.mk
