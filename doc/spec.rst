@@ -170,7 +170,16 @@ Steps 3 to 5 evaluate ``y0 (1 + d/2 + 3d^2/8 + 5d^3/16)``, the third-order
 expansion of ``y0 / sqrt(1 - d)``. Over every m, y1 lies within 0.5007 LSB of
 ``2^30 / sqrt(m)`` (1.4e-6 of itself), and it is not the nearest integer for
 456 of the 6,291,456 values of m (``evd_model.py isqrt`` scans them all).
-Release 1.0's seed and single Newton step gave a 17-bit y1 up to 3.6e-4 low.
+
+The requirements give a table and one Newton step, but since release 1.1
+the unit takes the third-order step above instead. The rank floor compares a
+pivot with Mn / 2^19. A relative error e in y1 moves the pivot of a column
+that depends on earlier ones by about 2e of its diagonal, so y1 must be good
+to 20 bits, and one Newton step is not. ``python3 model/evd_model.py isqrt
+--newton`` scans both Newton steps over every m. Release 1.0's seed and
+Newton step gave a 17-bit y1 up to 3.6e-4 low, and one Newton step from the
+table above would still be up to 2.3e-5 low, which is 17 LSBs of the 20-bit
+y1.
 
 Cholesky factor
 ---------------
@@ -552,6 +561,7 @@ command                                  does
 ``python3 model/evd_model.py table``     prints the inverse square root's seed table
 ``python3 model/evd_model.py isqrt``     scans every mantissa of the inverse square root
 ``python3 model/eig_range.py``           the usable-range study of both releases, judged against targets
+``python3 model/restart_attempt.py``     the rotated restart attempt on the study's draws
 ``python3 model/check_accuracy.py``      compares the model with a floating-point eigendecomposition
 ======================================== ===========================================================
 
@@ -730,11 +740,20 @@ with the figures above, and the study also fails when one of them gets worse:
   1.0: 50 and 49), and takes 3.20 and 2.08 iterations at p = 4 cold and warm
   (3.02 and 2.00). In those draws column 0 of V0 and column 1 of V0 lie so
   that column 1's part along the 1/300 eigenvector falls below the rounding
-  of the first pivot. Column 1 is flagged, restarts from the same column of
-  V0 in every iteration, and column 2 converges to the 1/300 eigenvector
-  instead (counted as neither found nor flagged), which takes the extra
-  iterations. Release 1.0 flagged columns 1 to 3 and found no second
-  eigenvector.
+  of the first pivot. Column 1 is flagged, and a later column converges to
+  the 1/300 eigenvector instead (counted as neither found nor flagged),
+  which takes the extra iterations. A restart seldom brings column 1 back at
+  this floor. After the first iteration column 0 is a unit vector and Mn is
+  about the dominant eigenvalue squared. A restarted column is also of unit
+  length, so its pivot is about (1/300)^2 of Mn times the share of its start
+  vector's energy along the 1/300 eigenvector. That share is 1/16 on
+  average, which puts the pivot near 2^-20.5 of Mn, below the floor of
+  Mn / 2^19. In these draws ``python3 model/restart_attempt.py --pivots``
+  reads the pivot as -1 to 3 LSBs against a floor of 2 to 7 LSBs. Only a
+  start vector with more than about 0.17 of its energy along that
+  eigenvector would pass, and a start vector chosen without the channel has
+  that only by chance, as 15 of V0's 200 columns do over these 50 draws.
+  Release 1.0 flagged columns 1 to 3 and found no second eigenvector.
 
 Three changes were tried against these rows, and each is recorded with its
 result: a y1 of 21 and 22 bits changed none of them, so the inverse square
@@ -744,4 +763,25 @@ for the other (2^-18: rank 3 at limit 1 flagged in 45, rank 2 column 2 in 42;
 first iteration of a cold subband flagged column 3 of the rank-3 row in 50
 draws at 2^-12 to 2^-14 and in 48 at 2^-15 and 2^-16, but found the weakest
 column at 1/300 in only 9 to 32 draws.
+
+A fourth attempt restarted a degenerate column from V0's column with its
+rows rotated by the iteration, taking rows (j + 4t) mod 16 in iteration t,
+so that each retry starts from another vector. It ran as ``python3
+model/restart_attempt.py`` in 49 s and is recorded in
+``runs/restart-attempt.rst``. The rotated restart flagged columns 2 and 3 of
+the rank-2 control in 47 and 49 draws, and the cold mean iteration count
+rose to 3.22, worse than the listed 3.20. Every other row of the study was
+unchanged. The same run also tried the rotated restart with a floor of
+Mn / 2^22 for restarted columns, which is 0 since Mn is below 2^22. With
+that floor column 1 was found in every draw, but empty columns passed on a
+pivot of one rounding LSB. The table gives the rows that got worse.
+
+========================================== ===============
+row                                        draws of 50
+========================================== ===============
+rank 2, columns 2 and 3 flagged            41 to 50
+rank 3, column 3 flagged                   41 to 50
+rank 1, columns flagged                    46 to 50
+1/1000, weakest neither found nor flagged  11 cold, 7 warm
+========================================== ===============
 

@@ -632,8 +632,32 @@ def command_table(args):
     return 0
 
 
+def isqrt_newton_from_seed(m):
+    """One Newton step from SEED_TABLE (steps 3 and 5 without s), which only the scan uses."""
+    y0 = SEED_TABLE[m >> 15]
+    d = rne((1 << 44) - m * y0 * y0, 14)
+    return rne((y0 << 31) + y0 * d, 42 - Y1_FRACTION)
+
+
+def command_isqrt_newton():
+    """Relative error of y1 with one Newton step, over every normalized m."""
+    steps = (("release 1.0's 48 seeds and Newton step, 17-bit y1", lambda m: isqrt_newton(m)[0], 16),
+             ("release 1.1's 192 seeds and a Newton step, 20-bit y1", isqrt_newton_from_seed, Y1_FRACTION))
+    for name, step, fraction in steps:
+        low = high = (0.0, 0)
+        for m in range(1 << 21, 1 << 23):
+            exact = (1 << (fraction + 11)) / m ** 0.5
+            error = (step(m) - exact) / exact
+            low = min(low, (error, m))
+            high = max(high, (error, m))
+        print("%s: relative error %.2e (m = %d) to %+.2e (m = %d)" % (name, low[0], low[1], high[0], high[1]))
+    return 0
+
+
 def command_isqrt(args):
     """Largest distance of y1 from 2^19 / sqrt(m * 2^-22) over every normalized m."""
+    if args.newton:
+        return command_isqrt_newton()
     worst = (0.0, 0)
     misrounded = 0
     for m in range(1 << 21, 1 << 23):
@@ -667,6 +691,8 @@ def main(argv=None):
     table.set_defaults(handler=command_table)
 
     scan = commands.add_parser("isqrt", help="scan every mantissa of the inverse square root")
+    scan.add_argument("--newton", action="store_true",
+                      help="scan one Newton step instead: release 1.0's, and one from this seed table")
     scan.set_defaults(handler=command_isqrt)
 
     args = parser.parse_args(argv)
