@@ -12,7 +12,14 @@ floor against the largest diagonal applied as an ECO on the routed database,
 whose cases were worked through the reference model. Rows G1 to G4 come from
 a reading of the release 1.2 plan (the memories' clock and the hold cells it
 costs) against release 1.1's record, flow scripts, constraints and the
-memories' views, in which nothing was run.
+memories' views, in which nothing was run. Rows H1 to H5 come from the
+review of a first plan for release 1.3, a restart of degenerate columns from
+rotated rows of V0, in which the reference model was run with the restart
+changed; that plan was withdrawn. Rows J1 to J4 come from the review of the
+release 1.3 plan that replaced it, each memory clock pin gated by its own
+enable as an ECO on release 1.2's routed database, in which the memories'
+Liberty tables were read and the workload was simulated once to count the
+enables' duty.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +277,86 @@ memories' views, in which nothing was run.
      - ``make check-clocks`` against the windows; ``make
        report-memory-paths`` for the write and read slack at each corner, in
        the release record
+   * - H1
+     - With rows ``(j + 4t) mod 16`` the rank-2 control still flags columns
+       2 and 3 in 47 and 49 draws and its cold mean rises to 3.22. After
+       iteration 0 a restarted unit column has a pivot near (1/300)^2 of Mn
+       times its start vector's share along the weak eigenvector, about
+       2^-20.5 of Mn, under the Mn/2^19 floor.
+     - high
+     - The restart plan was withdrawn and the rows stay listed. The
+       specification's "Usable eigenvalue range" gives this limit in place
+       of the restart from the same column of V0.
+     - ``python3 model/restart_attempt.py``, recorded in
+       ``runs/restart-attempt.rst``
+   * - H2
+     - The withdrawn plan's targets (50 of 50 at every iteration limit, mean
+       iterations of 3.02 and 2.00) cannot be met by any restart, since at
+       limit 1 nothing restarts.
+     - high
+     - Withdrawn with H1.
+     - none, the targets were dropped with the plan
+   * - H3
+     - The model's restart setting is shared by every release's arithmetic,
+       so a changed restart moves release 1.0's figures too.
+     - medium
+     - A study of a restart keeps each release's own setting.
+     - ``make check-range`` prints the same tables as before the study;
+       ``model/restart_attempt.py`` reproduces the study's twelve listed
+       figures with release 1.1's own restart
+   * - H4
+     - Four new flip-flops stitched into the nearest chain make it 1,950
+       against 1,946 and fail the chain balance.
+     - medium
+     - An ECO with new flip-flops puts at most one on each chain, at its
+       place in tree order. The clock gate ECO adds no flip-flop, so the
+       chains are release 1.2's.
+     - ``make check-scan`` and ``make check-layout`` on the ECO's build
+       (run release-1.3)
+   * - H5
+     - An ``except`` name that matches no change fails the frozen check, and
+       placement compares only the start's cells.
+     - low
+     - The ECO keeps ``clock_tree`` and names only what it changes.
+     - sign-off ``frozen`` of ``evd_eco`` (run release-1.3)
+   * - J1
+     - At FF ``u_eigbank1`` is 6.6 ps above its window's floor. A gate that
+       joins a branch adds at least 23 ps, and ICGx2, which the wrapper's
+       gate maps to, is 57 ps at FF with a 234 ps slew at SS.
+     - high
+     - Each gate takes the place of a branch buffer, with a master no slower
+       than that buffer at FF and SS; the scratch's two gates take the place
+       of its one foot buffer. The offsets are foretold from the Liberty
+       tables on release 1.2's extracted wires before the ECO runs.
+     - ``make eco-predict``; ``make check-clocks`` with the windows at SS,
+       TT and FF and ``make report-memory-paths`` on the ECO's build (run
+       release-1.3)
+   * - J2
+     - Sign-off's power adds 18.6 mW for the memories and their view's
+       leakage is 1.2 mW, so a duty-based bound on the memories' power
+       passes gates that clock at twice their duty.
+     - high
+     - Each gated pin must toggle in the power workload exactly twice in each
+       cycle with its enable high and never otherwise. The memories' power is
+       given as the fixed part, the leakage and the view's clock and pin
+       energy, marked as an estimate.
+     - ``make check-gated-clocks`` on the ECO's netlist; sign-off power and
+       its instance table in the release 1.3 record
+   * - J3
+     - The frozen check records each instance with a clock pin by its clock
+       driver, so a gate at a foot changes the macro's entry, and a name
+       that matches no change fails.
+     - medium
+     - The ``except`` list is built from the netlist difference: the gates,
+       the buffers that they replace, each first cell below a gate and the
+       memory root, whose threshold the ECO swaps.
+     - sign-off ``frozen`` of ``evd_eco`` (run release-1.3)
+   * - J4
+     - Gating at the feet stops about 413 fF, about 0.18 mW at the measured
+       idle share, two thirds of it the macro pin's capacitance from the
+       memory view.
+     - low
+     - The nine single-port memories are gated at their taps, which also
+       stops the branch wire and the foot buffer; the cells' power is marked
+       as an estimate where the macro pin load enters.
+     - sign-off power's clock and cell figures in the release 1.3 record
