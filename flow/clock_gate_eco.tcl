@@ -22,7 +22,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $gates] gates added, [dict size $replaced_cells] buffers removed, [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+puts "ECO: [llength $gates] gates and [llength $enable_buffers] enable buffers added, [dict size $replaced_cells] buffers removed, [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 global_route -end_incremental
 detailed_route -output_drc $results_dir/reports/eco_drc.rpt \
   -bottom_routing_layer [lindex [split $routing(signal_layers) -] 0] \

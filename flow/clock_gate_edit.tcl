@@ -9,6 +9,12 @@ set eco(gated_nets) {rclk read_clk wclk write_clk}
 set eco(scan_enable) scan_en
 # How far from the replaced buffer a gate may go, in um
 set eco(search_um) 10
+# A gate farther than this from its enable's driver, in um, takes the
+# enable through a buffer beside the driver. Two NAND2x1 drivers 130 and
+# 150 um away gave the gates' enable pins 0.51 ns of slew at SS, against
+# the specification's 0.32 ns.
+set eco(enable_reach_um) 120
+set eco(enable_buffer) BUFx4f_ASAP7_75t_L
 # The feed of the tap gates, the memory root, goes to this threshold
 # voltage, since each gate's clock pin loads it 4.1 fF more than the
 # buffer that it replaces
@@ -188,6 +194,43 @@ foreach gate $gates {
   }
   puts [format "ECO: %s at (%.3f %.3f) %s in place of %s, enable %s, scan enable %s" [dict get $gate name] \
     [expr {$left / 1000.0}] [expr {$bottom / 1000.0}] $orient [$replaced getName] [[dict get $gate enable] getName] [$scan_net getName]]
+}
+
+# Enables from far away
+set enable_buffers {}
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $eco(enable_buffer)]
+foreach gate $gates {
+  set inst [$block findInst [dict get $gate name]]
+  set enable [dict get $gate enable]
+  set driver [driver_of $enable]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$driver getLocation] x y
+  if {abs($x - $gate_x) + abs($y - $gate_y) <= $eco(enable_reach_um) * $dbu} {
+    continue
+  }
+  set spot [free_spot $block $buffer_master $x $y {}]
+  if {$spot eq ""} {
+    error "No free spot within $eco(search_um) um of [$driver getName] for the enable buffer of [dict get $gate name]"
+  }
+  lassign $spot cost left bottom orient covered
+  foreach filler $covered {
+    odb::dbInst_destroy $filler
+  }
+  set prefix [regsub {\.u_icg$} [dict get $gate name] {}]
+  set buffer [odb::dbInst_create $block $buffer_master $prefix.u_enable_buffer]
+  $buffer setOrient $orient
+  $buffer setLocation $left $bottom
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block $prefix.enable]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm Y] connect $buffered
+  [$inst findITerm ENA] disconnect
+  [$inst findITerm ENA] connect $buffered
+  dict set touched [$buffered getName] $buffered
+  lappend enable_buffers [$buffer getName]
+  puts [format "ECO: %s at (%.3f %.3f) %s beside %s drives the enable of %s" [$buffer getName] \
+    [expr {$left / 1000.0}] [expr {$bottom / 1000.0}] $orient [$driver getName] [dict get $gate name]]
 }
 
 # The replaced buffers go, with a net that drives nothing any more
