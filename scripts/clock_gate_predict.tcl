@@ -62,6 +62,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # gates' enable and scan enable pins have no wire yet.
 source $::env(EVD_FLOW_DIR)/settings.tcl
 source $::env(EVD_FLOW_DIR)/clock_gate_edit.tcl
+puts "ECO: [llength $gates] gates and [llength $enable_buffers] enable buffers to add, [dict size $replaced_cells] buffers\
+  to remove, [dict size $feeds] to swap in place, [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 
 set stream [open $::env(EVD_SPEF)]
 set lines [split [read $stream] \n]
