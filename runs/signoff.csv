@@ -15,3 +15,19 @@ evd,setup_slack_ns,0.031532
 evd,synth_cells,78770
 evd,timed_endpoints,57988
 evd,wire_length_um,661154
+evd_eco,bench_iteration_cycles,345
+evd_eco,bench_lone_iteration_cycles,471
+evd_eco,bench_report_cycles,31866
+evd_eco,cell_area_um2,13240.7
+evd_eco,core_area_um2,51609.7
+evd_eco,die_area_um2,51760.2
+evd_eco,excepted_endpoints,400
+evd_eco,exceptions,14
+evd_eco,hold_slack_ns,0.009725
+evd_eco,max_delays_ns,1
+evd_eco,period_ns,1
+evd_eco,power_mw,37.1109
+evd_eco,setup_slack_ns,0.031534
+evd_eco,synth_cells,79550
+evd_eco,timed_endpoints,58010
+evd_eco,wire_length_um,662088
