@@ -12,6 +12,38 @@ report sink. What each port does is in the Oyapock-EVD interface document.
 These notes give what the views don't say: how to place, clock, reset, power,
 route over and test the column.
 
+Release 1.3
+===========
+
+Release 1.3 replaces release 1.2 without a change at the top. It is an ECO
+on release 1.2's routed database: eleven clock gates, each in front of one
+memory clock pin and enabled by that pin's own access enable, take the place
+of ten buffers of the memories' clock branches. The ports, pin shapes and
+places, pin order, outline, supply pins, M7 reservation and LEF abstract are
+release 1.2's, and ``make check-interface`` still holds the committed views
+to release 1.0's interface. What changed for the chip lead:
+
+* Power at TT for the bench's workload falls from 64.85 mW to 37.11 mW
+  (run release-1.3). Almost all of the saving is the memories' typical-only
+  view, which charges its full clock energy on every edge. A production
+  memory spends far less on an edge without an access. The cells take 15.02
+  mW against 15.30. The IR drop figure of the block is unchanged in kind,
+  since sign-off still adds the specification's fixed memory power.
+* The Liberty models were written again. Port arcs moved by at most 0.3 ps.
+  The shortest clock tree path, which ends at a memory clock pin, is up to
+  14 ps shorter (137.3 ps at SS, 113.5 ps at TT, 100.8 ps at FF, rising
+  edge), and the longest is unchanged. The minimum pulse width of
+  ``core_clk`` rose from about 80 to 178 ps at SS (144 ps at TT, 176 ps at
+  FF), set by the new gates' latches, well inside the half period of 500
+  ps.
+* Each memory's clock now runs only in the cycles in which the memory is
+  accessed. Nothing at the top sees this. In shift mode ``scan_en`` opens
+  every gate, so the memories are clocked as before.
+
+``python3 scripts/compare_models.py`` gives every group of arcs, release 1.2's
+model against release 1.3's (``views/release-1.2`` holds release 1.2's).
+Nothing else changed.
+
 Release 1.2
 ===========
 

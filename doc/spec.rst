@@ -540,6 +540,39 @@ the tree's own nets. The memory root is the earliest tap and every branch
 but the scratch's takes it. The scratch, whose branch is the shortest, taps
 the register tree's root net.
 
+Memory clock gates
+------------------
+
+Since release 1.3 each memory clock pin runs only in the cycles that its
+macro acts on. The SRAM wrappers put an ``evd_clock_gate`` in front of each
+clock pin, enabled by the macro's own enable for that pin (``ce`` of a
+256x128, ``ren`` for the scratch's ``rclk`` and ``wen`` for its ``wclk``), with
+``scan_en`` on the test input as for every other clock gate of the block.
+A macro acts only with that enable high and holds its read data otherwise,
+so the function is unchanged. In the bench's workload the enables are high
+in 2.7% (scratch) to 13.9% (input buffers) of the cycles.
+
+The change is an ECO on release 1.2's routed database, whose RTL and scripts
+stay as they are (``eco/`` holds the RTL patch). Each gate takes the place of
+one buffer of its memory's branch, so no memory is clocked later than in
+release 1.2 by more than the gate's own load on the memory root. The nine
+single-port memories are gated at their taps, which stops the branch wire,
+the foot buffer, the pin channel and the macro pin in every idle cycle. The
+scratch's two pins share one foot, so two gates take the foot's place and
+the tap buffer keeps running.
+
+The gates are ICGx8DC in SLVT. Its clock-to-output delay is below that of
+the BUFx12f that it replaces at SS and FF, but its clock pin loads the memory
+root with 7.1 fF against the buffer's 2.8 fF, so nine of them slow the root.
+The root is swapped in place to its SLVT twin, which gives that time back
+but for about 3 ps at FF on the branches. ``u_eigbank1`` remains the
+tightest memory and stays inside its window. A gate far from its enable's
+driver takes the enable through a buffer beside the driver, which keeps the
+gate's enable pin within the slew limit. The two eigenvector banks have one
+each. The gate is clocked earlier than the flip-flops that launch its
+enable, so the enable's setup is at least 165 ps at SS and its hold is large.
+
+
 Reference model
 ===============
 
