@@ -5,24 +5,6 @@
 source [file join [file dirname [info script]] corner_timing.tcl]
 source [file join [file dirname [info script]] memory_windows.tcl]
 
-proc arrival {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
-}
-
-proc flop_mean {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    set sum [expr {$sum + [arrival $pin]}]
-    incr count
-  }
-  expr {$sum / $count}
-}
-
 proc memory_offsets {} {
   set mean [flop_mean]
   set offsets {}

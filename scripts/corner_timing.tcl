@@ -20,3 +20,24 @@ read_db $::env(EVD_DB)
 read_sdc $::env(EVD_SDC)
 read_spef $::env(EVD_SPEF)
 set_propagated_clock [all_clocks]
+
+# Clock arrival at a pin, midway between early and late
+proc arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# Flip-flop mean, as the clock check takes it. Memories and clock gates are
+# not sinks of the tree
+proc flop_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [arrival $pin]}]
+    incr count
+  }
+  expr {$sum / $count}
+}

@@ -4,22 +4,7 @@
 
 source [file join [file dirname [info script]] corner_timing.tcl]
 
-proc arrival {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
-}
-
-# Flip-flop mean, as the clock check takes it
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
-    continue
-  }
-  set sum [expr {$sum + [arrival $pin]}]
-  incr count
-}
-set mean [expr {$sum / $count}]
+set mean [flop_mean]
 
 # Worst path of a kind: slack, its ends, and the delay of hold cells on it
 proc worst {delay args} {
