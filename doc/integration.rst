@@ -27,15 +27,17 @@ to release 1.0's interface. What changed for the chip lead:
   (run release-1.3). Almost all of the saving is the memories' typical-only
   view, which charges its full clock energy on every edge. A production
   memory spends far less on an edge without an access. The cells take 15.02
-  mW against 15.30. The IR drop figure of the block is unchanged in kind,
-  since sign-off still adds the specification's fixed memory power.
+  mW against 15.30. The block's static IR drop at that power falls from
+  0.53% to 0.30% of the supply, with the specification's fixed memory power
+  still added.
 * The Liberty models were written again. Port arcs moved by at most 0.3 ps.
   The shortest clock tree path, which ends at a memory clock pin, is up to
   14 ps shorter (137.3 ps at SS, 113.5 ps at TT, 100.8 ps at FF, rising
   edge), and the longest is unchanged. The minimum pulse width of
   ``core_clk`` rose from about 80 to 178 ps at SS (144 ps at TT, 176 ps at
-  FF), set by the new gates' latches, well inside the half period of 500
-  ps.
+  FF). The new clock gates set it, since each needs a low pulse on its
+  clock pin (145 ps at SS at the scratch's read gate). That is well inside
+  the half period of 500 ps.
 * Each memory's clock now runs only in the cycles in which the memory is
   accessed. Nothing at the top sees this. In shift mode ``scan_en`` opens
   every gate, so the memories are clocked as before.

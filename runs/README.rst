@@ -39,18 +39,30 @@ drc-seed5   23cc12e   DRC            n/a    n/a   n/a    n/a      0     n/a     
 release-1.2 fd8c400   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.2.rst``
 drc-seed6   fd8c400   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
 ci-9        fd8c400   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.2.rst``
+eco-1       work tree ECO, clocks    +26.3  0     +7.9   n/a      n/a   n/a      ``release-1.3.rst``
+e1 to e3    work tree ECO, clocks    n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.3.rst``
+                                                                                 (Attempts)
+eco-2       work tree sign-off       +31.5  0     +9.7   0        n/a   n/a      ``release-1.3.rst``
+                      (stopped)
+record-4    a610414   sign-off       +31.5  0     +9.7   0        0     26,229   ``release-1.3.rst``
+ci-10       a610414   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
+release-1.3 7e8fdf8   sign-off       +31.5  0     +9.7   0        0     26,229   ``release-1.3.rst``
+ci-11       7e8fdf8   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
+drc-seed7   7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
 =========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
-Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials`` and
-``rc-1`` is the flow's own estimate; ``release1``, ``record-1``,
-``release-1.0``, ``record-2``, ``release-1.1``, ``record-3`` and
-``release-1.2`` give the sign-off command's figures, with extracted parasitics
-at every corner. Area is the sign-off cell area plus the memories (12,874 um2)
+Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
+``rc-1`` and ``eco-1`` is the flow's own estimate; ``release1``,
+``record-1``, ``release-1.0``, ``record-2``, ``release-1.1``, ``record-3``,
+``release-1.2``, ``eco-2``, ``record-4`` and ``release-1.3`` give the sign-off
+command's figures, with extracted parasitics at every corner. The rows of
+release 1.3 give the ECO's build, judged by ``signoff/evd_eco.toml``. Area is the sign-off cell area plus the memories (12,874 um2)
 and taps (113.6 um2): 13,072 um2 of cells in release 1.0, 13,835.5 in release
 1.1 and 13,235.3 in release 1.2. The DRC column counts judged markers; the
 runs ``drc-seed2`` to ``drc-seed6`` judged a release build's GDS in other
 windows (``drc-seed4`` and ``drc-seed5`` that of ``rc-1``, whose geometry
-release 1.2 reproduced).
+release 1.2 reproduced, and ``drc-seed7`` the ECO's working build, whose
+geometry release 1.3 reproduced).
 
 The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 
@@ -76,6 +88,12 @@ The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 - ``ci-9``: the release 1.2 commit; passed in 713 s with one DRC run on the
   machine (bench 192 s, coverage 234 s, mutants 430 s); the layout half, with
   its early sign-off run of 393 s, set the time.
+- ``ci-10``: with the ECO's part beside the other two (the patch, the
+  ``evd_eco`` configuration's lock, design and bench, the patched RTL's
+  synthesis and its early sign-off); passed in 1,206 s while run
+  ``record-4`` shared the machine.
+- ``ci-11``: the release 1.3 commit; passed in 846 s while run
+  ``release-1.3`` built its layout beside it.
 
 Run ``gatesim-2`` is ``signoff run --only gatesim`` on the release build with
 the bench of 49bcbb8, after the bench's change (SIGNOFF PARTIAL, gatesim 24 of

@@ -11,7 +11,7 @@ SRAM macros.
 
 ![Routed layout of evd](doc/evd_routed.png)
 
-The picture is the routed block of release 1.2 (run `release-1.2`), 278.64 x
+The picture is the routed block of release 1.3 (run `release-1.3`), 278.64 x
 185.76 um, with the nine 256x128 memories along the north edge and the 64x64
 scratch on the south edge.
 
@@ -19,129 +19,138 @@ scratch on the south edge.
 
 | release | commit | what it is |
 |---|---|---|
+| 1.3 | 7e8fdf8 | an ECO on release 1.2's routed database: each memory clock pin gated by its own access enable; `runs/release-1.3.rst` |
 | 1.2 | fd8c400 | the block laid out again as a drop-in replacement for 1.1: the memories clocked ahead of the flip-flops on branches of their own, chains in the clock tree's order, hold repaired with the kit's hold cells; `runs/release-1.2.rst` |
 | 1.1 | 132ac7c | accurate pivots and a rank floor in the Gram-Schmidt unit; the block laid out again as a drop-in replacement for 1.0; `runs/release-1.1.rst` |
 | 1.0 | d862e15 | the first signed-off block; `runs/release-1.0.rst` |
 
-Each release builds from its own commit. Releases 1.1 and 1.2 keep release
+Each release builds from its own commit. Releases 1.1 to 1.3 keep release
 1.0's outline, pins, pin order, supply pins and M7 reservation (`make
 check-interface` holds the committed views to release 1.0's), and
 `doc/integration.rst` lists what changed for the chip lead. Release 1.2 keeps
-release 1.1's RTL, bench, cases and synthesized netlist.
+release 1.1's RTL, bench, cases and synthesized netlist. Release 1.3 keeps
+release 1.2's RTL, constraints, layout scripts and synthesis script, which
+are locked, so `make gds` still rebuilds release 1.2's final database byte for
+byte. The ECO starts from it, with its RTL change as a patch in `eco/`.
 
 ## Targets and results
 
-Figures come from run `release-1.2` of commit fd8c400, recorded in
-`runs/release-1.2.rst`: a clean clone built by one `make signoff
-SIGNOFF_FLAGS=--release` with an empty home folder (synthesis, the flow to
-GDS, the views, the sign-off command with its release bars and then every
-release check of our own on the same build). Run `record-3` (the working
-build of commit 23cc12e, run `rc-1`) wrote the record that the release run
-compares with, and its figures are equal.
+Figures come from run `release-1.3` of commit 7e8fdf8, recorded in
+`runs/release-1.3.rst`: a clean clone built by one `make signoff
+SIGNOFF_FLAGS=--release` with an empty home folder (synthesis and the flow to
+release 1.2's GDS, the patched RTL's synthesis, the ECO's prediction, the ECO,
+the views, the sign-off command with its release bars on release 1.2's build
+and on the ECO's, and then every release check of our own on the ECO's
+build). Run `record-4` (the working build of commit a610414) wrote the ECO's
+record, and run `record-3` release 1.2's.
 
-| target | limit | measured (release-1.2) | judged by |
+| target | limit | measured (release-1.3) | judged by |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup >= +20 ps at SS | setup slack +31.5 ps (func, SS), +270.9 (TT), +337.0 (FF) | sign-off slack |
-| hold, every corner, beyond the 10 ps uncertainty | >= +6 ps | func and shift +22.3 (SS), +15.8 (TT), +9.7 ps (FF) | sign-off slack |
-| scan shift, 100 MHz | >= 0 | setup +551.2 ps (SS) | sign-off slack |
-| hold cells in the routed block | <= 2,500 | 1,096 (release 1.1: 7,449) | own count-hold |
-| hold cells ending on memory inputs | 0, or each justified | 0 (release 1.1: 4,615) | own count-hold |
-| placed standard cells, without taps | <= 88,000 | 85,104 (release 1.1: 91,168) | sign-off placement, own check-layout |
-| power at TT, the bench's workload | lower than 64.70 mW | **missed**: 64.85 mW, of which 15.30 mW in the cells and 49.55 in the memories (below) | sign-off power |
-| memory clock pins before the flip-flop mean | each within its window at SS, TT and FF | 101.7 to 158.0 ps (SS), 73.8 to 111.1 (TT), 53.6 to 85.1 (FF), all eleven within | own check-clocks |
-| core insertion delay | <= 350 ps | 319.0 ps (SS), 242.2 (TT), 200.3 (FF), at a flip-flop | own check-clocks |
-| core skew (flip-flops) | <= 80 ps | 25.9 ps (SS), 23.4 (TT), 22.6 (FF) | own check-clocks |
-| port registers to mean arrival | <= 20 ps | +5.5 ps (SS), +4.9 (TT), +5.6 (FF) | own check-clocks, sign-off clocks |
+| memory clock pins gated by their own enable | 11 of 11, each toggling twice in every cycle with its enable high in the power workload | 11 of 11, 0 wrong cycles in 85,992 (release 1.2: 0 of 11) | own check-gated-clocks |
+| power at TT, the bench's workload | lower than release 1.2's 64.85 mW | 37.11 mW: 15.02 mW in the cells, 22.09 in the memories (below) | sign-off power |
+| of it in the cells, gates included | <= 15.15 mW (an estimate where the macro pin load enters) | 15.02 mW (release 1.2: 15.30) | sign-off power |
+| core clock, SS 0.63 V 100 C | 1.0 GHz, setup >= +20 ps at SS, gate enables included | setup slack +31.5 ps (func, SS), +270.9 (TT), +337.5 (FF); gate enables +164.6 ps or more at SS | sign-off slack, own report-memory-paths |
+| hold, every corner, beyond the 10 ps uncertainty | >= +6 ps | func and shift +18.1 (SS), +15.8 (TT), +9.7 ps (FF) | sign-off slack |
+| scan shift, 100 MHz | >= 0 | setup +551.0 ps (SS) | sign-off slack |
+| memory clock pins before the flip-flop mean | each within its window at SS, TT and FF | 113.3 to 159.4 ps (SS), 75.5 to 111.3 (TT), 51.0 to 83.6 (FF), all eleven within | own check-clocks |
+| start cells moved by the ECO | 0 | 0; 13 cells added, 10 removed, 1 resized, as stated before the run | sign-off frozen, own eco-predict |
+| core insertion delay | <= 350 ps | 319.2 ps (SS), 242.4 (TT), 200.5 (FF), at a flip-flop | own check-clocks |
+| core skew (flip-flops) | <= 80 ps | 25.8 ps (SS), 23.4 (TT), 22.6 (FF) | own check-clocks |
+| port registers to mean arrival | <= 20 ps | +5.5 ps (SS), +4.8 (TT), +5.6 (FF) | own check-clocks, sign-off clocks |
 | north and south port registers | within 40 ps | 10.3 ps (SS), 6.9 (TT), 8.8 (FF) | own check-clocks |
-| utilization (cells, taps, macros) | as measured, same outline | 50.8% (release 1.1: 52.0%) | own check-layout |
+| hold cells in the routed block | <= 2,500, none on memory inputs | 1,096, 0 on memory inputs | own count-hold |
+| placed standard cells, without taps | <= 88,000 | 85,107 | sign-off placement, own check-layout |
+| utilization (cells, taps, macros) | as measured, same outline | 50.8% | own check-layout |
 | outline, fixed at RTL freeze | 3:2, long edges N and S; 51,750 to 51,770 um2 | 278.64 x 185.76 um, 51,760 um2 | sign-off goals, own check-layout |
 | SLVT share | <= 25% of cells | 4.3% | own check-layout |
 | signal layers, M7 one track in three free | M1 to M7 | no wire or via on 1,451 reserved tracks | own check-layout |
 | twin pins | exact offset, layer, width | 75 of 75 | own check-layout, check-array |
 | drop-in for release 1.0 | same LEF size, pins, supply pins, M7 tracks, pin order | equal | own check-interface |
 | pin access from a top | every signal pin reached on its own layer, 0 router violations | 383 of 383, 0 violations | own check-pin-access |
-| static IR drop | <= 2% per rail | 0.53% (3.73 mV) on VDD and on VSS | sign-off ir, power |
+| static IR drop | <= 2% per rail | 0.30% (2.11 mV) on VSS, 0.24% on VDD | sign-off ir, power |
 | sustained iteration (18 subbands, N 64, K 4) | <= 400 cycles | 345 at three lanes, 259 at four | bench, own check-throughput |
 | full report after last beat | <= 80,000 cycles | 31,866 at three lanes, 23,624 at four | bench, own check-throughput |
 | lone subband iteration, four lanes | <= 400 cycles | 384 (471 at three lanes, recorded without a bound) | own check-throughput |
 | weakest of four eigenvalues found, 50 draws | 48 at 1/100, 45 at 1/300, cold and warm | 50 and 49, cold and warm | own check-range |
 | rank-deficient columns flagged | every draw of every control | met but in 12 listed rows (below) | own check-range |
-| model arcs and checks against the routed block | within 10 ps | within 0.98 ps at SS, 0.80 at TT, 0.63 at FF | own check-models |
+| model arcs and checks against the routed block | within 10 ps | within 0.99 ps | own check-models |
 | four copies from the views alone | twins meet, chain meets timing with no skew, bus routes clean | pass; 127.8 ps of inter-copy skew taken (FF) | own check-array |
-| DRC | no rule beyond a stock block's | 0 judged markers in 107 of 532 windows; 241 windows over four seeds (runs `drc-seed4` to `drc-seed6`), 0 judged markers | sign-off drc |
-| RTL coverage | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
-| synthesized cells | about 50,000 (estimate) | 78,770 synthesized, 85,104 placed | synthesis, sign-off placement |
-| CI | 20 minutes | 713 s in a fresh clone of fd8c400 with an empty home (run `ci-9`) | `bash .ci/run` |
+| DRC | no rule beyond a stock block's | 0 judged markers in the 107 windows of each configuration's run, and in another 107 of the ECO's GDS (run `drc-seed7`) | sign-off drc |
+| RTL coverage, patched RTL | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
+| mutants, patched RTL | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
+| synthesized cells | about 50,000 (estimate) | 78,770 (release 1.2's netlist), 79,550 (the patched RTL's), 85,107 placed | synthesis, sign-off placement |
+| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`) | `bash .ci/run` |
 
 ## Status
 
-Run `release-1.2` ended in **SIGNOFF PASS** with the release bars (31 checks
-passed; frozen, antenna and levels not applicable), including the thirteen
-planted faults of our own checks and the comparison with the record, and
-every release check of our own passed on the same build: scan, four-state
-reset, clocks with the eleven memory clock windows, layout, throughput,
-hold-cell count, range, models, column, interface, pin access and the memory
-path report. The block is signed off at release 1.2. Every target of the
-release is met but power, which is listed below with its best figure.
-`signoff/pending` is empty.
+Run `release-1.3` ended in **SIGNOFF PASS** for both configurations with the
+release bars: `evd` (release 1.2's build, rebuilt byte for byte) and
+`evd_eco` (the ECO's build). Every release check of our own passed on the
+ECO's build: scan, four-state reset and four-lane throughput on the patched
+RTL, clocks with the eleven memory clock windows, layout, hold-cell count,
+range, models, column, interface, pin access, the memory path report and the
+gated memory clock check. The block is signed off at release 1.3, and every
+target of the release is met. `signoff/pending` is empty.
 
-After the release commit, five commits shared code that the release had
-written twice (the hold-chain count in `scripts/cell_kinds.py`, the router
-log reading of the array and pin access reports, the corner loading of the
-clock check and memory path report, a pin lookup of two fault scripts, and
-the clock buffers of the tree stage). None changes a result: the reports and
-fault messages are unchanged, `make own-checks` passed on the release build,
-and the tree stage, rerun from the release's placed database at eight
-threads, gave a byte-equal final DEF. `scripts/cell_kinds.py` now prints the
-one hold-cell count by end kind instead of release 1.1's older count.
-
-Release 1.2 changed the layout only: the memories' eleven clock pins hang on
-branches of their own from a memory root that takes the clock port directly,
-while the register tree starts two buffers later, so each memory is clocked
-53.6 to 85.1 ps before the flip-flops at FF (specification, "Memory clocks",
-which derives each memory's window). The scan chains follow the clock tree's
-order, the repairs after the tree work on global routes with estimates that
-follow the kit's extraction rules, hold repair alone may use the kit's hold
-cells, and the ECO stage takes out hold cells ahead of memory inputs that the
-extracted routes show to be needless. Rows G1 to G4 of
-`doc/design_review.rst` name the run or check that covers each finding of the
-plan's review. The RTL is release 1.1's; LANES stays at three, the count
-nearest 50,000 cells (`runs/synth_lanes.rst`).
+Release 1.3 is an ECO on release 1.2's routed database. Each SRAM wrapper
+puts a clock gate in front of each macro clock pin, enabled by that pin's own
+enable (`eco/memory_clock_gates.patch`). On the layout, nine gates take the
+place of the nine single-port memories' tap buffers and two take the place of
+the scratch's foot buffer, placed on fill next to the cells that they
+replace, so no start cell moved. The memory root is swapped in place to its
+SLVT twin, because the gates' clock pins load it 4.1 fF more each than the
+buffers did, and the two eigenvector banks' enables reach their gates through
+a buffer each. `make eco-predict` states the netlist difference and times the
+gates on release 1.2's extracted wires before the ECO runs, and the measured
+offsets came within 2.5 ps of it at the nine taps. The saving in the memories
+is mostly their typical-only view's flat clock energy, which a production
+memory does not spend on an edge without an access, so it is an estimate.
+The cells save 0.28 mW, all in the memories' clock branches. Rows H1 to H5
+and J1 to J4 of `doc/design_review.rst` name the run or check that covers
+each finding of the plan's reviews.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
 
-- Power at TT for the bench's workload is 64.85 mW, 0.15 mW above release
-  1.1's 64.70, so the target of lower power is missed. The cells take 15.30
-  mW (15.15): the memories' branches add 0.26 mW to the clock network, which
-  switches every cycle, while the 6,353 hold cells taken out saved only 0.13
-  mW on data paths. Three forms of the branches were compared
-  (`runs/release-1.2.rst`, "Power"); each pays for about 950 um of branch
-  wire from the root.
-- `u_eigbank1`'s offset at FF (53.6 ps) is 6.6 ps above its window's floor,
-  the narrowest of the eleven pins; the windows come from this layout's own
-  paths and the memories' typical-only views.
+- `u_eigbank1`'s offset at FF (51.0 ps) is 4.0 ps above its window's floor,
+  the narrowest of the eleven pins (release 1.2: 6.6 ps). The windows come
+  from release 1.2's own paths and the memories' typical-only views.
 - Twelve rows of the range study miss their target and are listed in
   `make check-range`, which fails if any gets worse: column 3 of the rank-3
   control at an iteration limit of 1 from a cold start is flagged in 41 of
   50 draws (release 1.0: 48); columns 2 and 3 of the rank-2 control in 46 and
   49 (release 1.0: 50 and 49); and the rank-2 control's mean iteration count
-  at p = 4 is 3.20 cold and 2.08 warm (release 1.0: 3.02 and 2.00). The
-  specification gives the causes and the three attempts made.
+  at p = 4 is 3.20 cold and 2.08 warm (release 1.0: 3.02 and 2.00). In the
+  rank-2 draws that lose column 1, a restarted unit column's pivot is about
+  (1/300)^2 of Mn times its start vector's share along the weak
+  eigenvector, near 2^-20.5 of Mn and under the floor of Mn / 2^19, so a
+  restart seldom recovers it. The specification gives the causes and the
+  four attempts made. The last, a restart from V0 with rows rotated by the
+  iteration, flags 47 and 49 but takes 3.22 iterations cold
+  (`python3 model/restart_attempt.py`, `runs/restart-attempt.rst`).
+- The inverse square root departs from the requirements, which give a table
+  and one Newton step. Since release 1.1 the Gram-Schmidt unit takes one
+  third-order step, because the rank floor of Mn / 2^19 needs y1 to 20 bits.
+  Release 1.0's table and Newton step gave a 17-bit y1 up to 3.6e-4 low, and
+  one Newton step from release 1.1's table would still be up to 2.3e-5 low
+  (`python3 model/evd_model.py isqrt --newton`).
 - The inverse square root is within 0.5007 LSB of exact, not correctly
   rounded: 456 of its 6,291,456 inputs are not the nearest value
   (`python3 model/evd_model.py isqrt`).
 - One mutant of 50 survives: it holds off the reset of a select in the Gram
   unit that every accepted row sets before it is read, and changes no output.
+  The mutant run drew none in the new gates' enables.
 - Hold at FF is +9.7 ps, on a scan hop in the scheduler. Flat timing at the
   top can read a few ps worse than the block alone.
-- The sign-off DRC checks 107 of the die's 532 windows a run; the four runs
-  of release 1.2 checked 241, and 291 were not checked.
-- The cell count (78,770 synthesized, 85,104 placed) is far above the
+- The sign-off DRC checks 107 of the die's 532 windows a run. Release 1.2's
+  runs checked 241. On the ECO's GDS the release run and run `drc-seed7`
+  judged two draws of 107 windows, which hold the gates at the memory root
+  and the enable buffers but not the scratch's two gates.
+- The cell count (78,770 synthesized, 85,107 placed) is far above the
   estimate of 50,000, mostly in the Gram-Schmidt unit.
 - The SRAM macros have typical views only, so every figure that involves them
   (memory paths and windows, power, IR drop) is an estimate.
-- Sign-off's rtl check rests 2,341 of 42,637 compare points on random cycles.
+- Sign-off's rtl check rests 2,341 of about 42,640 compare points on random
+  cycles.
 - The planted reset fault of the open-packet flag is judged by the message
   the four-state reset check prints; a change of that message makes the
   fault test fail, not pass.
@@ -150,7 +159,7 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
 - The pin access check routes each pin straight from a port in line with
   it; approaches from an angle are not tried.
 - The bench's list of test names is written twice in `tb/evd_tb.sv`, which is
-  now locked; a mismatch fails loudly (an unknown test, or the watchdog).
+  locked; a mismatch fails loudly (an unknown test, or the watchdog).
 
 ## Building
 
@@ -162,12 +171,17 @@ layout, simulation and equivalence tools named in `tools/README.rst`. Only
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` in the checkout |
-| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check |
-| `make gds` | synthesis, floorplan, power grid, placement with scan, clock tree, hold, routing, ECO, final database, GDS |
-| `make signoff` | `make gds` and the committed views' rebuild, then the whole sign-off run (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own; fails if any fails |
-| `make own-checks` | every release check of our own: scan shift, four-state reset, clocks with the memory clock windows, layout, four-lane throughput, hold-cell count, range, models, column, interface, pin access and the memory path report |
+| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, and beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist |
+| `make gds` | release 1.2: synthesis, floorplan, power grid, placement with scan, clock tree, hold, routing, the hold ECO stage, final database, GDS |
+| `make eco-rtl`, `make eco-synth` | release 1.3's RTL: the patch applied to a copy under `build/eco`, and its synthesis |
+| `make eco-predict` | the ECO's edit on release 1.2's final database, with each gate timed on its extracted wires at SS, TT and FF and the netlist difference stated; stops on a memory clock pin foretold outside its window |
+| `make eco-layout`, `make eco-gds`, `make eco-views` | the clock gate ECO on release 1.2's final database, its GDS and its views |
+| `make signoff` | both builds and their views, then the whole sign-off run on `evd` and on `evd_eco` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on the ECO's build; fails if any fails |
+| `make own-checks` | every release check of our own on a build: scan shift, four-state reset, clocks with the memory clock windows, layout, four-lane throughput, hold-cell count, range, models, column, interface, pin access, the memory path report and the gated memory clock check |
+| `make eco-own-checks` | the same on the ECO's build and the patched RTL |
+| `make check-gated-clocks` | the bench's workload on the final netlist, each memory clock pin's toggles against its enable |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order under `build/views` |
-| `make views-commit` | copies the LEF, Liberty and pin order of a build into `views/` |
+| `make views-commit`, `make eco-views-commit` | copies the LEF, Liberty and pin order of release 1.2's build, or of the ECO's, into `views/` |
 | `make check-models` | each Liberty model against the routed block's own timing |
 | `make check-throughput` | the bench's workload and lone runs with the block at four lanes |
 | `make check-array` | four copies in a column from the committed views alone: twin pins, chain timing, carrier bus route |
@@ -192,7 +206,8 @@ hand-off views are under `views/`.
 | `tb/` | top-level testbench, its four-lane configuration and the four-copy chain bench |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/`, `scripts/` | layout scripts by stage, view scripts, and the project's own checks |
-| `views/` | LEF abstract, Liberty models and pin order of the release build; release 1.0's interface under `views/reference` |
+| `views/` | LEF abstract, Liberty models and pin order of the release build; release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
+| `eco/` | release 1.3's RTL patch and its make rules |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.2 (`evd`) and of its ECO (`evd_eco`), their shared part, the locked limits, the pending list |
 | `runs/` | run table and records |
