@@ -109,6 +109,12 @@ The cells save 0.28 mW, all in the memories' clock branches. Rows H1 to H5
 and J1 to J4 of `doc/design_review.rst` name the run or check that covers
 each finding of the plan's reviews.
 
+After the release commit, commit b1565fc moved the flip-flop mean of the
+memory path report and of the ECO's prediction into the corner loader that
+both read. Rerun on the working build, whose final DEF equals the release
+build's, both print the same figures. The later commits change documents
+only.
+
 Open, and known weaknesses, found by the model, by probes and by reasoning:
 
 - `u_eigbank1`'s offset at FF (51.0 ps) is 4.0 ps above its window's floor,
