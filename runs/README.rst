@@ -49,6 +49,8 @@ ci-10       a610414   CI             n/a    n/a   n/a    n/a      n/a   n/a     
 release-1.3 7e8fdf8   sign-off       +31.5  0     +9.7   0        0     26,229   ``release-1.3.rst``
 ci-11       7e8fdf8   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
 drc-seed7   7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
+drc-seed8   7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
+record-5    62e0746   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.3.rst``
 =========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
@@ -61,8 +63,10 @@ and taps (113.6 um2): 13,072 um2 of cells in release 1.0, 13,835.5 in release
 1.1 and 13,235.3 in release 1.2. The DRC column counts judged markers; the
 runs ``drc-seed2`` to ``drc-seed6`` judged a release build's GDS in other
 windows (``drc-seed4`` and ``drc-seed5`` that of ``rc-1``, whose geometry
-release 1.2 reproduced, and ``drc-seed7`` the ECO's working build, whose
-geometry release 1.3 reproduced).
+release 1.2 reproduced, and ``drc-seed7`` and ``drc-seed8`` the ECO's
+working build, whose geometry release 1.3 reproduced). Run ``record-5``
+judged release 1.2's build again with commit 62e0746's ``evd``
+configuration, whose build is byte-equal to fd8c400's.
 
 The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 

@@ -32,9 +32,13 @@ What ran
   working build of commit a610414 with the enable buffers, which wrote
   ``evd_eco``'s rows of ``runs/signoff.csv`` (commit fd777ed). ``make
   eco-own-checks`` ran on the same build beside it.
-- Run ``drc-seed7``: ``signoff run signoff/evd_eco.toml --only drc --seed 7
-  -j 2`` with its own ``--out``, on the working build's GDS while run
-  ``release-1.3`` ran.
+- Runs ``drc-seed7`` and ``drc-seed8``: ``signoff run signoff/evd_eco.toml
+  --only drc --seed N -j 2``, each with its own ``--out``, on the working
+  build's GDS, the first while run ``release-1.3`` ran.
+- Run ``record-5``: ``signoff run signoff/evd.toml --record -j 12`` on the
+  working build of release 1.2 after the release run (SIGNOFF PASS, 29
+  passed, with faults and record not applicable). It wrote ``evd``'s rows of
+  ``runs/signoff.csv`` again, unchanged from run ``record-3``'s.
 - Runs ``ci-10`` and ``ci-11``: ``bash .ci/run`` in fresh clones of a610414
   and 7e8fdf8 with an empty home folder.
 - Run ``release-1.3``: a clean clone of commit 7e8fdf8 built by ``make signoff
@@ -44,8 +48,9 @@ What ran
   the sign-off command on ``evd`` and then on ``evd_eco``, and every release
   check of our own on the ECO's build.
 
-Release 1.2's record (``evd`` in ``runs/signoff.csv``) is run ``record-3``'s,
-since that build is reproduced byte for byte.
+Release 1.2's record (``evd`` in ``runs/signoff.csv``) that the release run
+compared with is run ``record-3``'s, since that build is reproduced byte for
+byte. Run ``record-5`` renewed it after the release, and it did not change.
 
 The netlist difference, stated before the ECO
 =============================================
@@ -172,11 +177,12 @@ check-pin-access (2 s), report-memory-paths (13 s) and check-gated-clocks
 DRC in other windows
 ====================
 
-Run ``drc-seed7`` (``signoff run signoff/evd_eco.toml --only drc --seed 7 -j
-2`` on the working build's GDS, equal geometry) passed with 0 judged markers
-in another 107 windows. The release's own windows hold the nine gates at the
-memory root and both enable buffers, and seed 7's one more gate and one
-buffer. No DRC window held the scratch's two gates.
+Runs ``drc-seed7`` and ``drc-seed8`` (``signoff run signoff/evd_eco.toml
+--only drc --seed N -j 2`` on the working build's GDS, equal geometry) each
+passed with 0 judged markers in another 107 windows. The release's own
+windows hold the nine gates at the memory root and both enable buffers,
+seed 7's one gate and one buffer, and seed 8's one gate and both buffers. No
+DRC window of the three runs held the scratch's two gates.
 
 Targets
 =======
@@ -360,10 +366,11 @@ enable slew is now 0.13 ns at the gate and 0.28 ns at the buffer's input.
 What was not run
 ================
 
-- DRC judged the 107 windows of the release run and another 107 of seed 7.
+- DRC judged the 107 windows of the release run and another 107 each of
+  seeds 7 and 8.
   The ECO changed only the cells and wires near the memory root, at the two
   enable buffers and at the scratch's foot, and no judged window held the
-  scratch's two gates. How many of seed 7's windows were new against release
+  scratch's two gates. How many of the seeds' windows were new against release
   1.2's seeds was not counted, since those runs' window files were not kept.
 - The mutant run drew no mutant in the gates' enables; one drawn on a bank's
   ``ce`` was set aside by the command's rule for a RAM's idle pins. The one

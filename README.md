@@ -42,7 +42,8 @@ release 1.2's GDS, the patched RTL's synthesis, the ECO's prediction, the ECO,
 the views, the sign-off command with its release bars on release 1.2's build
 and on the ECO's, and then every release check of our own on the ECO's
 build). Run `record-4` (the working build of commit a610414) wrote the ECO's
-record, and run `record-3` release 1.2's.
+record, and run `record-3` release 1.2's, which run `record-5` renewed
+unchanged after the release.
 
 | target | limit | measured (release-1.3) | judged by |
 |---|---|---|---|
@@ -75,7 +76,7 @@ record, and run `record-3` release 1.2's.
 | rank-deficient columns flagged | every draw of every control | met but in 12 listed rows (below) | own check-range |
 | model arcs and checks against the routed block | within 10 ps | within 0.99 ps | own check-models |
 | four copies from the views alone | twins meet, chain meets timing with no skew, bus routes clean | pass; 127.8 ps of inter-copy skew taken (FF) | own check-array |
-| DRC | no rule beyond a stock block's | 0 judged markers in the 107 windows of each configuration's run, and in another 107 of the ECO's GDS (run `drc-seed7`) | sign-off drc |
+| DRC | no rule beyond a stock block's | 0 judged markers in the 107 windows of each configuration's run, and in two more draws of 107 on the ECO's GDS (runs `drc-seed7`, `drc-seed8`) | sign-off drc |
 | RTL coverage, patched RTL | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
 | mutants, patched RTL | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
 | synthesized cells | about 50,000 (estimate) | 78,770 (release 1.2's netlist), 79,550 (the patched RTL's), 85,107 placed | synthesis, sign-off placement |
@@ -148,9 +149,9 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
 - Hold at FF is +9.7 ps, on a scan hop in the scheduler. Flat timing at the
   top can read a few ps worse than the block alone.
 - The sign-off DRC checks 107 of the die's 532 windows a run. Release 1.2's
-  runs checked 241. On the ECO's GDS the release run and run `drc-seed7`
-  judged two draws of 107 windows, which hold the gates at the memory root
-  and the enable buffers but not the scratch's two gates.
+  runs checked 241. On the ECO's GDS the release run and runs `drc-seed7`
+  and `drc-seed8` judged three draws of 107 windows, which hold the gates at
+  the memory root and the enable buffers but not the scratch's two gates.
 - The cell count (78,770 synthesized, 85,107 placed) is far above the
   estimate of 50,000, mostly in the Gram-Schmidt unit.
 - The SRAM macros have typical views only, so every figure that involves them
