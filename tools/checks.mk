@@ -43,12 +43,12 @@ sim-throughput:
 	@rm -f $(THROUGHPUT_LOGS)
 	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_DIR=$(THROUGHPUT_DIR) $(THROUGHPUT_DIR)/kit_cells.sv
 	@status=0; for test in $(THROUGHPUT_TESTS); do \
-	  args=$$($(PYTHON) -c "import json, sys; runs = json.load(open('design.json'))['bench']['plusargs']; \
+	  args=$$($(PYTHON) -c "import json, sys; runs = json.load(open('$(DESIGN)'))['bench']['plusargs']; \
 	    print(next((p for p in runs if p.split()[0] == sys.argv[1]), ''))" +test=$$test); \
-	  if [ -z "$$args" ]; then echo "design.json has no run +test=$$test"; status=1; continue; fi; \
+	  if [ -z "$$args" ]; then echo "$(DESIGN) has no run +test=$$test"; status=1; continue; fi; \
 	  timeout $(THROUGHPUT_TIMEOUT) $(SIM) --timescale 1ns/1ps --cache $(THROUGHPUT_DIR)/cache \
 	    --top evd_tb_lanes4 $(RTL_FILES) $(CHECK_MACRO_MODELS) $(THROUGHPUT_DIR)/kit_cells.sv \
-	    tb/evd_tb.sv $(THROUGHPUT_CONFIG) $$args +period_ns=1 > $(THROUGHPUT_DIR)/$$test.log 2>&1 \
+	    tb/evd_tb.sv $(THROUGHPUT_CONFIG) $$args +period_ns=$(CORE_PERIOD_NS) > $(THROUGHPUT_DIR)/$$test.log 2>&1 \
 	    || { echo "run $$args ended with status $$?"; status=1; }; \
 	done; exit $$status
 

@@ -4,6 +4,7 @@ SIM ?= poppy sim
 VERILATOR ?= verilator
 SIM_DIR ?= build/sim
 DESIGN_JSON ?= design.json
+CORE_PERIOD_NS ?= $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port'] == 'core_clk'))")
 SIGNOFF_TOML ?= signoff/evd.toml
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -17,14 +18,14 @@ POPPY_FLAGS ?= --timescale 1ns/1ps --cache $(SIM_DIR)/poppy/cache --seed $(POPPY
 VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 
 # The runs are the ones sign-off makes: plusargs from the design file and the
-# extra bench, one run a line, with +period_ns=1 added last.
+# extra bench, one run a line, with the design file's core period added last.
 BENCH_RUNS ?= python3 -c "import json; [print(p) for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]"
 CHAIN_RUNS ?= python3 -c "import tomllib; [print(p) for b in tomllib.load(open('$(SIGNOFF_TOML)', 'rb')).get('extra_bench', []) for p in b['plusargs']]"
 
 # run_all LIST-COMMAND, SIMULATE-COMMAND, LOG-PREFIX: one log a run, named after its plusargs
 run_all = $(1) | while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-	  /usr/bin/time -f 'wall %e' -o $(3).$$name.time $(2) $$args +period_ns=1 > $(3).$$name.log 2>&1; \
+	  /usr/bin/time -f 'wall %e' -o $(3).$$name.time $(2) $$args +period_ns=$(CORE_PERIOD_NS) > $(3).$$name.log 2>&1; \
 	done
 
 # A run passes when its last bench line is BENCH PASS.
