@@ -86,6 +86,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
+      "constraints/evd_grade_1000.sdc",
       "constraints/evd_func.sdc"
     ]
   },

@@ -1,7 +1,14 @@
 # Oyapock-EVD functional mode (ps, fF)
 
+# The core period is the speed grade's: its file, read first, sets
+# core_period (constraints/evd_grade_*.sdc). The bounds of one core period
+# below follow it.
+if {![info exists core_period]} {
+    error "evd_func.sdc: core_period is not set; read a grade's file before this one"
+}
+
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -78,7 +85,7 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[7]}]
 # Resets
 # Both resets are asserted asynchronously into their reset synchronizers,
 # which release them on their own clock, so the raw inputs get a bound only.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # The raw resets reach only the synchronizers' clear pins, where removal has no relation to the port.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
@@ -86,9 +93,9 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # cfg_clk and core_clk are asynchronous. Request and acknowledge cross on
 # two-flop synchronizers and the held address, data and read data are only
 # sampled after them, so each direction is bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The acknowledge and read data return on synchronizers in the cfg_clk domain.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # No hold relation between asynchronous clocks, the synchronizers take it.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # No hold relation between asynchronous clocks, the synchronizers take it.

@@ -1,5 +1,12 @@
 # Oyapock-EVD scan shift mode (ps, fF)
 
+# The functional core period is the speed grade's: its file, read first,
+# sets core_period (constraints/evd_grade_*.sdc), and the crossing bounds
+# below follow it.
+if {![info exists core_period]} {
+    error "evd_shift.sdc: core_period is not set; read a grade's file before this one"
+}
+
 # Clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -58,9 +65,9 @@ set_output_delay {*}$cfg -min 0 $cfg_outputs
 # The two clocks stay asynchronous in shift. The functional crossings still
 # have timing arcs through the scan flops' data pins, so they keep the
 # functional bound of one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # Same bound for the acknowledge and read data towards cfg_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # No hold relation between asynchronous clocks, the synchronizers take it.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # No hold relation between asynchronous clocks, the synchronizers take it.

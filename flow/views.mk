@@ -47,7 +47,15 @@ VIEW_FILES += $(VIEWS_WORK)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_WORK)/$(TOP).v $(VIE
               $(VIEW_SDC) $(VIEWS_WORK)/$(TOP).gds $(VIEWS_WORK)/$(TOP).pins
 
 # Views that are committed under views/ and rebuilt for every sign-off run
-VIEW_HANDOFF := $(VIEWS_WORK)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_WORK)/$(TOP).pins
+VIEW_HANDOFF := $(VIEWS_WORK)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_WORK)/$(TOP).pins \
+                $(VIEWS_WORK)/$(TOP)_func.sdc $(VIEWS_WORK)/$(TOP)_shift.sdc
+
+# The mode SDCs that a chip reads, bound to the grade's period
+$(VIEWS_WORK)/$(TOP)_func.sdc: $(FUNC_SDC)
+$(VIEWS_WORK)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+$(VIEWS_WORK)/$(TOP)_func.sdc $(VIEWS_WORK)/$(TOP)_shift.sdc:
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Each model against the routed block's own timing at its corner, all
 # corners run even when one fails. The timing session runs without the

@@ -6,7 +6,8 @@ set max_skew 80.0
 set port_window 20.0
 set chain_window 40.0
 set port_patterns {ce_* north_* south_*}
-source [file join [file dirname [info script]] memory_windows.tcl]
+# The grade's memory windows, which make names (MEMORY_WINDOWS)
+source $::env(EVD_MEMORY_WINDOWS)
 
 source [file join [file dirname [info script]] corner_timing.tcl]
 set faults {}
@@ -14,6 +15,14 @@ set faults {}
 proc fault {message} {
   lappend ::faults $message
   puts "FAIL: $message"
+}
+
+# The memory windows are the grade's own, made at the core clock's period
+set core_clock_period [get_property [get_clocks core_clk] period]
+if {![info exists memory_windows_period]} {
+  fault "the memory windows $::env(EVD_MEMORY_WINDOWS) give no period"
+} elseif {abs($memory_windows_period - $core_clock_period) > 0.5} {
+  fault [format "the memory windows are of the %.0f ps grade, core_clk is %.0f ps" $memory_windows_period $core_clock_period]
 }
 
 # Every cell but fill and taps has a timing view

@@ -78,20 +78,21 @@ check-range:
 	@$(PYTHON) model/eig_range.py > $(CHECKS_DIR)/range.log 2>&1; status=$$?; \
 	  grep -E '^(MISS|FAIL|RANGE)' $(CHECKS_DIR)/range.log; exit $$status
 
-check-clocks:
-	$(call require_files,$(FINAL_DB) $(FINAL_SPEF))
+check-clocks: $(FUNC_SDC)
+	$(call require_files,$(FINAL_DB) $(FINAL_SPEF) $(MEMORY_WINDOWS))
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; for corner in $(CHECK_CORNERS); do \
 	  log=$(CHECKS_DIR)/clocks_$$corner.log; \
 	  EVD_CORNER=$$corner EVD_DB=$(abspath $(FINAL_DB)) EVD_SPEF=$(abspath $(FINAL_SPEF)) \
-	  EVD_SDC=$(abspath $(FUNC_SDC)) $(CHECK_PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
+	  EVD_SDC=$(abspath $(FUNC_SDC)) EVD_MEMORY_WINDOWS=$(abspath $(MEMORY_WINDOWS)) \
+	  $(CHECK_PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(core_clk|FAIL)' $$log; \
 	  grep -q "^CLOCKS PASS $$corner" $$log || { echo "$$corner: failed, see $$log"; status=1; }; \
 	done; exit $$status
 
 # Write and read paths of each memory at every corner, for the release
 # record; a corner without all eleven clock pins fails
-report-memory-paths:
+report-memory-paths: $(FUNC_SDC)
 	$(call require_files,$(FINAL_DB) $(FINAL_SPEF))
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; for corner in $(CHECK_CORNERS); do \

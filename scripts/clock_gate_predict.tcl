@@ -3,7 +3,14 @@
 # each gate timed on the extracted wires of the buffer that it replaces
 
 source [file join [file dirname [info script]] corner_timing.tcl]
-source [file join [file dirname [info script]] memory_windows.tcl]
+# The grade's memory windows, which make names (MEMORY_WINDOWS)
+source $::env(EVD_MEMORY_WINDOWS)
+set core_clock_period [get_property [get_clocks core_clk] period]
+if {![info exists memory_windows_period] || abs($memory_windows_period - $core_clock_period) > 0.5} {
+  puts "FAIL: the memory windows $::env(EVD_MEMORY_WINDOWS) are not made at core_clk's [format %.0f $core_clock_period] ps"
+  puts "PREDICTION FAIL $::env(EVD_CORNER)"
+  exit 1
+}
 
 proc memory_offsets {} {
   set mean [flop_mean]

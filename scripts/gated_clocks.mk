@@ -10,7 +10,7 @@ GATED_MONITOR := tests/gated_clocks/gated_clocks_monitor.sv
 GATED_TEST := workload
 GATED_TIMEOUT ?= 600
 # Bench top and files
-GATED_BENCH = $(shell $(PYTHON) -c 'import json; b = json.load(open("design.json"))["bench"]; \
+GATED_BENCH = $(shell $(PYTHON) -c 'import json; b = json.load(open("$(DESIGN)"))["bench"]; \
   print(b["top"], " ".join(b["files"]))')
 
 # The bench's workload run with the monitor bound in. The script judges a
@@ -24,13 +24,13 @@ check-gated-clocks:
 	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(GATED_NETLIST) > $(GATED_RVT_NETLIST)
 	@echo "netlist $(GATED_NETLIST), log $(GATED_LOG)"
 	@set -- $(GATED_BENCH); top=$$1; shift; bench="$$*"; \
-	  args=$$($(PYTHON) -c "import json, sys; runs = json.load(open('design.json'))['bench']['plusargs']; \
+	  args=$$($(PYTHON) -c "import json, sys; runs = json.load(open('$(DESIGN)'))['bench']['plusargs']; \
 	    print(next((p for p in runs if p.split()[0] == sys.argv[1]), ''))" +test=$(GATED_TEST)); \
-	  if [ -z "$$args" ]; then echo "GATED CLOCKS FAIL: design.json has no run +test=$(GATED_TEST)"; exit 1; fi; \
+	  if [ -z "$$args" ]; then echo "GATED CLOCKS FAIL: $(DESIGN) has no run +test=$(GATED_TEST)"; exit 1; fi; \
 	  start=$$(date +%s); \
 	  timeout $(GATED_TIMEOUT) $(SIM) $(CHECK_SIM_FLAGS) $(SIM_TOP_FLAG) $$top \
 	    $$bench $(GATED_MONITOR) $(GATED_RVT_NETLIST) $(CHECK_MACRO_MODELS) $(CHECK_SIM_CELLS) \
-	    $$args +period_ns=1 > $(GATED_LOG) 2>&1; status=$$?; \
-	  echo "simulation of $$args +period_ns=1: status $$status, $$(( $$(date +%s) - start )) s"; \
+	    $$args +period_ns=$(CORE_PERIOD_NS) > $(GATED_LOG) 2>&1; status=$$?; \
+	  echo "simulation of $$args +period_ns=$(CORE_PERIOD_NS): status $$status, $$(( $$(date +%s) - start )) s"; \
 	  $(PYTHON) scripts/check_gated_clocks.py --status $$status --timeout $(GATED_TIMEOUT) \
 	    --monitor $(GATED_MONITOR) --test $(GATED_TEST) --sim-error '$(SIM_ERROR_PATTERN)' $(GATED_LOG)

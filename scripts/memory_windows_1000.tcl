@@ -1,6 +1,9 @@
 # Memory clock pins arrive this far before the flip-flop mean, in ps by
 # memory and corner, as the specification's "Memory clocks" derives them
-# (scripts/memory_windows.py on run rc-1's memory path reports)
+# (scripts/memory_windows.py on run rc-1's memory path reports); the
+# windows of the 1.0 GHz grade, releases 1.2 and 1.3
+# The core period that the windows were made at (ps)
+set memory_windows_period 1000
 set memory_windows {
   u_covbank0 {SS {-31 210} TT {0 201} FF {19 194}}
   u_covbank1 {SS {-35 194} TT {-2 188} FF {17 185}}

@@ -1,4 +1,4 @@
-include = ["signoff/evd.limits.toml", "signoff/evd_common.toml"]
+include = ["signoff/evd.limits.toml", "signoff/evd_common.toml", "signoff/evd_grade_1000.toml"]
 design = "design.json"
 
 # -D stage=placed judges an earlier layout with --only
@@ -30,6 +30,14 @@ built = "build/views/work/evd_FF.lib"
 [[rebuilt]]
 committed = "views/release-1.2/evd.pins"
 built = "build/views/work/evd.pins"
+
+[[rebuilt]]
+committed = "views/release-1.2/evd_func.sdc"
+built = "build/views/work/evd_func.sdc"
+
+[[rebuilt]]
+committed = "views/release-1.2/evd_shift.sdc"
+built = "build/views/work/evd_shift.sdc"
 
 # Own checks, each seen to fail on a planted fault at a release
 [[fault]]

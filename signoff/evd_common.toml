@@ -1,4 +1,5 @@
-# Macros, modes, crossings and scan of evd, shared by release 1.2 and its ECO
+# Macros, crossings and scan of evd, shared by release 1.2, its ECO and the
+# 1.1 GHz grade; each grade's modes are in signoff/evd_grade_*.toml
 
 # SRAM macros, with the project's own simulation models
 [[macro]]
@@ -8,15 +9,6 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/evd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/evd_shift.sdc"]
 
 # Register port
 [[crossing]]

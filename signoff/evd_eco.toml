@@ -1,4 +1,4 @@
-include = ["signoff/evd.limits.toml", "signoff/evd_common.toml"]
+include = ["signoff/evd.limits.toml", "signoff/evd_common.toml", "signoff/evd_grade_1000.toml"]
 design = "build/eco/design.json"
 
 [files]
@@ -53,6 +53,14 @@ built = "build/eco/views/work/evd_FF.lib"
 [[rebuilt]]
 committed = "views/evd.pins"
 built = "build/eco/views/work/evd.pins"
+
+[[rebuilt]]
+committed = "views/evd_func.sdc"
+built = "build/eco/views/work/evd_func.sdc"
+
+[[rebuilt]]
+committed = "views/evd_shift.sdc"
+built = "build/eco/views/work/evd_shift.sdc"
 
 # Own check of the gates, seen to fail on a planted fault at a release
 [[fault]]

@@ -48,6 +48,21 @@ def read_slacks(path):
     return found, period, faults
 
 
+GRADE_PERIOD = re.compile(r"^\s*set\s+core_period\s+(\d+(?:\.\d+)?)\s*$", re.M)
+
+
+def grade_period(path, faults):
+    """The core period that a grade's file or a bound SDC sets, in ps."""
+    if not Path(path).is_file():
+        faults.append(f"{path} is missing")
+        return None
+    found = GRADE_PERIOD.findall(Path(path).read_text())
+    if len(found) != 1:
+        faults.append(f"{path}: {len(found)} 'set core_period' lines, not one")
+        return None
+    return float(found[0])
+
+
 def timing(args):
     lines = []
     faults = []
@@ -118,6 +133,14 @@ def timing(args):
         if entries:
             slack, _, _, _, _, start, end = min(entries)
             lines.append(f"worst {'words' if direction == 'south' else 'ready'} {check}: {slack:.2f} ps, {start} to {end}")
+    # The views are the grade's own: their bound SDC carries the period
+    # that the column runs at
+    grade = grade_period(args.grade_sdc, faults)
+    views = grade_period(args.views_sdc, faults)
+    if grade is not None and views is not None and abs(grade - views) > 0.5:
+        faults.append(f"the views are of the {views:.0f} ps grade ({args.views_sdc}), the column runs at {grade:.0f} ps")
+    if grade is not None and period is not None and abs(grade - period) > 0.5:
+        faults.append(f"{CLOCK} was timed at {period:.0f} ps, not at the grade's {grade:.0f} ps")
     for fault in failing:
         lines.append(f"FAIL {fault}")
     for fault in faults:
@@ -307,6 +330,8 @@ def main():
     timed.add_argument("slacks")
     timed.add_argument("log")
     timed.add_argument("--status", type=int, default=0, help="exit status of the timing run")
+    timed.add_argument("--grade-sdc", required=True, help="the grade's period file")
+    timed.add_argument("--views-sdc", required=True, help="the views' bound functional SDC")
     timed.add_argument("-o", "--output", required=True)
 
     routed = commands.add_parser("route", help="routing section")

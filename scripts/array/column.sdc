@@ -4,7 +4,11 @@
 # Propagated from the top ports with no wire, so all four copies see the
 # clock at the same time and each model's arcs count from its own clock pin.
 # Ideal clocks would take the block's insertion delay out of the arcs.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The core period is the speed grade's, from its file read first.
+if {![info exists core_period]} {
+    error "column.sdc: core_period is not set; read a grade's file before this one"
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

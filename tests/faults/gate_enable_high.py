@@ -10,7 +10,8 @@ import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/eco/layout/evd_final.v")
+# The ECO's routed netlist: release 1.3's, or a grade's when named
+NETLIST = Path(sys.argv[1] if len(sys.argv) > 1 else "build/eco/layout/evd_final.v")
 MACRO = "u_eigbank1.u_macro"
 CLOCK_PIN = "clk"
 

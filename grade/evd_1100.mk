@@ -1,0 +1,47 @@
+# Speed grade evd_1100 (release 1.4): release 1.3's block at 1.1 GHz
+#
+# The grade is built by this Makefile run again in a folder of its own,
+# with the grade's period file, design file, memory windows, committed
+# views and layout hooks: release 1.2's RTL synthesized at 909 ps, the
+# same layout stages to a final database, then the clock gate ECO with its
+# prediction on that database. `make grade-TARGET` runs TARGET there, for
+# instance grade-synth, grade-place, grade-gds, grade-eco-layout,
+# grade-eco-views or grade-eco-own-checks.
+
+GRADE_NAME := evd_1100
+GRADE_BUILD := $(BUILD)/$(GRADE_NAME)
+GRADE_PERIOD_SDC := constraints/$(TOP)_grade_1100.sdc
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_CONFIG := signoff/$(GRADE_NAME).toml
+GRADE_VIEWS := views/$(GRADE_NAME)
+# Layout hooks of the grade: release 1.2's until a setting of the grade's
+# own is needed
+GRADE_HOOKS ?= $(LAYOUT_HOOKS)
+GRADE_LEAK_PRICE ?= $(SYNTH_LEAK_PRICE)
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1100 DESIGN=$(GRADE_DESIGN) \
+             CONFIG=$(GRADE_CONFIG) COMMITTED_VIEWS=$(GRADE_VIEWS) LAYOUT_HOOKS=$(GRADE_HOOKS) \
+             SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE)
+
+# The grade's design file, from the release's and the grade's period file
+$(GRADE_DESIGN): $(DESIGN) $(GRADE_PERIOD_SDC) scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py $(DESIGN) $(GRADE_PERIOD_SDC) -o $@
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+
+grade-%: $(GRADE_DESIGN)
+	$(GRADE_MAKE) $*
+
+# The grade's memory windows from its own routed memory path reports (the
+# final database before the clock gate ECO, as release 1.2's windows came
+# from release 1.2's), written to the committed windows file
+GRADE_WINDOWS := scripts/memory_windows_1100.tcl
+GRADE_PERIOD_PS = $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 }' $(GRADE_PERIOD_SDC))
+
+.PHONY: grade-windows
+grade-windows: $(GRADE_DESIGN)
+	$(GRADE_MAKE) report-memory-paths
+	$(PYTHON) scripts/memory_windows.py --period $(GRADE_PERIOD_PS) --windows $(GRADE_WINDOWS) \
+	  $(foreach corner,SS TT FF,$(GRADE_BUILD)/checks/memory_paths_$(corner).txt)
