@@ -120,7 +120,7 @@ early: $(PLACED_DEF)
 # Hand-off views; the layout adds its LEF and Liberty views to VIEW_FILES
 VIEWS_DIR := $(BUILD)/views
 VIEW_FILES += $(LAYOUT_DIR)/$(TOP)_final.gds $(LAYOUT_DIR)/$(TOP)_final.v \
-              $(LAYOUT_DIR)/$(TOP)_final.spef $(FUNC_SDC) $(SHIFT_SDC)
+              $(LAYOUT_DIR)/$(TOP)_final.spef
 
 $(LAYOUT_DIR)/$(TOP)_final.spef: $(LAYOUT_DIR)/$(TOP)_final.odb ;
 include flow/views.mk
@@ -142,15 +142,15 @@ views-commit: $(VIEW_HANDOFF)
 	cp $^ $(COMMITTED_VIEWS)/
 
 # Sign-off builds nothing, and compares the committed views with these.
-# It judges release 1.2's build, then the ECO's, and the release checks
-# run on the ECO's build. SIGNOFF_FLAGS takes --release or --record for a
-# release run. The checks follow even when a sign-off fails, and the
-# summaries give all. The exit status is that of the first sign-off that
-# failed, else the checks'.
+# It judges release 1.2's build, then the ECO's, then the 1.1 GHz grade's,
+# and the release checks run on the ECO's build and on the grade's.
+# SIGNOFF_FLAGS takes --release or --record for a release run. The checks
+# follow even when a sign-off fails, and the summaries give all. The exit
+# status is that of the first sign-off that failed, else the checks'.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG)
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
 
-signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views
+signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views grade-signoff-inputs
 	@mkdir -p $(ECO_DIR)/checks
 	@verdicts=$(ECO_DIR)/checks/signoff.txt; rm -f $$verdicts; signoff_status=0; \
 	  for config in $(SIGNOFF_CONFIGS); do \
@@ -160,7 +160,9 @@ signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views
 	    if [ $$signoff_status = 0 ]; then signoff_status=$$status; fi; \
 	    echo "signoff $$config: $$verdict, $$(( $$(date +%s) - start )) s" >> $$verdicts; \
 	  done; \
-	  $(ECO_MAKE) own-checks; checks_status=$$?; cat $$verdicts; \
+	  echo "own checks of release 1.3"; $(ECO_MAKE) own-checks; checks_status=$$?; \
+	  echo "own checks of $(GRADE_NAME)"; $(MAKE) --no-print-directory grade-eco-own-checks || checks_status=1; \
+	  cat $$verdicts; \
 	  if [ $$signoff_status != 0 ]; then exit $$signoff_status; fi; exit $$checks_status
 
 # Continuous integration: the sources' checks (lock, design, bench,
@@ -174,9 +176,9 @@ CI_SIGNOFF_JOBS ?= 12
 CI_LAYOUT_THREADS ?= 6
 CI_ECO_THREADS ?= 4
 
-.PHONY: ci ci-sources ci-layout ci-eco
+.PHONY: ci ci-sources ci-layout ci-eco ci-grade
 ci:
-	$(MAKE) -j3 --output-sync=target ci-sources ci-layout ci-eco
+	$(MAKE) -j4 --output-sync=target ci-sources ci-layout ci-eco ci-grade
 
 ci-sources:
 	$(MAKE) signoff-ci SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
@@ -196,12 +198,24 @@ ci-eco:
 	$(MAKE) eco-synth SYNTH_THREADS=$(CI_ECO_THREADS)
 	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco_early
 
+# The 1.1 GHz grade: its configuration's lock, design and bench at 909 ps,
+# the patched RTL synthesized at 909 ps, and the early sign-off of that
+# netlist
+ci-grade:
+	$(MAKE) grade-eco-rtl
+	signoff run $(GRADE_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(BUILD)/signoff/grade_ci
+	$(MAKE) grade-eco-synth SYNTH_THREADS=$(CI_ECO_THREADS)
+	signoff run $(GRADE_CONFIG) -j $(CI_ECO_THREADS) --early $(GRADE_BUILD)/eco/synth/$(TOP).v --out $(BUILD)/signoff/grade_early
+
 .PHONY: help
 help:
 	@echo "make synth | synth-lanes | floorplan | pdn | place | cts | route | final | gds | equiv"
 	@echo "     signoff-ci | early | layout-check | signoff | views | views-commit | ci"
 	@echo "     eco-rtl | eco-synth | eco-predict | eco-layout | eco-gds | eco-views | eco-views-commit | eco-own-checks"
 	@echo "     own-checks | check-models | check-throughput | check-array | check-range | check-interface"
+	@echo "     views-commit COMMITTED_VIEWS=views/release-1.2 (release 1.2's views)"
+	@echo "     grade-TARGET: TARGET in the 1.1 GHz grade's build (grade-gds, grade-eco-views, grade-eco-own-checks, ...)"
+	@echo "     grade-windows | grade-signoff-inputs"
 
 include scripts/checks.mk
 include tests/faults/faults.mk

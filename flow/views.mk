@@ -44,7 +44,8 @@ $(VIEWS_WORK)/$(TOP).gds $(VIEWS_WORK)/$(TOP).v $(VIEWS_WORK)/$(TOP).spef:
 	ln -sf $(abspath $<) $@
 
 VIEW_FILES += $(VIEWS_WORK)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_WORK)/$(TOP).v $(VIEWS_WORK)/$(TOP).spef \
-              $(VIEW_SDC) $(VIEWS_WORK)/$(TOP).gds $(VIEWS_WORK)/$(TOP).pins
+              $(VIEW_SDC) $(VIEWS_WORK)/$(TOP).gds $(VIEWS_WORK)/$(TOP).pins \
+              $(VIEWS_WORK)/$(TOP)_func.sdc $(VIEWS_WORK)/$(TOP)_shift.sdc
 
 # Views that are committed under views/ and rebuilt for every sign-off run
 VIEW_HANDOFF := $(VIEWS_WORK)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_WORK)/$(TOP).pins \

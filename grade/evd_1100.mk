@@ -45,3 +45,9 @@ grade-windows: $(GRADE_DESIGN)
 	$(GRADE_MAKE) report-memory-paths
 	$(PYTHON) scripts/memory_windows.py --period $(GRADE_PERIOD_PS) --windows $(GRADE_WINDOWS) \
 	  $(foreach corner,SS TT FF,$(GRADE_BUILD)/checks/memory_paths_$(corner).txt)
+
+# All that the grade's sign-off reads: the patched RTL's netlist at 909 ps,
+# the final database before the ECO, and the ECO's layout, GDS and views
+.PHONY: grade-signoff-inputs
+grade-signoff-inputs: $(GRADE_DESIGN)
+	$(GRADE_MAKE) eco-synth eco-views
