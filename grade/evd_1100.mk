@@ -51,3 +51,18 @@ grade-windows: $(GRADE_DESIGN)
 .PHONY: grade-signoff-inputs
 grade-signoff-inputs: $(GRADE_DESIGN)
 	$(GRADE_MAKE) eco-synth eco-views
+
+# Go or no go at placement: the grade's placed database at the slow corner
+GRADE_GATE_DIR := $(GRADE_BUILD)/gate
+
+.PHONY: grade-placement-gate
+grade-placement-gate:
+	@test -f $(GRADE_BUILD)/layout/$(TOP)_placed.odb || { echo "$(GRADE_BUILD)/layout/$(TOP)_placed.odb is missing, run make grade-place"; exit 1; }
+	@mkdir -p $(GRADE_GATE_DIR)
+	@EVD_LAYOUT_DIR=$(abspath $(GRADE_BUILD)/layout) EVD_SDC=$(abspath $(GRADE_BUILD)/synth/$(TOP).sdc) \
+	  EVD_GATE_PATHS=$(abspath $(GRADE_GATE_DIR)/paths.txt) \
+	  $(CHECK_PNR_RUN) scripts/placement_gate.tcl > $(GRADE_GATE_DIR)/gate.log 2>&1; status=$$?; \
+	  $(PYTHON) scripts/placement_gate.py $(GRADE_GATE_DIR)/gate.log $(GRADE_GATE_DIR)/paths.txt \
+	    --period $(GRADE_PERIOD_PS) > $(GRADE_GATE_DIR)/gate.rpt; gate=$$?; cat $(GRADE_GATE_DIR)/gate.rpt; \
+	  test $$status = 0 || echo "GATE FAIL: the timing run ended with status $$status, see $(GRADE_GATE_DIR)/gate.log"; \
+	  test $$status = 0 -a $$gate = 0
