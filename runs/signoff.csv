@@ -15,6 +15,22 @@ evd,setup_slack_ns,0.031532
 evd,synth_cells,78770
 evd,timed_endpoints,57988
 evd,wire_length_um,661154
+evd_1100,bench_iteration_cycles,345
+evd_1100,bench_lone_iteration_cycles,471
+evd_1100,bench_report_cycles,31866
+evd_1100,cell_area_um2,13540.6
+evd_1100,core_area_um2,51609.7
+evd_1100,die_area_um2,51760.2
+evd_1100,excepted_endpoints,400
+evd_1100,exceptions,14
+evd_1100,hold_slack_ns,0.01047
+evd_1100,max_delays_ns,0.909
+evd_1100,period_ns,0.909
+evd_1100,power_mw,39.1249
+evd_1100,setup_slack_ns,0.032223
+evd_1100,synth_cells,81254
+evd_1100,timed_endpoints,58010
+evd_1100,wire_length_um,662714
 evd_eco,bench_iteration_cycles,345
 evd_eco,bench_lone_iteration_cycles,471
 evd_eco,bench_report_cycles,31866
