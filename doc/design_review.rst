@@ -19,7 +19,10 @@ changed; that plan was withdrawn. Rows J1 to J4 come from the review of the
 release 1.3 plan that replaced it, each memory clock pin gated by its own
 enable as an ECO on release 1.2's routed database, in which the memories'
 Liberty tables were read and the workload was simulated once to count the
-enables' duty.
+enables' duty. Rows K1 to K5 come from a reading of the release 1.4 plan, a
+1.1 GHz speed grade of release 1.3 in the same outline and pins, against
+release 1.3's constraints, make files, own checks, layout check and limits,
+in which nothing was run.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +363,67 @@ enables' duty.
        stops the branch wire and the foot buffer; the cells' power is marked
        as an estimate where the macro pin load enters.
      - sign-off power's clock and cell figures in the release 1.3 record
+   * - K1
+     - Sign-off's ``sdc`` check holds the longest ``set_max_delay`` of every
+       mode to ``max_delay_ns``. The shift SDC bounds the register port
+       crossing at 1,000 ps, so with 0.909 in the grade's limits ``evd_1100``
+       could never pass.
+     - high
+     - Both mode SDCs take the core period from the grade's file
+       (``core_period``), and their crossing and reset bounds follow it.
+     - sign-off ``sdc`` and ``constrained`` in both modes of ``evd_1100``
+       (runs record-6 and release-1.4); release 1.2's and 1.3's builds
+       byte-equal after the change (run rebuild-1.4, and run release-1.4)
+   * - K2
+     - A period variable with no default reaches synthesis, layout and the
+       sign-off modes, but the views' writer, ``check-clocks``,
+       ``report-memory-paths`` and the ECO's prediction read the functional
+       SDC alone, the handed-off SDC no longer reads on its own, and a 1.0 ns
+       design file would run the grade's bench and power at 1.0 GHz.
+     - high
+     - make writes one bound SDC per grade and mode (the grade's file, then
+       the mode's SDC), and every reader takes it, the handed-off views
+       included (``views/evd_func.sdc``, ``views/evd_1100/evd_func.sdc``);
+       each mode SDC stops with an error when ``core_period`` is unset; the
+       grade's design file is written from the release's with the grade's
+       period and target (``scripts/grade_design.py``), and the own
+       simulations take their period from it.
+     - sign-off ``rebuilt``, ``bench`` and ``power`` of all three
+       configurations (run release-1.4); the byte-equal comparison in the
+       release 1.4 record
+   * - K3
+     - The four-copy column check's SDC had a 1,000 ps clock and read
+       ``views/``, so for the grade it would judge release 1.3's views at
+       1.0 GHz and pass; the memory windows were one file loaded from a fixed
+       path, so the grade would be judged by release 1.2's slacks.
+     - high
+     - The column's SDC takes the grade's period and its views are the
+       grade's (``COMMITTED_VIEWS``); the column check fails when the views'
+       bound SDC carries another period. Each grade has its own windows file
+       (``scripts/memory_windows_1000.tcl``, ``scripts/memory_windows_1100.tcl``
+       from the grade's own routed memory path reports), chosen by
+       ``MEMORY_WINDOWS``, which carries its period; ``check-clocks`` and the
+       prediction fail on a windows file of another period.
+     - ``make grade-check-array`` and ``make grade-check-clocks`` on the
+       grade's build, each seen to fail on the 1.0 GHz grade's views and
+       windows (sign-off faults ``array_other_grade_views`` and
+       ``clocks_other_grade_windows`` of ``evd_1100``)
+   * - K4
+     - The layout check fails above 52.5% utilization, about 880 um2 or 5,600
+       cells more than release 1.3; upsizing, repair buffers and hold cells
+       must all fit in that.
+     - medium
+     - The grade's area target is utilization at most 52.5%, judged at the
+       placement gate together with timing.
+     - ``make grade-placement-gate`` (51.0% placed, run gate-1); own
+       ``check-layout`` on the grade's final block (run release-1.4)
+   * - K5
+     - "SLVT gives back about 120 ps" assumed the worst paths' logic was all
+       LVT; synthesis already prices SLVT onto paths that miss, and no record
+       gave the worst paths' threshold mix.
+     - medium
+     - A go-or-no-go gate at placement (within 5% of the period), read with
+       each worst path's threshold mix before the clock tree; a pipeline
+       register only after three attempts miss it.
+     - ``make grade-placement-gate`` (run gate-1: +44.2 ps, passed at the
+       first attempt, so no fallback register)

@@ -20,6 +20,17 @@ def part_of(instance, cell):
     return "logic"
 
 
+def threshold_of(cell):
+    """Threshold flavour of a kit cell, from its name's suffix."""
+    if cell.endswith("_ASAP7_75t_SL"):
+        return "SLVT"
+    if cell.endswith("_ASAP7_75t_L"):
+        return "LVT"
+    if cell.endswith("_ASAP7_75t_R"):
+        return "RVT"
+    return "macro or port"
+
+
 def read_paths(path):
     paths = []
     current = None
@@ -62,6 +73,10 @@ def read_paths(path):
                 if instance == current["start"]:
                     part = "launch (clock to output)"
                 current["parts"][part] = current["parts"].get(part, 0.0) + float(delay)
+                vt = threshold_of(cell)
+                current.setdefault("vt", {}).setdefault(vt, [0, 0.0])
+                current["vt"][vt][0] += 1
+                current["vt"][vt][1] += float(delay)
     return paths
 
 
@@ -88,6 +103,8 @@ def main():
             end = path["last_pin"]
         print(f"{path['slack_ns'] * 1000:+8.1f} ps  {path['group']:10s} {path['start']} -> {end}")
         print(f"{'':12s}data path {total * 1000:.0f} ps, most in {part} ({delay * 1000:.0f} ps)")
+        mix = ", ".join(f"{vt} {count} cells {time * 1000:.0f} ps" for vt, (count, time) in sorted(path.get("vt", {}).items()))
+        print(f"{'':12s}threshold mix: {mix}")
     return 0
 
 
