@@ -1,6 +1,7 @@
 # The 1.1 GHz speed grade of release 1.3: release 1.2's RTL synthesized and laid
 # out at 909 ps, then the memory clock gate ECO on its final database
-include = ["signoff/evd_1100.limits.toml", "signoff/evd_common.toml", "signoff/evd_grade_1100.toml"]
+include = ["signoff/evd_1100.limits.toml", "signoff/evd_common.toml", "signoff/evd_grade_1100.toml",
+           "signoff/evd_clock_gate_eco.toml"]
 design = "build/evd_1100/eco/design.json"
 
 [files]
@@ -8,32 +9,10 @@ synth = "build/evd_1100/eco/synth/evd.v"
 def = "build/evd_1100/eco/layout/evd_final.def"
 gds = "build/evd_1100/eco/layout/evd_final.gds"
 
-# The grade's final database before the ECO is the start
+# The grade's final database before the ECO is the start; what may change
+# is in signoff/evd_clock_gate_eco.toml
 [frozen]
 start = "build/evd_1100/layout/evd_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # nine tap buffers and the scratch's foot buffer, replaced by the gates
-  "clkbuf_memory_0_tap", "clkbuf_memory_1_tap", "clkbuf_memory_2_tap",
-  "clkbuf_memory_3_tap", "clkbuf_memory_4_tap", "clkbuf_memory_5_tap",
-  "clkbuf_memory_6_tap", "clkbuf_memory_7_tap", "clkbuf_memory_8_tap",
-  "clkbuf_memory_9_foot",
-  # the eleven gates, added
-  "u_covbank0.u_clock_gate.u_icg", "u_covbank1.u_clock_gate.u_icg",
-  "u_covbank2.u_clock_gate.u_icg", "u_covbank3.u_clock_gate.u_icg",
-  "u_covbank4.u_clock_gate.u_icg", "u_eigbank0.u_clock_gate.u_icg",
-  "u_eigbank1.u_clock_gate.u_icg", "u_inbuf0.u_clock_gate.u_icg",
-  "u_inbuf1.u_clock_gate.u_icg", "u_scratch.u_read_gate.u_icg",
-  "u_scratch.u_write_gate.u_icg",
-  # first cells below a gate, whose clock driver is now that gate
-  "clkbuf_memory_0_foot", "clkbuf_memory_1_foot", "clkbuf_memory_2_foot",
-  "clkbuf_memory_3_foot", "clkbuf_memory_4_foot", "clkbuf_memory_5_foot",
-  "clkbuf_memory_6_foot", "clkbuf_memory_7_foot", "clkbuf_memory_8_foot",
-  "u_scratch.u_macro",
-  # the memory root, swapped in place to its SLVT twin for the gates' clock pin load
-  "clkbuf_memory_root",
-]
-reason = "the ECO's netlist difference: gates added, the buffers that they replace removed, the cells whose clock driver is now a gate, and the memory root's threshold swap"
 
 # Hand-off views of the grade
 [[rebuilt]]
