@@ -12,6 +12,57 @@ report sink. What each port does is in the Oyapock-EVD interface document.
 These notes give what the views don't say: how to place, clock, reset, power,
 route over and test the column.
 
+Release 1.4: the 1.1 GHz grade ``evd_1100``
+===========================================
+
+Release 1.4 adds a second speed grade of release 1.3's block, ``evd_1100``,
+closed with ``core_clk`` at 909 ps at SS. Release 1.3 stays as it is, at
+1.0 GHz, and a chip takes either grade into the same slot. The grade's LEF
+abstract and pin order are byte-equal to release 1.3's (``views/evd.lef``
+and ``views/evd_1100/evd.lef``, ``views/evd.pins`` and
+``views/evd_1100/evd.pins``), so the outline, pins, supply pins, M7
+reservation and the column's abutment are release 1.3's, and ``make
+check-interface`` holds the grade's views to release 1.0's interface too.
+The RTL and function are release 1.3's. What the grade changes for the chip
+lead:
+
+* The Liberty models are ``views/evd_1100/evd_SS.lib``, ``evd_TT.lib`` and
+  ``evd_FF.lib``. Against release 1.3's, port arcs moved by up to 89.9 ps
+  at SS, 57.8 ps at TT and 42.1 ps at FF, since the grade was synthesized
+  and laid out anew. At SS the largest are the scan ports' (``scan_in``
+  setup and hold up to 89.9 ps, ``scan_out`` 58.1 ps earlier) and the
+  report chain's: ``south_data`` clock-to-output up to 89.5 ps later (809.4
+  ps), ``north_data`` setup up to 63.0 ps shorter and hold up to 41.2 ps
+  longer, ``north_tag`` setup up to 76.7 ps longer. Each port still meets
+  its budget against the grade's period, which sign-off judged, and the
+  four-copy column closes (below). The models' minimum period of
+  ``core_clk`` is 883.7 ps at SS. The longest clock tree path is up to 9.9 ps longer (368.8 ps at SS),
+  and the minimum pulse width of ``core_clk`` is up to 207.2 ps at SS,
+  inside the grade's half period of 454.5 ps.
+  ``python3 scripts/compare_models.py views/evd_SS.lib
+  views/evd_1100/evd_SS.lib`` gives every group of arcs.
+* The SDC to use is the grade's, bound to its period:
+  ``views/evd_1100/evd_func.sdc`` and ``views/evd_1100/evd_shift.sdc``
+  (``core_clk`` at 909 ps, and the register port crossing and the raw resets
+  bounded to 909 ps). Port delays are absolute and unchanged: 500 ps on the
+  channel estimate ports, 350 ps on the report chain, 2,500 ps on the
+  register port, each from the mean clock arrival. ``views/evd_func.sdc`` is
+  release 1.3's, at 1,000 ps. Each file reads on its own.
+* Power at TT for the bench's workload run at 909 ps is 39.12 mW (run
+  release-1.4): 16.82 mW in the cells (clock network 3.33, sequential
+  6.67, combinational 6.82) and 22.31 mW in the memories, against 37.11 mW
+  at 1.0 GHz. 19.2% of the grade's cells are SLVT (release 1.3: 4.3%), so
+  its cells' leakage at TT is 0.285 mW against 0.152 mW (1.574 and 1.441
+  mW with the memories' view). The static IR drop is 0.30%.
+* The four-copy column closes at 909 ps on the grade's views with 217.8 ps
+  (SS) and 116.5 ps (FF) of clock skew between neighbouring copies allowed
+  either way (``make grade-check-array``).
+* Hold inside the block is +10.5 ps at FF. Flat timing at the top can read a
+  few ps worse than the block alone, as for release 1.3.
+
+Nothing else changed: the clock gates, scan chains, reset scheme and test
+modes are release 1.3's.
+
 Release 1.3
 ===========
 

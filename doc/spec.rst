@@ -7,7 +7,8 @@ covariance for up to 18 subbands of one CSI report. It is hardened once as a
 flat ASAP7 block, ``evd``, of about 50,000 placed standard cells and ten SRAM
 macros, and the modem arrays four copies in a north-south column, one per
 component carrier. The core clock runs at 1.0 GHz at the slow corner (SS,
-0.63 V, 100 C).
+0.63 V, 100 C); a second speed grade of the same block, ``evd_1100``, runs
+it at 1.1 GHz (see "Speed grades").
 
 This document is the plan of record. The reference model in ``model/`` computes
 exactly what is written here, and the RTL is bit-exact with it at every output.
@@ -480,6 +481,23 @@ clocks at 100 MHz, clock gates forced on and the reset synchronizers bypassed.
 Chains 0 to 6 hold the core flip-flops, balanced, and chain 7 the ``cfg_clk``
 flip-flops. No chain ends on a synchronizer's first stage.
 
+Speed grades
+------------
+
+The block has two speed grades with the same RTL, function, outline, pins
+and pin order: the 1.0 GHz grade of releases 1.2 and 1.3, and ``evd_1100``
+(release 1.4) with ``core_clk`` at 909 ps (1.1 GHz) at SS. Every other
+figure of the table above stands for both. A grade is one file that sets
+``core_period`` in ps (``constraints/evd_grade_1000.sdc``,
+``constraints/evd_grade_1100.sdc``), read before each mode's SDC. The
+functional SDC takes ``core_clk``'s period from it, and both modes bound the
+register port crossing, and ``func`` the raw resets, to one core period.
+Port budgets are absolute and the same for both grades: 500 ps on the
+channel estimate ports, 350 ps on the report chain and 2,500 ps on the
+register port, from the mean clock arrival; scan shift and the scan ports'
+budgets do not change. Each grade has its own memory clock windows (below),
+derived the same way from its own routed memory paths.
+
 Memory clocks
 =============
 
@@ -528,6 +546,12 @@ u_inbuf0     -8 to 168    151.5  15 to 170    105.8  29 to 168    80.4
 u_inbuf1     -9 to 171    155.3  14 to 172    109.0  28 to 169    83.3
 u_scratch    8 to 153     101.7  29 to 159    73.8   43 to 161    58.4
 ============ ============ ====== ============ ====== ============ ======
+
+The 1.1 GHz grade's windows come from its own final database before the
+clock gate ECO (``make grade-windows``, ``scripts/memory_windows_1100.tcl``);
+``runs/release-1.4.rst`` gives them. At 909 ps the write setup bound still
+lies at 289 ps or more at SS and never binds. Each windows file carries the
+period it was made at, and the clock check fails on another grade's file.
 
 ``u_eigbank1`` is the tightest: it is the farthest from the memory root, so
 its offset is the smallest, and its write data from ``u_eigstore.port_wdata``

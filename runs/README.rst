@@ -51,6 +51,17 @@ ci-11       7e8fdf8   CI             n/a    n/a   n/a    n/a      n/a   n/a     
 drc-seed7   7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
 drc-seed8   7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
 record-5    62e0746   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.3.rst``
+base-1.3    34e66be   GDS, views     n/a    n/a   n/a    n/a      n/a   26,229   ``release-1.4.rst``
+rebuild-1.4 work tree GDS, views     n/a    n/a   n/a    n/a      n/a   26,229   ``release-1.4.rst``
+gate-1      work tree placement      +44.2  0     n/a    n/a      n/a   26,245   ``release-1.4.rst``
+grade-1     work tree GDS, ECO, own  +23.5  0     +12.4  0        n/a   26,529   ``release-1.4.rst``
+                      checks
+grade-2     work tree GDS, ECO       +23.5  0     +12.4  0        n/a   26,529   ``release-1.4.rst``
+record-6    93cf85a   sign-off       +32.2  0     +10.5  0        0     26,529   ``release-1.4.rst``
+drc-seed9   93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.4.rst``
+drc-seed10  93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.4.rst``
+release-1.4 1e2aa37   sign-off       +32.2  0     +10.5  0        0     26,529   ``release-1.4.rst``
+ci-12       1e2aa37   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.4.rst``
 =========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
@@ -58,7 +69,12 @@ Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
 ``record-1``, ``release-1.0``, ``record-2``, ``release-1.1``, ``record-3``,
 ``release-1.2``, ``eco-2``, ``record-4`` and ``release-1.3`` give the sign-off
 command's figures, with extracted parasitics at every corner. The rows of
-release 1.3 give the ECO's build, judged by ``signoff/evd_eco.toml``. Area is the sign-off cell area plus the memories (12,874 um2)
+release 1.3 give the ECO's build, judged by ``signoff/evd_eco.toml``.
+The rows ``gate-1`` (placed, ideal clocks), ``grade-1`` and ``grade-2``
+(after the ECO) give the flow's own estimate for the 1.1 GHz grade, and
+``record-6`` and ``release-1.4`` the sign-off command's figures of
+``signoff/evd_1100.toml`` at 909 ps; runs ``base-1.3`` and ``rebuild-1.4``
+rebuilt release 1.2 and 1.3 and give release 1.3's area. Area is the sign-off cell area plus the memories (12,874 um2)
 and taps (113.6 um2): 13,072 um2 of cells in release 1.0, 13,835.5 in release
 1.1 and 13,235.3 in release 1.2. The DRC column counts judged markers; the
 runs ``drc-seed2`` to ``drc-seed6`` judged a release build's GDS in other

@@ -7,18 +7,23 @@ dominant eigenvectors by block power iteration with Gram-Schmidt
 orthonormalization. The modem arrays four copies in a north-south column, one
 per component carrier, chained by a report port that enters north and leaves
 south. The block is flat (`evd`), with three multiply-accumulate lanes and ten
-SRAM macros.
+SRAM macros. It comes in two speed grades in the same outline and pins: the
+1.0 GHz block of release 1.3, and `evd_1100`, the same block closed at 1.1
+GHz (release 1.4), which a chip drops into release 1.3's slot with a faster
+Liberty.
 
 ![Routed layout of evd](doc/evd_routed.png)
 
 The picture is the routed block of release 1.3 (run `release-1.3`), 278.64 x
 185.76 um, with the nine 256x128 memories along the north edge and the 64x64
-scratch on the south edge.
+scratch on the south edge. `doc/evd_1100_routed.png` is the 1.1 GHz grade's
+(the build that run `release-1.4` signed off).
 
 ## Releases
 
 | release | commit | what it is |
 |---|---|---|
+| 1.4 | 1e2aa37 | a second speed grade, `evd_1100`: release 1.3's block closed at 909 ps, same outline, pins and LEF; `runs/release-1.4.rst` |
 | 1.3 | 7e8fdf8 | an ECO on release 1.2's routed database: each memory clock pin gated by its own access enable; `runs/release-1.3.rst` |
 | 1.2 | fd8c400 | the block laid out again as a drop-in replacement for 1.1: the memories clocked ahead of the flip-flops on branches of their own, chains in the clock tree's order, hold repaired with the kit's hold cells; `runs/release-1.2.rst` |
 | 1.1 | 132ac7c | accurate pivots and a rank floor in the Gram-Schmidt unit; the block laid out again as a drop-in replacement for 1.0; `runs/release-1.1.rst` |
@@ -32,8 +37,58 @@ release 1.1's RTL, bench, cases and synthesized netlist. Release 1.3 keeps
 release 1.2's RTL, constraints, layout scripts and synthesis script, which
 are locked, so `make gds` still rebuilds release 1.2's final database byte for
 byte. The ECO starts from it, with its RTL change as a patch in `eco/`.
+Release 1.4 adds the 1.1 GHz grade beside release 1.3, which stays as it
+is: release 1.2's RTL synthesized and laid out at 909 ps in the grade's own
+build folder by the same locked scripts and settings, then release 1.3's
+clock gate ECO on that final database. Since release 1.4 both mode SDCs take
+the core period from a grade's file (`constraints/evd_grade_1000.sdc`,
+`constraints/evd_grade_1100.sdc`), and release 1.2's netlist and final DEF,
+release 1.3's final DEF and both releases' views still rebuild byte for byte.
+
+## Speed grades
+
+| grade | core clock | release | sign-off configuration | hand-off views | status (run `release-1.4`) |
+|---|---|---|---|---|---|
+| 1.0 GHz | 1,000 ps | 1.3 (ECO on 1.2) | `signoff/evd_eco.toml` (release 1.2: `signoff/evd.toml`) | `views/` (release 1.2: `views/release-1.2/`) | SIGNOFF PASS |
+| 1.1 GHz, `evd_1100` | 909 ps | 1.4 | `signoff/evd_1100.toml` | `views/evd_1100/` | SIGNOFF PASS |
+
+Each grade's views hold its LEF, Liberty at SS, TT and FF, pin order and its
+two mode SDCs bound to its period (`evd_func.sdc`, `evd_shift.sdc`). The
+grades' LEF and pin order are equal byte for byte.
 
 ## Targets and results
+
+### The 1.1 GHz grade `evd_1100` (release 1.4)
+
+Figures come from run `release-1.4` of commit 1e2aa37, recorded in
+`runs/release-1.4.rst`: a clean clone built by one `make signoff
+SIGNOFF_FLAGS=--release` with an empty home folder, which built and signed
+off release 1.2, release 1.3 and the grade, and ran every release check of
+our own on release 1.3's and on the grade's build. Run `record-6` wrote the
+grade's record beforehand; the placement gate is run `gate-1`.
+
+| target | limit | release 1.3 (run `release-1.3`) | `evd_1100` (run `release-1.4`) | judged by |
+|---|---|---|---|---|
+| core clock at SS | 909 ps, 30 ps setup uncertainty, 5% OCV | 1,000 ps | 909 ps | sign-off sdc, slack |
+| placed timing at SS before the clock tree | within 5% of the period (>= -45.45 ps) | | +44.2 ps at 51.0% (run `gate-1`, the first attempt) | own grade-placement-gate |
+| setup at SS, func | >= 0, worst paths with their threshold mix | +31.5 ps | +32.2 ps; worst path 12 LVT cells (459 ps) and 13 SLVT (331 ps); +190.3 (TT), +247.5 (FF) | sign-off slack, `scripts/worst_paths.py` |
+| hold at SS, TT, FF, func and shift | >= +6 ps | +18.1, +15.8, +9.7 ps | +21.1, +19.5, +10.5 ps | sign-off slack |
+| scan shift setup at SS | >= 0 | +551.0 ps | +508.7 ps | sign-off slack |
+| memory clock pins before the flip-flop mean | in the grade's own windows at SS, TT, FF | in release 1.2's windows | 113.8 to 166.6 ps (SS), 71.8 to 115.7 (TT), 46.4 to 86.6 (FF), all in `scripts/memory_windows_1100.tcl`'s | own check-clocks |
+| insertion, flip-flop skew, port registers, north and south | <= 350, 80, 20, 40 ps at every corner | 319.2, 25.8, 5.6, 10.3 ps | 325.5, 23.5, 9.1, 6.3 ps (worst corner of each) | own check-clocks |
+| SLVT share; leakage at TT | <= 25%; reported | 4.3%; 0.152 mW in the cells (1.441 mW with the memories' view; run `release-1.4`) | 19.2%; 0.285 mW in the cells, 0.185 of it SLVT (1.574 mW with the memories) | own check-layout, sign-off power |
+| hold cells | <= 2,500, none on memory inputs | 1,096, 0 | 1,946, 0 | own count-hold |
+| utilization, same outline | <= 52.5% | 50.8% | 51.4% (88,712 placed cells) | own check-layout |
+| static IR drop | <= 2% | 0.30% | 0.30% | sign-off ir |
+| power at TT, the bench's workload at the grade's clock | reported | 37.11 mW | 39.12 mW: cells 16.82 (clock 3.33, sequential 6.67, combinational 6.82), memories 22.31 | sign-off power |
+| memory clock pins gated | 11 of 11, check passing | 11 of 11 | 11 of 11, 0 wrong cycles in 86,022 | own check-gated-clocks |
+| models against the block | within 10 ps | within 0.99 ps | within 1.02 ps | own check-models |
+| four-copy column | passes at 909 ps on the grade's views | passes at 1,000 ps | passes at 909 ps; 217.8 ps (SS) and 116.5 ps (FF) of inter-copy skew taken | own check-array |
+| LEF, pin order, interface, pin access | equal to release 1.3's; 383 of 383 | 383 of 383 | LEF and pin order byte-equal to release 1.3's; interface passes; 383 of 383 | own check-interface, check-pin-access, `cmp` |
+| DRC | 0 judged markers in the release run's windows and two more seeds | 0 | 0 in the release run's 107 windows and in runs `drc-seed9` and `drc-seed10` | sign-off drc |
+| bench, cases, range table, coverage, mutants, cycle counts | unchanged | 345 / 31,866 / 471 cycles; 98.8% / 97.2%; 100% / 95% | unchanged, at 909 ps | sign-off bench, coverage, mutants; own check-range, check-throughput |
+
+### Release 1.3 at 1.0 GHz
 
 Figures come from run `release-1.3` of commit 7e8fdf8, recorded in
 `runs/release-1.3.rst`: a clean clone built by one `make signoff
@@ -80,12 +135,35 @@ unchanged after the release.
 | RTL coverage, patched RTL | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
 | mutants, patched RTL | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
 | synthesized cells | about 50,000 (estimate) | 78,770 (release 1.2's netlist), 79,550 (the patched RTL's), 85,107 placed | synthesis, sign-off placement |
-| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`) | `bash .ci/run` |
+| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`); with the 1.1 GHz grade's part, 475 s in a fresh clone of 1e2aa37 beside run `release-1.4` (run `ci-12`) | `bash .ci/run` |
 
 ## Status
 
-Run `release-1.3` ended in **SIGNOFF PASS** for both configurations with the
-release bars: `evd` (release 1.2's build, rebuilt byte for byte) and
+Run `release-1.4` ended in **SIGNOFF PASS** for all three configurations
+with the release bars: `evd` (release 1.2's build), `evd_eco` (release
+1.3's) and `evd_1100` (the 1.1 GHz grade), and every release check of our
+own passed on release 1.3's build and on the grade's.
+All three ended with faults and record passing: `evd_1100`'s figures equal
+run `record-6`'s, and release 1.2's and 1.3's builds, netlists and views
+came out byte-equal to those of commit 34e66be (`runs/release-1.4.rst`).
+
+The 1.1 GHz grade passed its placement gate at the first attempt: placed at
+909 ps with scan flops, clock gates, OCV and uncertainty in, its worst slack
+at SS was +44.2 ps at 51.0% utilization (run `gate-1`, `make
+grade-placement-gate`), against a bound of -45.45 ps and 52.5%. Its worst
+placed paths, in the Q pass's complex multipliers, are about half SLVT
+already (14 of 27 cells, 391 of 805 ps). So the grade is built with release
+1.2's RTL, settings and hooks unchanged, at the grade's period, and no
+pipeline register was added. The placement repair and the routed repair
+raised the SLVT share from 3.6% in synthesis to 16.7% placed and 19.2%
+routed, under the cap of 25%; the cells' leakage at TT rose from 0.152 to 0.285 mW (run `release-1.4`). The
+grade's memory windows come from its own routed memory path reports
+(`make grade-windows`), and `u_eigbank1` is 6.4 ps above its floor at FF.
+Rows K1 to K5 of `doc/design_review.rst` name the run or check that covers
+each finding of the plan's review.
+
+At 1.0 GHz, run `release-1.3` ended in **SIGNOFF PASS** for both
+configurations with the release bars: `evd` (release 1.2's build, rebuilt byte for byte) and
 `evd_eco` (the ECO's build). Every release check of our own passed on the
 ECO's build: scan, four-state reset and four-lane throughput on the patched
 RTL, clocks with the eleven memory clock windows, layout, hold-cell count,
@@ -110,15 +188,31 @@ The cells save 0.28 mW, all in the memories' clock branches. Rows H1 to H5
 and J1 to J4 of `doc/design_review.rst` name the run or check that covers
 each finding of the plan's reviews.
 
-After the release commit, commit b1565fc moved the flip-flop mean of the
+After release 1.3's commit, commit b1565fc moved the flip-flop mean of the
 memory path report and of the ECO's prediction into the corner loader that
-both read. Rerun on the working build, whose final DEF equals the release
-build's, both print the same figures. The later commits change documents
-only.
+both read; run `release-1.4` printed the same figures for release 1.3.After release 1.4's commit 1e2aa37, commit 008d100 changed a comment in
+`.ci/run` and commit b19eddf moved the clock gate ECO's frozen lists into
+one file that `evd_eco` and `evd_1100` include (sign-off `frozen` passed on
+both builds with it); the later commits change documents only.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
 
-- `u_eigbank1`'s offset at FF (51.0 ps) is 4.0 ps above its window's floor,
+- The 1.1 GHz grade spends its speed in threshold voltage: 17,032 of its
+  88,712 cells (19.2%) are SLVT, against 4.3% at 1.0 GHz, and its leakage
+  at TT is 0.285 mW in the cells against 0.152 mW. Nothing was tried to take SLVT back on
+  paths with slack to spare.
+- The grade's gate enables have less setup in hand than release 1.3's: 54.6
+  ps at SS on `u_inbuf0` (release 1.3: 164.6 ps), and the input buffers'
+  write setup at SS is 140.2 ps (release 1.3: 242.4).
+- The grade's hold cells rose to 1,946 (release 1.3: 1,096), within the
+  2,500 bound.
+- In the grade, the input slew of `u_eigbank1`'s gate enable buffer is
+  0.297 ns at SS against the limit of 0.32 ns (sign-off electrical), the
+  closest pin to its limit.
+- Each grade's memory windows rest on its own memory path reports and the
+  memories' typical-only views, as release 1.2's did.
+
+- Release 1.3: `u_eigbank1`'s offset at FF (51.0 ps) is 4.0 ps above its window's floor,
   the narrowest of the eleven pins (release 1.2: 6.6 ps). The windows come
   from release 1.2's own paths and the memories' typical-only views.
 - Twelve rows of the range study miss their target and are listed in
@@ -146,14 +240,16 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
 - One mutant of 50 survives: it holds off the reset of a select in the Gram
   unit that every accepted row sets before it is read, and changes no output.
   The mutant run drew none in the new gates' enables.
-- Hold at FF is +9.7 ps, on a scan hop in the scheduler. Flat timing at the
+- Hold at FF is +9.7 ps in release 1.3, on a scan hop in the scheduler, and
+  +10.5 ps in the 1.1 GHz grade. Flat timing at the
   top can read a few ps worse than the block alone.
 - The sign-off DRC checks 107 of the die's 532 windows a run. Release 1.2's
   runs checked 241. On the ECO's GDS the release run and runs `drc-seed7`
   and `drc-seed8` judged three draws of 107 windows, which hold the gates at
   the memory root and the enable buffers but not the scratch's two gates.
-- The cell count (78,770 synthesized, 85,107 placed) is far above the
-  estimate of 50,000, mostly in the Gram-Schmidt unit.
+- The cell count (78,770 synthesized and 85,107 placed at 1.0 GHz; 81,258
+  and 88,712 at 1.1 GHz) is far above the estimate of 50,000, mostly in the
+  Gram-Schmidt unit.
 - The SRAM macros have typical views only, so every figure that involves them
   (memory paths and windows, power, IR drop) is an estimate.
 - Sign-off's rtl check rests 2,341 of about 42,640 compare points on random
@@ -178,17 +274,20 @@ layout, simulation and equivalence tools named in `tools/README.rst`. Only
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` in the checkout |
-| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, and beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist |
+| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist, and beside the same for the 1.1 GHz grade at 909 ps |
 | `make gds` | release 1.2: synthesis, floorplan, power grid, placement with scan, clock tree, hold, routing, the hold ECO stage, final database, GDS |
 | `make eco-rtl`, `make eco-synth` | release 1.3's RTL: the patch applied to a copy under `build/eco`, and its synthesis |
 | `make eco-predict` | the ECO's edit on release 1.2's final database, with each gate timed on its extracted wires at SS, TT and FF and the netlist difference stated; stops on a memory clock pin foretold outside its window |
 | `make eco-layout`, `make eco-gds`, `make eco-views` | the clock gate ECO on release 1.2's final database, its GDS and its views |
-| `make signoff` | both builds and their views, then the whole sign-off run on `evd` and on `evd_eco` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on the ECO's build; fails if any fails |
+| `make signoff` | the three builds and their views, then the whole sign-off run on `evd`, `evd_eco` and `evd_1100` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on release 1.3's and on the grade's build; fails if any fails |
+| `make grade-TARGET` | TARGET in the 1.1 GHz grade's build folder `build/evd_1100`, with its period file, design file, memory windows and views: `grade-synth`, `grade-gds`, `grade-eco-predict`, `grade-eco-views`, `grade-eco-views-commit`, `grade-eco-own-checks`, `grade-check-array` and the rest |
+| `make grade-placement-gate` | the grade's placed database at SS: worst slack against 5% of the period, utilization against 52.5%, the worst paths with their threshold mix |
+| `make grade-windows` | the grade's memory path reports on its final database before the ECO, and its memory windows written to `scripts/memory_windows_1100.tcl` |
 | `make own-checks` | every release check of our own on a build: scan shift, four-state reset, clocks with the memory clock windows, layout, four-lane throughput, hold-cell count, range, models, column, interface, pin access, the memory path report and the gated memory clock check |
 | `make eco-own-checks` | the same on the ECO's build and the patched RTL |
 | `make check-gated-clocks` | the bench's workload on the final netlist, each memory clock pin's toggles against its enable |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order under `build/views` |
-| `make views-commit`, `make eco-views-commit` | copies the LEF, Liberty and pin order of release 1.2's build, or of the ECO's, into `views/` |
+| `make views-commit COMMITTED_VIEWS=views/release-1.2`, `make eco-views-commit`, `make grade-eco-views-commit` | copies the LEF, Liberty, pin order and bound SDCs of release 1.2's build, of the ECO's or of the grade's, into `views/release-1.2`, `views/` or `views/evd_1100` |
 | `make check-models` | each Liberty model against the routed block's own timing |
 | `make check-throughput` | the bench's workload and lone runs with the block at four lanes |
 | `make check-array` | four copies in a column from the committed views alone: twin pins, chain timing, carrier bus route |
@@ -211,10 +310,11 @@ hand-off views are under `views/`.
 | `rtl/`, `models/` | RTL, one module per file; simulation models of the two SRAM macros |
 | `model/`, `tests/` | bit-exact reference model, case generator and cases; own benches; planted faults for the own checks |
 | `tb/` | top-level testbench, its four-lane configuration and the four-copy chain bench |
-| `constraints/` | SDC by mode (func, shift) |
+| `constraints/` | SDC by mode (func, shift), the layout's additions, and each speed grade's period file |
 | `flow/`, `scripts/` | layout scripts by stage, view scripts, and the project's own checks |
-| `views/` | LEF abstract, Liberty models and pin order of the release build; release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
+| `views/` | LEF abstract, Liberty models, pin order and bound SDCs of release 1.3; the 1.1 GHz grade's under `views/evd_1100`, release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
 | `eco/` | release 1.3's RTL patch and its make rules |
+| `grade/` | the make rules of the 1.1 GHz grade's build |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations of release 1.2 (`evd`) and of its ECO (`evd_eco`), their shared part, the locked limits, the pending list |
+| `signoff/` | sign-off configurations of release 1.2 (`evd`), of its ECO (`evd_eco`) and of the 1.1 GHz grade (`evd_1100`), their shared part, each grade's modes, the locked limits, the pending list |
 | `runs/` | run table and records |
