@@ -62,6 +62,7 @@ drc-seed9   93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a     
 drc-seed10  93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.4.rst``
 release-1.4 1e2aa37   sign-off       +32.2  0     +10.5  0        0     26,529   ``release-1.4.rst``
 ci-12       1e2aa37   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.4.rst``
+ci-13       6aebaa1   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.4.rst``
 =========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
