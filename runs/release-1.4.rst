@@ -51,8 +51,8 @@ What ran
   folder, beside run ``release-1.4``: passed in 475 s, with the grade's
   lock, design and bench at 909 ps and the early sign-off of its patched
   RTL's netlist (each SIGNOFF PARTIAL, as asked, with nothing failed).
-- Run ``ci-13``: ``bash .ci/run`` in a fresh clone of 6aebaa1 (the record's
-  first commit, with the shared frozen lists of b19eddf) with an empty home
+- Run ``ci-13``: ``bash .ci/run`` in a fresh clone of 6aebaa1 (the commit of this
+  record, after b19eddf's shared frozen lists) with an empty home
   folder, alone on the machine: passed in 376 s.
 
 Constraints and the byte-equal rebuild

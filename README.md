@@ -247,6 +247,9 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
   runs checked 241. On the ECO's GDS the release run and runs `drc-seed7`
   and `drc-seed8` judged three draws of 107 windows, which hold the gates at
   the memory root and the enable buffers but not the scratch's two gates.
+  On the 1.1 GHz grade's GDS the release run and runs `drc-seed9` and
+  `drc-seed10` judged three draws of 107 windows; which windows they share,
+  and whether they hold the grade's clock gates, was not counted.
 - The cell count (78,770 synthesized and 85,107 placed at 1.0 GHz; 81,258
   and 88,712 at 1.1 GHz) is far above the estimate of 50,000, mostly in the
   Gram-Schmidt unit.
