@@ -18,11 +18,9 @@ proc fault {message} {
 }
 
 # The memory windows are the grade's own, made at the core clock's period
-set core_clock_period [get_property [get_clocks core_clk] period]
-if {![info exists memory_windows_period]} {
-  fault "the memory windows $::env(EVD_MEMORY_WINDOWS) give no period"
-} elseif {abs($memory_windows_period - $core_clock_period) > 0.5} {
-  fault [format "the memory windows are of the %.0f ps grade, core_clk is %.0f ps" $memory_windows_period $core_clock_period]
+set mismatch [memory_windows_mismatch]
+if {$mismatch ne ""} {
+  fault $mismatch
 }
 
 # Every cell but fill and taps has a timing view

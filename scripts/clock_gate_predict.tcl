@@ -5,9 +5,9 @@
 source [file join [file dirname [info script]] corner_timing.tcl]
 # The grade's memory windows, which make names (MEMORY_WINDOWS)
 source $::env(EVD_MEMORY_WINDOWS)
-set core_clock_period [get_property [get_clocks core_clk] period]
-if {![info exists memory_windows_period] || abs($memory_windows_period - $core_clock_period) > 0.5} {
-  puts "FAIL: the memory windows $::env(EVD_MEMORY_WINDOWS) are not made at core_clk's [format %.0f $core_clock_period] ps"
+set mismatch [memory_windows_mismatch]
+if {$mismatch ne ""} {
+  puts "FAIL: $mismatch"
   puts "PREDICTION FAIL $::env(EVD_CORNER)"
   exit 1
 }

@@ -41,3 +41,16 @@ proc flop_mean {} {
   }
   expr {$sum / $count}
 }
+
+# A memory windows file is made at one core period (memory_windows_period,
+# in ps): why it can't judge this block's core_clk, or empty where it can
+proc memory_windows_mismatch {} {
+  set period [get_property [get_clocks core_clk] period]
+  if {![info exists ::memory_windows_period]} {
+    return "the memory windows $::env(EVD_MEMORY_WINDOWS) give no period"
+  }
+  if {abs($::memory_windows_period - $period) > 0.5} {
+    return [format "the memory windows are of the %.0f ps grade, core_clk is %.0f ps" $::memory_windows_period $period]
+  }
+  return ""
+}

@@ -11,16 +11,10 @@ import argparse
 import re
 import sys
 
+from worst_paths import threshold_of
+
 ROW = re.compile(r"^\s*(?:\d+\s+)?(?:[\d.]+\s+)?([\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$")
 MAX_UTILIZATION = 52.5
-
-
-def vt_of(master):
-    if master.endswith("_ASAP7_75t_SL"):
-        return "SLVT"
-    if master.endswith("_ASAP7_75t_L"):
-        return "LVT"
-    return "other"
 
 
 def read_paths(path):
@@ -80,11 +74,12 @@ def main():
     print()
     print(f"{'slack':>8} {'cells':>5} {'SLVT':>5} {'LVT':>5} {'SLVT ps':>8} {'LVT ps':>7}  endpoint")
     for path in sorted(paths, key=lambda p: p["slack"])[:args.paths_shown]:
-        counts = {"SLVT": 0, "LVT": 0, "other": 0}
-        delays = {"SLVT": 0.0, "LVT": 0.0, "other": 0.0}
+        counts = {"SLVT": 0, "LVT": 0}
+        delays = {"SLVT": 0.0, "LVT": 0.0}
         for _, master, delay in path["cells"]:
-            counts[vt_of(master)] += 1
-            delays[vt_of(master)] += delay
+            vt = threshold_of(master)
+            counts[vt] = counts.get(vt, 0) + 1
+            delays[vt] = delays.get(vt, 0.0) + delay
         print(f"{path['slack']:+8.2f} {len(path['cells']):5d} {counts['SLVT']:5d} {counts['LVT']:5d} "
               f"{delays['SLVT']:8.1f} {delays['LVT']:7.1f}  {path['end']}")
     passed = worst >= bound and utilization <= MAX_UTILIZATION
