@@ -193,7 +193,11 @@ memory path report and of the ECO's prediction into the corner loader that
 both read; run `release-1.4` printed the same figures for release 1.3.After release 1.4's commit 1e2aa37, commit 008d100 changed a comment in
 `.ci/run` and commit b19eddf moved the clock gate ECO's frozen lists into
 one file that `evd_eco` and `evd_1100` include (sign-off `frozen` passed on
-both builds with it); the later commits change documents only.
+both builds with it); commit 2a31e78 made check-clocks and the ECO's
+prediction share one memory windows period check and the placement gate use
+`scripts/worst_paths.py`'s threshold reader (gate report and both
+predictions byte-equal, every own check passing on both builds); the other
+later commits change documents only.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
 
