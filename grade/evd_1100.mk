@@ -13,7 +13,10 @@ GRADE_BUILD := $(BUILD)/$(GRADE_NAME)
 GRADE_PERIOD_SDC := constraints/$(TOP)_grade_1100.sdc
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_CONFIG := signoff/$(GRADE_NAME).toml
-GRADE_VIEWS := views/$(GRADE_NAME)
+# Release 1.5, its leakage recovery, made in its make (grade/evd_1100_lkg.mk)
+GRADE_LKG_CONFIG := signoff/$(GRADE_NAME)_lkg.toml
+# Release 1.4's views; release 1.5's are in views/evd_1100
+GRADE_VIEWS := views/release-1.4
 # Layout hooks of the grade: release 1.2's until a setting of the grade's
 # own is needed
 GRADE_HOOKS ?= $(LAYOUT_HOOKS)
@@ -21,7 +24,7 @@ GRADE_LEAK_PRICE ?= $(SYNTH_LEAK_PRICE)
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1100 DESIGN=$(GRADE_DESIGN) \
              CONFIG=$(GRADE_CONFIG) COMMITTED_VIEWS=$(GRADE_VIEWS) LAYOUT_HOOKS=$(GRADE_HOOKS) \
-             SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE)
+             SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) LKG_BUILD=$(BUILD)/evd_1100_lkg
 
 # The grade's design file, from the release's and the grade's period file
 $(GRADE_DESIGN): $(DESIGN) $(GRADE_PERIOD_SDC) scripts/grade_design.py

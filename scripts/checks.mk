@@ -117,6 +117,20 @@ count-hold:
 	@$(PYTHON) scripts/hold_chains.py $(LAYOUT_DIR)/$(TOP)_final.def > $(CHECKS_DIR)/hold_chains.txt 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/hold_chains.txt; exit $$status
 
+# The build's committed views against the views that it built, byte for
+# byte. Sign-off's rebuilt check lets Liberty figures differ by 1%, and two
+# releases of one grade differ by less, so the own checks start with this
+# and stop on a difference.
+.PHONY: check-views
+check-views:
+	$(call require_files,$(VIEW_HANDOFF))
+	@status=0; for file in $(VIEW_HANDOFF); do \
+	  committed=$(COMMITTED_VIEWS)/$$(basename $$file); \
+	  if cmp -s $$committed $$file; then echo "$$committed: equal to $$file"; \
+	  else echo "VIEWS FAIL: $$committed is not $$file"; status=1; fi; \
+	done; exit $$status
+
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
+	@$(MAKE) --no-print-directory check-views || { echo "OWN CHECKS STOPPED: the committed views in $(COMMITTED_VIEWS) are not the views built"; exit 1; }
 	@status=0; rm -f $(CHECKS_SUMMARY); $(run_release_checks); cat $(CHECKS_SUMMARY); exit $$status

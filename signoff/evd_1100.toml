@@ -14,33 +14,33 @@ gds = "build/evd_1100/eco/layout/evd_final.gds"
 [frozen]
 start = "build/evd_1100/layout/evd_final.def"
 
-# Hand-off views of the grade
+# Release 1.4's hand-off views of the grade; release 1.5's are in views/evd_1100
 [[rebuilt]]
-committed = "views/evd_1100/evd.lef"
+committed = "views/release-1.4/evd.lef"
 built = "build/evd_1100/eco/views/work/evd.lef"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_SS.lib"
+committed = "views/release-1.4/evd_SS.lib"
 built = "build/evd_1100/eco/views/work/evd_SS.lib"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_TT.lib"
+committed = "views/release-1.4/evd_TT.lib"
 built = "build/evd_1100/eco/views/work/evd_TT.lib"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_FF.lib"
+committed = "views/release-1.4/evd_FF.lib"
 built = "build/evd_1100/eco/views/work/evd_FF.lib"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd.pins"
+committed = "views/release-1.4/evd.pins"
 built = "build/evd_1100/eco/views/work/evd.pins"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_func.sdc"
+committed = "views/release-1.4/evd_func.sdc"
 built = "build/evd_1100/eco/views/work/evd_func.sdc"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_shift.sdc"
+committed = "views/release-1.4/evd_shift.sdc"
 built = "build/evd_1100/eco/views/work/evd_shift.sdc"
 
 # Own check of the gates, seen to fail on a planted fault at a release
@@ -56,14 +56,14 @@ release = true
 # grade's views or memory windows
 [[fault]]
 name = "array_other_grade_views"
-build = "python3 tests/faults/other_grade_inputs.py views"
+build = "python3 tests/faults/other_grade_inputs.py views views views/release-1.4"
 command = "make grade-check-array"
 says = "the views are of the 1000 ps grade"
 release = true
 
 [[fault]]
 name = "clocks_other_grade_windows"
-build = "python3 tests/faults/other_grade_inputs.py windows"
+build = "python3 tests/faults/other_grade_inputs.py windows scripts/memory_windows_1000.tcl scripts/memory_windows_1100.tcl"
 command = "make grade-check-clocks LAYOUT_DIR=build/evd_1100/eco/layout CHECKS_DIR=build/evd_1100/eco/checks"
 says = "the memory windows are of the 1000 ps grade"
 needs = ["build/evd_1100/eco/layout/evd_final.odb", "build/evd_1100/eco/layout/evd_final.spef"]
