@@ -129,6 +129,10 @@ include eco/eco.mk
 ifeq ($(GRADE),1000)
 include grade/evd_1100.mk
 endif
+# Release 1.5, the 1.1 GHz grade's leakage recovery, in the grade's make
+ifeq ($(GRADE),1100)
+include grade/evd_1100_lkg.mk
+endif
 
 .PHONY: views views-commit
 views: $(VIEW_FILES)
@@ -142,15 +146,20 @@ views-commit: $(VIEW_HANDOFF)
 	cp $^ $(COMMITTED_VIEWS)/
 
 # Sign-off builds nothing, and compares the committed views with these.
-# It judges release 1.2's build, then the ECO's, then the 1.1 GHz grade's,
-# and the release checks run on the ECO's build and on the grade's.
+# It judges release 1.2's build, then the ECO's (release 1.3), then the
+# 1.1 GHz grade's (release 1.4) and its leakage recovery (release 1.5), and
+# the release checks run on the builds of releases 1.3, 1.4 and 1.5.
 # SIGNOFF_FLAGS takes --release or --record for a release run. The checks
 # follow even when a sign-off fails, and the summaries give all. The exit
 # status is that of the first sign-off that failed, else the checks'.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(GRADE_LKG_CONFIG)
 
-signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views grade-signoff-inputs
+.PHONY: signoff-inputs
+signoff-inputs: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views grade-signoff-inputs \
+                grade-lkg-signoff-inputs
+
+signoff: signoff-inputs
 	@mkdir -p $(ECO_DIR)/checks
 	@verdicts=$(ECO_DIR)/checks/signoff.txt; rm -f $$verdicts; signoff_status=0; \
 	  for config in $(SIGNOFF_CONFIGS); do \
@@ -162,6 +171,7 @@ signoff: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views
 	  done; \
 	  echo "own checks of release 1.3"; $(ECO_MAKE) own-checks; checks_status=$$?; \
 	  echo "own checks of $(GRADE_NAME)"; $(MAKE) --no-print-directory grade-eco-own-checks || checks_status=1; \
+	  echo "own checks of $(GRADE_NAME)_lkg"; $(MAKE) --no-print-directory grade-lkg-own-checks || checks_status=1; \
 	  cat $$verdicts; \
 	  if [ $$signoff_status != 0 ]; then exit $$signoff_status; fi; exit $$checks_status
 
@@ -199,11 +209,12 @@ ci-eco:
 	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco_early
 
 # The 1.1 GHz grade: its configuration's lock, design and bench at 909 ps,
-# the patched RTL synthesized at 909 ps, and the early sign-off of that
-# netlist
+# release 1.5's lock and design, the patched RTL synthesized at 909 ps, and
+# the early sign-off of that netlist
 ci-grade:
 	$(MAKE) grade-eco-rtl
 	signoff run $(GRADE_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(BUILD)/signoff/grade_ci
+	signoff run $(GRADE_LKG_CONFIG) -j $(CI_ECO_THREADS) --only lock,design --out $(BUILD)/signoff/grade_lkg_ci
 	$(MAKE) grade-eco-synth SYNTH_THREADS=$(CI_ECO_THREADS)
 	signoff run $(GRADE_CONFIG) -j $(CI_ECO_THREADS) --early $(GRADE_BUILD)/eco/synth/$(TOP).v --out $(BUILD)/signoff/grade_early
 
@@ -216,6 +227,8 @@ help:
 	@echo "     views-commit COMMITTED_VIEWS=views/release-1.2 (release 1.2's views)"
 	@echo "     grade-TARGET: TARGET in the 1.1 GHz grade's build (grade-gds, grade-eco-views, grade-eco-own-checks, ...)"
 	@echo "     grade-windows | grade-signoff-inputs"
+	@echo "     grade-lkg-TARGET: release 1.5's leakage recovery of the grade (grade-lkg-recover, grade-lkg-layout,"
+	@echo "     grade-lkg-views, grade-lkg-windows, grade-lkg-own-checks, grade-lkg-check-swaps, grade-lkg-start-check)"
 
 include scripts/checks.mk
 include tests/faults/faults.mk
