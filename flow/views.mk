@@ -4,10 +4,16 @@ VIEW_CORNERS := SS TT FF
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_SDC := $(VIEWS_WORK)/$(TOP).sdc
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(TOP)_$(corner).lib)
-VIEW_SOURCES := $(LAYOUT_DIR)/$(TOP)_final.odb $(LAYOUT_DIR)/$(TOP)_final.spef $(VIEW_SDC) \
-                flow/views.tcl $(LAYOUT_COMMON)
+# Parasitics the models are written on: the layout's own extraction, or,
+# with VIEW_SPEF_DIR, CORNER.spef files from there (release 1.5 names
+# sign-off's extraction, on which its recovery was judged)
+VIEW_SPEF_DIR ?=
+view_spef = $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$1.spef,$(LAYOUT_DIR)/$(TOP)_final.spef)
+VIEW_SOURCES := $(LAYOUT_DIR)/$(TOP)_final.odb $(sort $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))) \
+                $(VIEW_SDC) flow/views.tcl $(LAYOUT_COMMON)
 
-view_env = EVD_LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) EVD_VIEW_SDC=$(abspath $(VIEW_SDC)) EVD_VIEW_CORNER=$1
+view_env = EVD_LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) EVD_VIEW_SDC=$(abspath $(VIEW_SDC)) EVD_VIEW_CORNER=$1 \
+           EVD_VIEW_SPEF=$(abspath $(call view_spef,$1))
 
 # $(call view_step,CORNER,LEF): one session a corner, writing its Liberty model and the LEF if named
 view_step = @mkdir -p $(VIEWS_WORK)/logs && echo "views: $1" && \
@@ -77,7 +83,8 @@ check_model = echo "check-models: $1" && \
 # starts a layout or view run, so a missing file fails it
 .PHONY: check-models
 check-models:
-	@for file in $(VIEW_LIBS) $(VIEW_SDC) $(LAYOUT_DIR)/$(TOP)_final.odb $(LAYOUT_DIR)/$(TOP)_final.spef; do \
+	@for file in $(VIEW_LIBS) $(VIEW_SDC) $(LAYOUT_DIR)/$(TOP)_final.odb \
+	  $(sort $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))); do \
 	  test -f $$file || { echo "$$file is missing, run make views"; exit 1; }; done
 	@mkdir -p $(CHECK_MODELS_DIR)
 	@status=0; $(foreach corner,$(VIEW_CORNERS),$(call check_model,$(corner)) || status=1;) exit $$status

@@ -22,7 +22,7 @@ foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
 
-# Routed block with its extracted parasitics. The SDC must have no driving
+# Routed block with its extracted parasitics (EVD_VIEW_SPEF). The SDC must have no driving
 # cells, since the writer would count that cell into every arc.
 set stream [open $::env(EVD_VIEW_SDC)]
 set sdc_text [read $stream]
@@ -34,7 +34,7 @@ read_db $results_dir/${design}_final.odb
 set ::clock_tree_built 1
 read_timing_setup $::env(EVD_VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $results_dir/${design}_final.spef
+read_spef $::env(EVD_VIEW_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

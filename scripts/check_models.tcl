@@ -22,7 +22,7 @@ read_db $results_dir/${design}_final.odb
 set ::clock_tree_built 1
 read_timing_setup $::env(EVD_VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $results_dir/${design}_final.spef
+read_spef $::env(EVD_VIEW_SPEF)
 
 set ps [expr {1e-12 / [sta::unit_scale time]}]
 set ff [expr {1e-15 / [sta::unit_scale capacitance]}]
