@@ -11,7 +11,8 @@
 # each batch it times the block again and takes back each swap that breaks
 # the guard. It ends by judging every swap together and writes the swaps
 # that stand (EVD_SWAPS_OUT), those taken back with the guard that each
-# broke (EVD_TAKEN_BACK), and its figures (EVD_REPORT).
+# broke (EVD_TAKEN_BACK), its figures (EVD_REPORT) and, if named, the setup
+# slack at SS of each end (EVD_ENDPOINTS).
 #
 # Candidates: every SLVT cell with a Liberty view outside the clock network
 # (the clock tree's buffers and inverters, the memory root, the memory clock
@@ -23,14 +24,25 @@
 # 15 in func (gating checks included) and 0 in shift; at least 25 at SS on
 # every path into a memory input; hold at least 6 at every corner; a swapped
 # cell's output slew at most 290 at SS; no slew, capacitance or fanout
-# violation anywhere.
+# violation anywhere. The slack guards take an allowance (below).
 
 source [file join [file dirname [info script]] settings.tcl]
 
 set mode $::env(EVD_MODE)
-set guard(setup) [dict get {func 15.0 shift 0.0} $mode]
-set guard(memory) 25.0
-set guard(hold) 6.0
+# The stage's timing is not sign-off's to the last tenth of a ps: on the
+# recovered block of run lkg-1, sign-off's setup slack at SS came out up to
+# 0.23 ps below this session's at an end (run confirm-1, 6,714 ends under
+# 200 ps compared), and two ends that this session put at +15.0 and +15.1
+# read +14.95 and +14.96. So each slack guard is judged here with an
+# allowance of 0.5 ps on top of the specification's figure. With it (run
+# lkg-2, judged by run confirm-2), the 420 ends under 20 ps here read at
+# most 0.06 ps lower in sign-off; port paths, whose budgets follow a
+# reference flip-flop that each session picks, differ by up to 0.8 ps, all
+# at ends above 39 ps.
+set allowance 0.5
+set guard(setup) [expr {[dict get {func 15.0 shift 0.0} $mode] + $allowance}]
+set guard(memory) [expr {25.0 + $allowance}]
+set guard(hold) [expr {6.0 + $allowance}]
 set guard(slew) 290.0
 set check_corners {SS TT FF}
 set batch_size [setting_from_env EVD_BATCH 500]
@@ -521,4 +533,14 @@ foreach figure $figures {
   puts $stream $figure
 }
 close $stream
+# Setup slack at SS of every end under 200 ps, for the record's comparison
+# with sign-off's
+set endpoints_file [setting_from_env EVD_ENDPOINTS ""]
+if {$endpoints_file ne ""} {
+  set stream [open $endpoints_file w]
+  foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 10000000 -endpoint_path_count 1 -slack_max 200] {
+    puts $stream "[get_full_name [get_property $end endpoint]]\t[format %.3f [get_property $end slack]]"
+  }
+  close $stream
+}
 puts "LEAKAGE RECOVERY $mode PASS: [dict size $swaps] swaps stand, [dict size $taken_back] taken back"

@@ -31,8 +31,13 @@ LKG_PERIOD_PS := $(shell $(PYTHON) -c 'print(round($(CORE_PERIOD_NS) * 1000))')
 LKG_TT_LIBS = $(subst _SS_,_TT_,$(call vt_libs,LVT) $(call vt_libs,SLVT))
 LKG_SIGNOFF_JOBS ?= 4
 
-# This make again on release 1.5's results, with its windows and views
-LKG_MAKE = $(call eco_make,$(LKG_BUILD),odb def v spef) COMMITTED_VIEWS=$(LKG_VIEWS) MEMORY_WINDOWS=$(LKG_WINDOWS)
+# This make again on release 1.5's results, with its windows and views.
+# Its models are written on sign-off's extraction, on which the recovery
+# was judged: on the layout's own, which reads the recovered block's setup
+# at SS about 10 ps worse on average, the models' minimum period of
+# core_clk at SS came out at 910.9 ps, above the grade's 909 (run lkg-1).
+LKG_MAKE = $(call eco_make,$(LKG_BUILD),odb def v spef) COMMITTED_VIEWS=$(LKG_VIEWS) MEMORY_WINDOWS=$(LKG_WINDOWS) \
+           VIEW_SPEF_DIR=$(LKG_PARASITICS)
 
 ifndef ECO_SUBMAKE
 # The start: release 1.4's final database of the grade, from the clock gate
@@ -66,6 +71,7 @@ lkg_session = EVD_MODE=$1 EVD_SDC=$(abspath $2) EVD_SWAPS_IN=$(if $3,$(abspath $
               EVD_START_DB=$(abspath $(LKG_START).odb) EVD_SPEF_DIR=$(abspath $(LKG_PARASITICS)) \
               EVD_HELD=$(abspath $(LKG_HELD)) EVD_SWAPS_OUT=$(abspath $(LKG_RECOVERY)/swaps_$5.txt) \
               EVD_TAKEN_BACK=$(abspath $(LKG_RECOVERY)/taken_back_$5.txt) EVD_REPORT=$(abspath $(LKG_RECOVERY)/report_$5.txt) \
+              EVD_ENDPOINTS=$(abspath $(LKG_RECOVERY)/endpoints_$5.tsv) \
               $(PNR_RUN) flow/leakage_recovery.tcl > $(LKG_RECOVERY)/$5.log 2>&1 \
               || { grep -v '^\[WARNING STA-1140' $(LKG_RECOVERY)/$5.log | tail -20; exit 1; }
 

@@ -19,11 +19,18 @@ summary: the swaps by cell kind, and the cells that the recovery took back
 by the guard that they broke and the module of the path's end.
 
     leakage.py summary --swaps SWAPS.txt --taken-back TAKEN_BACK.txt
+
+compare: the setup slack at SS of each end, sign-off's timing table (its
+func mode at SS) against the recovery's last func session; exits 1 when an
+end is under the guard in sign-off.
+
+    leakage.py compare --stage ENDPOINTS.tsv --signoff STA.tsv [--guard 15]
 """
 
 import argparse
 import csv
 import gzip
+import math
 import re
 import sys
 
@@ -214,6 +221,33 @@ def summary(args):
         print(f"  {guard} at {module}: {group['count']} ({kinds}){span}")
 
 
+def compare(args):
+    """Setup slack at SS by end: sign-off's timing table (slack rows, in ns)
+    against the recovery's last func session (in ps)."""
+    stage = {}
+    with open(args.stage) as stream:
+        for line in stream:
+            name, slack = line.rstrip("\n").split("\t")
+            stage[name] = float(slack)
+    signoff = {}
+    with open(args.signoff) as stream:
+        for line in stream:
+            words = line.rstrip("\n").split("\t")
+            if words[:3] == ["slack", "max", "setup"]:
+                signoff[words[5]] = min(signoff.get(words[5], math.inf), float(words[4]) * 1e3)
+    common = sorted(name for name in stage if name in signoff)
+    if not common:
+        raise SystemExit("no end in both tables")
+    differences = sorted((signoff[name] - stage[name], name) for name in common)
+    below = [name for name in common if signoff[name] < args.guard]
+    print(f"{len(common)} ends in both (stage {len(stage)}, sign-off {len(signoff)}); sign-off less the stage: "
+          f"{differences[0][0]:+.3f} ps ({differences[0][1]}) to {differences[-1][0]:+.3f} ps ({differences[-1][1]}), "
+          f"mean {sum(d for d, _ in differences) / len(differences):+.3f} ps")
+    print(f"worst: stage {min(stage.values()):+.3f} ps, sign-off {min(signoff.values()):+.3f} ps; "
+          f"{len(below)} ends under {args.guard:g} ps in sign-off" + (": " + ", ".join(below[:5]) if below else ""))
+    return 1 if below else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -227,8 +261,12 @@ def main():
     m = commands.add_parser("summary")
     m.add_argument("--swaps", required=True)
     m.add_argument("--taken-back", required=True)
+    c = commands.add_parser("compare")
+    c.add_argument("--stage", required=True)
+    c.add_argument("--signoff", required=True)
+    c.add_argument("--guard", type=float, default=15.0)
     args = parser.parse_args()
-    {"predict": predict, "split": split, "summary": summary}[args.command](args)
+    return {"predict": predict, "split": split, "summary": summary, "compare": compare}[args.command](args)
 
 
 if __name__ == "__main__":
