@@ -127,14 +127,28 @@ $(LKG_FINAL).odb $(LKG_FINAL).def $(LKG_FINAL).v $(LKG_FINAL).spef &: $(LKG_STAR
 	  EVD_SWAPS=$(abspath $(LKG_SWAPS)) $(PNR_RUN) flow/leakage_swap.tcl > $(LKG_LAYOUT_DIR)/logs/leakage_swap.log 2>&1 \
 	  || (tail -30 $(LKG_LAYOUT_DIR)/logs/leakage_swap.log; exit 1)
 
-lkg-gds: $(LKG_FINAL).odb
-	$(LKG_MAKE) $(LKG_FINAL).gds
+# The GDS is made here: the make on release 1.5's results takes its final
+# DEF as never changing, so there the GDS would stay that of the first edit
+# (run lkg-2's GDS was still run lkg-1's, and sign-off lvs found 776 cells
+# whose masters differ from the database's)
+lkg-gds: $(LKG_FINAL).gds
 
-lkg-views: lkg-gds
-	$(LKG_MAKE) views
+$(LKG_FINAL).gds: $(LKG_FINAL).def flow/merge_gds.py
+	$(call merge_gds,$<,$@,$(LKG_LAYOUT_DIR)/logs/merge_gds.log)
 
-lkg-views-commit: lkg-gds
-	$(LKG_MAKE) views-commit
+# For the same reason the views are made again from nothing whenever the
+# recovered block or the parasitics that its models read change
+LKG_VIEWS_STAMP := $(LKG_BUILD)/views.stamp
+
+$(LKG_VIEWS_STAMP): $(foreach suffix,odb def v spef gds,$(LKG_FINAL).$(suffix)) $(LKG_SPEFS)
+	rm -rf $(LKG_BUILD)/views
+	touch $@
+
+lkg-views: $(LKG_FINAL).gds $(LKG_VIEWS_STAMP)
+	$(LKG_MAKE) -o $(LKG_FINAL).gds views
+
+lkg-views-commit: lkg-views
+	$(LKG_MAKE) -o $(LKG_FINAL).gds views-commit
 
 # Release 1.5's memory windows, from its own routed memory path reports
 lkg-windows: $(LKG_FINAL).odb
