@@ -31,6 +31,22 @@ evd_1100,setup_slack_ns,0.032223
 evd_1100,synth_cells,81254
 evd_1100,timed_endpoints,58010
 evd_1100,wire_length_um,662714
+evd_1100_lkg,bench_iteration_cycles,345
+evd_1100_lkg,bench_lone_iteration_cycles,471
+evd_1100_lkg,bench_report_cycles,31866
+evd_1100_lkg,cell_area_um2,13540.6
+evd_1100_lkg,core_area_um2,51609.7
+evd_1100_lkg,die_area_um2,51760.2
+evd_1100_lkg,excepted_endpoints,400
+evd_1100_lkg,exceptions,14
+evd_1100_lkg,hold_slack_ns,0.01047
+evd_1100_lkg,max_delays_ns,0.909
+evd_1100_lkg,period_ns,0.909
+evd_1100_lkg,power_mw,38.8764
+evd_1100_lkg,setup_slack_ns,0.01548
+evd_1100_lkg,synth_cells,81254
+evd_1100_lkg,timed_endpoints,58010
+evd_1100_lkg,wire_length_um,662714
 evd_eco,bench_iteration_cycles,345
 evd_eco,bench_lone_iteration_cycles,471
 evd_eco,bench_report_cycles,31866
