@@ -22,7 +22,11 @@ Liberty tables were read and the workload was simulated once to count the
 enables' duty. Rows K1 to K5 come from a reading of the release 1.4 plan, a
 1.1 GHz speed grade of release 1.3 in the same outline and pins, against
 release 1.3's constraints, make files, own checks, layout check and limits,
-in which nothing was run.
+in which nothing was run. Rows L1 to L5 come from a reading of the release
+1.5 plan, a leakage recovery of the 1.1 GHz grade that swaps SLVT cells back
+to their LVT twins on release 1.4's final database, against the repository,
+the sign-off command's help and the kit's LEF and Liberty, in which no flow
+was run.
 
 .. list-table::
    :header-rows: 1
@@ -427,3 +431,81 @@ in which nothing was run.
        register only after three attempts miss it.
      - ``make grade-placement-gate`` (run gate-1: +44.2 ps, passed at the
        first attempt, so no fallback register)
+   * - L1
+     - The memory windows' setup ceiling at SS is the offset plus the write
+       setup less 25 ps (20 ps kept, 5 ps for the typical-only view). A swap
+       accepted down to +15 ps on a write path would leave ``u_covbank0``'s
+       pin 10 ps outside its window while ``check-clocks``, still reading
+       release 1.4's windows, passed; rewriting the grade's windows would
+       break release 1.4's ECO prediction.
+     - high
+     - Every path into a memory input (data, address, mask, enables) keeps
+       at least +25 ps at SS in the recovery's guard; release 1.5 has its own
+       windows file (``scripts/memory_windows_1100_lkg.tcl``, from its own
+       routed memory path reports, ``make grade-lkg-windows``); release 1.4's
+       windows file is locked.
+     - ``check-clocks`` on release 1.5's build with its own windows, seen to
+       fail on the 1.0 GHz grade's windows (sign-off fault
+       ``clocks_other_grade_windows`` of ``evd_1100_lkg``); sign-off
+       ``slack`` (runs confirm-2, record-8 and release-1.5)
+   * - L2
+     - The guard was to be judged in the flow's timing (own extraction,
+       layout SDC with ``scan_en`` free, SS and FF, one mode a session) and
+       the targets in sign-off's, which time different worst paths; LVT
+       outputs are about 15% slower and the worst pin already read 0.297 of
+       0.32 ns.
+     - high
+     - The recovery times on sign-off's own extraction of the start (a
+       ``signoff run ... --only parasitics`` with its own folder), with the
+       bound mode SDCs that sign-off reads, ``func`` and ``shift`` each in a
+       session of its own at SS, TT and FF; a swapped cell's output slew at
+       most 0.29 ns; a ``--only slack,electrical`` run on the recovered
+       block before the release run, with any break kept in SLVT through
+       ``eco/leakage_held.txt``. Run confirm-1 found two ends at +14.95 and
+       +14.96 ps: their ten swapped cells are held, and the stage's slack
+       guards take a 0.5 ps allowance for its difference from sign-off's
+       timing.
+     - sign-off ``slack`` and ``electrical`` of ``evd_1100_lkg`` (runs
+       confirm-1, confirm-2 and release-1.5); the end-by-end comparison of
+       the stage's setup slack with sign-off's (``scripts/leakage.py
+       compare``, which failed on run confirm-1's block) in the release 1.5
+       record; the guard seen to fail on a list with the swaps that it took
+       back (sign-off fault ``leakage_swap_taken_back``)
+   * - L3
+     - Nothing held release 1.4's database byte-equal: the grade's and the
+       ECO's make files, the top Makefile and the prediction scripts are
+       unlocked and take release 1.5's rules, and ``frozen`` compares with
+       whatever the same run built.
+     - medium
+     - The stage stops unless the start DEF's MD5 is release 1.4's recorded
+       one; the mode SDCs, grade files, clock gate ECO scripts and patch and
+       the grade's windows are locked; release 1.5 has its own make file
+       (``grade/evd_1100_lkg.mk``).
+     - ``make grade-lkg-start-check``, seen to fail on the grade's DEF before
+       the ECO (sign-off fault ``leakage_start_other_def``); the byte-equal
+       table of the release 1.5 record
+   * - L4
+     - Every grade sub-make read ``views/evd_1100``, so with release 1.5's
+       Liberty there release 1.4's column check and its planted fault would
+       judge release 1.5's models, which differ by less than the 1% rebuilt
+       tolerance.
+     - medium
+     - Release 1.4's views moved to ``views/release-1.4`` with its build and
+       ``[[rebuilt]]`` entries; every build's ``own-checks`` first compares
+       its committed views with the views it built, byte for byte
+       (``make check-views``), and stops on a difference.
+     - ``make check-views`` in the own checks of releases 1.3, 1.4 and 1.5,
+       seen to fail on release 1.4's views under ``views/evd_1100`` (sign-off
+       fault ``views_other_release``); sign-off ``rebuilt`` of ``evd_1100``
+       and ``evd_1100_lkg``
+   * - L5
+     - Flip-flops are candidates, but they are the clock tree's sinks; if
+       ``frozen``'s ``clock_tree`` compares sinks' masters, every swapped
+       flop fails it.
+     - medium
+     - Confirmed on a copy of release 1.4's final DEF with one SLVT
+       flip-flop swapped (``--only frozen``, own folder): ``clock_tree``
+       passed with 0 changes and the swap counted as 1 cell resized, so
+       ``evd_1100_lkg`` needs no except list. Flip-flops stay candidates.
+     - run frozen-flop-1; sign-off ``frozen`` of ``evd_1100_lkg`` (runs
+       record-8 and release-1.5)

@@ -12,6 +12,48 @@ report sink. What each port does is in the Oyapock-EVD interface document.
 These notes give what the views don't say: how to place, clock, reset, power,
 route over and test the column.
 
+Release 1.5: the 1.1 GHz grade with its leakage recovered, ``evd_1100_lkg``
+===========================================================================
+
+Release 1.5 is the 1.1 GHz grade's hand-off from now on. It is release
+1.4's routed block with 15,046 of its SLVT cells swapped in place to their
+LVT twins, where every path keeps its margin at SS (run release-1.5). The
+twins share their footprint and pins, so no cell moved and no wire or via
+changed. What changes for the chip lead:
+
+* The GDS: the same shapes, with each swapped instance referencing the LVT
+  cell. Sign-off ``frozen`` counts 15,046 cells resized and 0 added,
+  removed or moved, 0 nets rerouted, every metal and via layer unchanged.
+* The Liberty models, ``views/evd_1100/evd_SS.lib``, ``evd_TT.lib`` and
+  ``evd_FF.lib`` (release 1.4's are now under ``views/release-1.4``). They
+  are written on sign-off's own extraction of the block, on which the
+  recovery was judged (release 1.4's on the layout tool's own, which reads
+  setup about 10 ps worse on average). Against release 1.4's, port arcs move
+  by up to 35.7 ps at SS, 20.2 ps at TT and 12.0 ps at FF, the largest on
+  ``south_ready`` setup (206.9 ps after, at SS), then ``north_valid``
+  (up to 18.5 ps), ``south_data`` clock-to-output (up to 18.4 ps later) and
+  ``north_data`` setup and hold (up to 15.3 ps). The models' minimum
+  period of ``core_clk`` is 893.5 ps at SS (release 1.4: 883.7). ``python3
+  scripts/compare_models.py views/release-1.4/evd_SS.lib
+  views/evd_1100/evd_SS.lib`` gives every group of arcs. The four-copy
+  column closes at 909 ps on them with 207.0 ps (SS) and 115.3 ps (FF) of
+  clock skew between neighbouring copies allowed either way (``make
+  grade-lkg-do-check-array``).
+* Unchanged: the LEF abstract, pin order and both bound mode SDCs are
+  release 1.4's byte for byte (``views/evd_1100/evd.lef``, ``evd.pins``,
+  ``evd_func.sdc``, ``evd_shift.sdc``), and so release 1.3's outline, pins,
+  supply pins and M7 reservation; the RTL, function, clock gates, scan
+  chains, reset scheme and test modes are release 1.4's.
+* Leakage at TT in the cells falls from 0.285 to 0.143 mW (0.116 mW in LVT
+  cells, 0.027 mW in SLVT), 1.432 mW with the memories' typical view (1.574
+  in release 1.4). Power at TT for the bench's workload at 909 ps is 38.88
+  mW (release 1.4: 39.12): 16.57 mW in the cells (clock network 3.33,
+  sequential 6.67, combinational 6.57) and 22.31 mW in the memories. 2.2%
+  of the cells are SLVT (release 1.4: 19.2%). The static IR drop is 0.30%.
+* Setup at SS in ``func`` is +15.5 ps (release 1.4: +32.2), the guard that
+  the recovery kept; hold is unchanged, +10.5 ps at FF. Flat timing at the
+  top can read a few ps worse than the block alone.
+
 Release 1.4: the 1.1 GHz grade ``evd_1100``
 ===========================================
 
@@ -19,15 +61,15 @@ Release 1.4 adds a second speed grade of release 1.3's block, ``evd_1100``,
 closed with ``core_clk`` at 909 ps at SS. Release 1.3 stays as it is, at
 1.0 GHz, and a chip takes either grade into the same slot. The grade's LEF
 abstract and pin order are byte-equal to release 1.3's (``views/evd.lef``
-and ``views/evd_1100/evd.lef``, ``views/evd.pins`` and
-``views/evd_1100/evd.pins``), so the outline, pins, supply pins, M7
+and ``views/release-1.4/evd.lef``, ``views/evd.pins`` and
+``views/release-1.4/evd.pins``), so the outline, pins, supply pins, M7
 reservation and the column's abutment are release 1.3's, and ``make
 check-interface`` holds the grade's views to release 1.0's interface too.
 The RTL and function are release 1.3's. What the grade changes for the chip
 lead:
 
-* The Liberty models are ``views/evd_1100/evd_SS.lib``, ``evd_TT.lib`` and
-  ``evd_FF.lib``. Against release 1.3's, port arcs moved by up to 89.9 ps
+* The Liberty models are ``views/release-1.4/evd_SS.lib``, ``evd_TT.lib``
+  and ``evd_FF.lib``. Against release 1.3's, port arcs moved by up to 89.9 ps
   at SS, 57.8 ps at TT and 42.1 ps at FF, since the grade was synthesized
   and laid out anew. At SS the largest are the scan ports' (``scan_in``
   setup and hold up to 89.9 ps, ``scan_out`` 58.1 ps earlier) and the
@@ -40,9 +82,9 @@ lead:
   and the minimum pulse width of ``core_clk`` is up to 207.2 ps at SS,
   inside the grade's half period of 454.5 ps.
   ``python3 scripts/compare_models.py views/evd_SS.lib
-  views/evd_1100/evd_SS.lib`` gives every group of arcs.
+  views/release-1.4/evd_SS.lib`` gives every group of arcs.
 * The SDC to use is the grade's, bound to its period:
-  ``views/evd_1100/evd_func.sdc`` and ``views/evd_1100/evd_shift.sdc``
+  ``views/release-1.4/evd_func.sdc`` and ``views/release-1.4/evd_shift.sdc``
   (``core_clk`` at 909 ps, and the register port crossing and the raw resets
   bounded to 909 ps). Port delays are absolute and unchanged: 500 ps on the
   channel estimate ports, 350 ps on the report chain, 2,500 ps on the

@@ -498,6 +498,21 @@ register port, from the mean clock arrival; scan shift and the scan ports'
 budgets do not change. Each grade has its own memory clock windows (below),
 derived the same way from its own routed memory paths.
 
+Release 1.5 (``evd_1100_lkg``) is the 1.1 GHz grade's hand-off since: release
+1.4's final database of the grade with its SLVT cells swapped in place to
+their LVT twins wherever their paths keep a guard, timed on sign-off's own
+extraction of that database. The guard: setup at least +15 ps at SS in
+``func``, clock gating checks included, and at least +25 ps at SS on every
+path into a memory input (data, address, mask and enables); scan shift setup
+at least 0; hold at least +6 ps at SS, TT and FF in both modes; a swapped
+cell's output slew at most 0.29 ns at SS; no slew, capacitance or fanout
+violation. The clock network (the tree's buffers and inverters, the memory
+root and the eleven memory clock gates) keeps its cells; flip-flops and the
+gates' enable logic are candidates. Twins share their footprint and pins, so
+no cell moves and no wire changes. Release 1.5 has its own memory windows
+(``scripts/memory_windows_1100_lkg.tcl``, from its own memory paths), and its
+models are written on sign-off's extraction, on which the guard was judged.
+
 Memory clocks
 =============
 

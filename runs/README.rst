@@ -6,64 +6,80 @@ One row a run that decided something. Setup is the worst slack at SS in
 ``func``, hold the worst at FF, both in ps; area is standard cells, taps and
 macros in um2. Stage is the last stage the run reached.
 
-=========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
-run         commit    stage          setup  TNS   hold   overflow DRC   area     record
-=========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
-lanes       5364eea   synthesis      \+3    0     n/a    n/a      n/a   n/a      ``synth_lanes.rst``
-outline-1   work tree GDS            +34.3  0     +6.9   n/a      0     26,744   ``outline.rst``
-outline-2   work tree GDS            +42.2  0     +7.2   0        0     about    ``outline.rst``
-                                                                        26,900
-release1    7e886af   sign-off       +32.8  0     +9.1   0        27    26,790   ``release1.rst``
-grid-2      24a1da6   GDS, DRC, IR   +40.3  0     +7.1   0        0     26,060   ``grid-2.rst``
-ci-3        694007a   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.0.rst``
-record-1    1246070   sign-off       +47.3  0     +4.5   0        0     26,060   ``release-1.0.rst``
-release-1.0 d862e15   sign-off       +47.3  0     +4.5   0        0     26,060   ``release-1.0.rst``
-ci-4        a023aeb   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
-ci-5        3fec580   CI (stopped)   n/a    n/a   n/a    n/a      n/a   n/a      this table
-record-2    f0dbd06   sign-off       +28.4  0     +7.9   0        0     26,823   ``release-1.1.rst``
-ci-6        132ac7c   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
-release-1.1 132ac7c   sign-off       +28.4  0     +7.9   0        0     26,823   ``release-1.1.rst``
-drc-seed2   132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
-drc-seed3   132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
-ci-7        7503d4a   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
-ci-8        49bcbb8   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
-gatesim-2   49bcbb8   gate-level sim n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
-trials      work tree GDS            +26.2  0     n/a    n/a      n/a   n/a      ``release-1.2.rst``
-                                     to                                          (Attempts)
-                                     +38.4
-rc-1        23cc12e   GDS, own       +26.3  0     +10.0  0        n/a   26,223   ``release-1.2.rst``
-                      checks
-record-3    23cc12e   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.2.rst``
-drc-seed4   23cc12e   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
-drc-seed5   23cc12e   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
-release-1.2 fd8c400   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.2.rst``
-drc-seed6   fd8c400   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
-ci-9        fd8c400   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.2.rst``
-eco-1       work tree ECO, clocks    +26.3  0     +7.9   n/a      n/a   n/a      ``release-1.3.rst``
-e1 to e3    work tree ECO, clocks    n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.3.rst``
-                                                                                 (Attempts)
-eco-2       work tree sign-off       +31.5  0     +9.7   0        n/a   n/a      ``release-1.3.rst``
-                      (stopped)
-record-4    a610414   sign-off       +31.5  0     +9.7   0        0     26,229   ``release-1.3.rst``
-ci-10       a610414   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
-release-1.3 7e8fdf8   sign-off       +31.5  0     +9.7   0        0     26,229   ``release-1.3.rst``
-ci-11       7e8fdf8   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
-drc-seed7   7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
-drc-seed8   7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
-record-5    62e0746   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.3.rst``
-base-1.3    34e66be   GDS, views     n/a    n/a   n/a    n/a      n/a   26,229   ``release-1.4.rst``
-rebuild-1.4 work tree GDS, views     n/a    n/a   n/a    n/a      n/a   26,229   ``release-1.4.rst``
-gate-1      work tree placement      +44.2  0     n/a    n/a      n/a   26,245   ``release-1.4.rst``
-grade-1     work tree GDS, ECO, own  +23.5  0     +12.4  0        n/a   26,529   ``release-1.4.rst``
-                      checks
-grade-2     work tree GDS, ECO       +23.5  0     +12.4  0        n/a   26,529   ``release-1.4.rst``
-record-6    93cf85a   sign-off       +32.2  0     +10.5  0        0     26,529   ``release-1.4.rst``
-drc-seed9   93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.4.rst``
-drc-seed10  93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.4.rst``
-release-1.4 1e2aa37   sign-off       +32.2  0     +10.5  0        0     26,529   ``release-1.4.rst``
-ci-12       1e2aa37   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.4.rst``
-ci-13       6aebaa1   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.4.rst``
-=========== ========= ============== ====== ===== ====== ======== ===== ======== ==========================
+============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
+run           commit    stage          setup  TNS   hold   overflow DRC   area     record
+============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
+lanes         5364eea   synthesis      \+3    0     n/a    n/a      n/a   n/a      ``synth_lanes.rst``
+outline-1     work tree GDS            +34.3  0     +6.9   n/a      0     26,744   ``outline.rst``
+outline-2     work tree GDS            +42.2  0     +7.2   0        0     about    ``outline.rst``
+                                                                          26,900
+release1      7e886af   sign-off       +32.8  0     +9.1   0        27    26,790   ``release1.rst``
+grid-2        24a1da6   GDS, DRC, IR   +40.3  0     +7.1   0        0     26,060   ``grid-2.rst``
+ci-3          694007a   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.0.rst``
+record-1      1246070   sign-off       +47.3  0     +4.5   0        0     26,060   ``release-1.0.rst``
+release-1.0   d862e15   sign-off       +47.3  0     +4.5   0        0     26,060   ``release-1.0.rst``
+ci-4          a023aeb   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
+ci-5          3fec580   CI (stopped)   n/a    n/a   n/a    n/a      n/a   n/a      this table
+record-2      f0dbd06   sign-off       +28.4  0     +7.9   0        0     26,823   ``release-1.1.rst``
+ci-6          132ac7c   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+release-1.1   132ac7c   sign-off       +28.4  0     +7.9   0        0     26,823   ``release-1.1.rst``
+drc-seed2     132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
+drc-seed3     132ac7c   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.1.rst``
+ci-7          7503d4a   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+ci-8          49bcbb8   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+gatesim-2     49bcbb8   gate-level sim n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.1.rst``
+trials        work tree GDS            +26.2  0     n/a    n/a      n/a   n/a      ``release-1.2.rst``
+                                       to                                          (Attempts)
+                                       +38.4
+rc-1          23cc12e   GDS, own       +26.3  0     +10.0  0        n/a   26,223   ``release-1.2.rst``
+                        checks
+record-3      23cc12e   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.2.rst``
+drc-seed4     23cc12e   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
+drc-seed5     23cc12e   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
+release-1.2   fd8c400   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.2.rst``
+drc-seed6     fd8c400   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.2.rst``
+ci-9          fd8c400   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.2.rst``
+eco-1         work tree ECO, clocks    +26.3  0     +7.9   n/a      n/a   n/a      ``release-1.3.rst``
+e1 to e3      work tree ECO, clocks    n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.3.rst``
+                                                                                   (Attempts)
+eco-2         work tree sign-off       +31.5  0     +9.7   0        n/a   n/a      ``release-1.3.rst``
+                        (stopped)
+record-4      a610414   sign-off       +31.5  0     +9.7   0        0     26,229   ``release-1.3.rst``
+ci-10         a610414   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
+release-1.3   7e8fdf8   sign-off       +31.5  0     +9.7   0        0     26,229   ``release-1.3.rst``
+ci-11         7e8fdf8   CI             n/a    n/a   n/a    n/a      n/a   n/a      this table
+drc-seed7     7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
+drc-seed8     7e8fdf8   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.3.rst``
+record-5      62e0746   sign-off       +31.5  0     +9.7   0        0     26,223   ``release-1.3.rst``
+base-1.3      34e66be   GDS, views     n/a    n/a   n/a    n/a      n/a   26,229   ``release-1.4.rst``
+rebuild-1.4   work tree GDS, views     n/a    n/a   n/a    n/a      n/a   26,229   ``release-1.4.rst``
+gate-1        work tree placement      +44.2  0     n/a    n/a      n/a   26,245   ``release-1.4.rst``
+grade-1       work tree GDS, ECO, own  +23.5  0     +12.4  0        n/a   26,529   ``release-1.4.rst``
+                        checks
+grade-2       work tree GDS, ECO       +23.5  0     +12.4  0        n/a   26,529   ``release-1.4.rst``
+record-6      93cf85a   sign-off       +32.2  0     +10.5  0        0     26,529   ``release-1.4.rst``
+drc-seed9     93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.4.rst``
+drc-seed10    93cf85a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.4.rst``
+release-1.4   1e2aa37   sign-off       +32.2  0     +10.5  0        0     26,529   ``release-1.4.rst``
+ci-12         1e2aa37   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.4.rst``
+ci-13         6aebaa1   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.4.rst``
+frozen-flop-1 work tree sign-off       n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.5.rst``
+lkg-1         work tree GDS, views,    +15.0  0     +10.5  n/a      n/a   26,529   ``release-1.5.rst``
+                        own checks
+confirm-1     work tree sign-off       +14.95 0     +10.5  n/a      n/a   n/a      ``release-1.5.rst``
+lkg-2         work tree GDS, views,    +15.5  0     +10.5  n/a      n/a   26,529   ``release-1.5.rst``
+                        own checks
+confirm-2     work tree sign-off       +15.48 0     +10.47 n/a      n/a   n/a      ``release-1.5.rst``
+record-7      work tree sign-off       n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.5.rst``
+lkg-3         work tree GDS, views     +15.5  0     +10.5  n/a      n/a   26,529   ``release-1.5.rst``
+record-8      9a21e3c   sign-off       +15.5  0     +10.5  0        0     26,529   ``release-1.5.rst``
+drc-seed11    work tree DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
+drc-seed12    work tree DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
+release-1.5   9a21e3c   sign-off       +15.5  0     +10.5  0        0     26,529   ``release-1.5.rst``
+ci-14         9a21e3c   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.5.rst``
+drc-seed13    9a21e3c   DRC            n/a    n/a   n/a    n/a      none  n/a      ``release-1.5.rst``
+drc-seed14    9a21e3c   DRC            n/a    n/a   n/a    n/a      none  n/a      ``release-1.5.rst``
+============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
 ``rc-1`` and ``eco-1`` is the flow's own estimate; ``release1``,
@@ -84,6 +100,21 @@ release 1.2 reproduced, and ``drc-seed7`` and ``drc-seed8`` the ECO's
 working build, whose geometry release 1.3 reproduced). Run ``record-5``
 judged release 1.2's build again with commit 62e0746's ``evd``
 configuration, whose build is byte-equal to fd8c400's.
+
+The rows of release 1.5 (``evd_1100_lkg``, the grade's leakage recovery):
+``lkg-1`` to ``lkg-3`` give the recovery stage's own timing, which is
+sign-off's extraction of release 1.4's final DEF with the bound mode SDCs
+(setup at SS, hold at FF); ``frozen-flop-1``, ``confirm-1`` and
+``confirm-2`` ran ``signoff run signoff/evd_1100_lkg.toml --only`` with
+their own ``--out`` (``frozen``; ``slack,electrical``); ``record-7`` was
+stopped at its failing ``lvs`` (a stale GDS); ``record-8`` and
+``release-1.5`` give the sign-off command's figures of
+``signoff/evd_1100_lkg.toml``. Runs ``drc-seed11`` and ``drc-seed12``
+judged run ``lkg-3``'s GDS, whose geometry and masters run ``release-1.5``
+reproduced. Runs ``drc-seed13`` and ``drc-seed14`` judged run
+``release-1.5``'s GDS, but their logs were lost unread, so their DRC cell
+says none. Area is unchanged from release 1.4: each LVT twin has its SLVT
+cell's footprint.
 
 The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 
@@ -115,6 +146,10 @@ The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
   ``record-4`` shared the machine.
 - ``ci-11``: the release 1.3 commit; passed in 846 s while run
   ``release-1.3`` built its layout beside it.
+- ``ci-12`` and ``ci-13``: see ``release-1.4.rst``.
+- ``ci-14``: the release 1.5 commit, with ``evd_1100_lkg``'s lock and design
+  checks added; passed in 289 s on a quiet machine after run
+  ``release-1.5``. The submission of that commit passed CI in 296 s.
 
 Run ``gatesim-2`` is ``signoff run --only gatesim`` on the release build with
 the bench of 49bcbb8, after the bench's change (SIGNOFF PARTIAL, gatesim 24 of

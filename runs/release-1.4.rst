@@ -12,6 +12,10 @@ its prediction on the grade's final database. ``grade/evd_1100.mk`` holds
 the make rules, ``signoff/evd_1100.toml`` the sign-off configuration, and
 ``views/evd_1100`` the hand-off views. This record gives the runs.
 
+Since release 1.5 (``release-1.5.rst``), release 1.4's views are
+``views/release-1.4``, byte for byte the files named ``views/evd_1100``
+below, and ``views/evd_1100`` holds release 1.5's.
+
 What ran
 ========
 

@@ -23,6 +23,7 @@ scratch on the south edge. `doc/evd_1100_routed.png` is the 1.1 GHz grade's
 
 | release | commit | what it is |
 |---|---|---|
+| 1.5 | 9a21e3c | `evd_1100_lkg`, the 1.1 GHz grade's leakage recovery: release 1.4's database with SLVT cells swapped in place to their LVT twins where their paths keep their margin; same LEF, pins and SDC as release 1.4; `runs/release-1.5.rst` |
 | 1.4 | 1e2aa37 | a second speed grade, `evd_1100`: release 1.3's block closed at 909 ps, same outline, pins and LEF; `runs/release-1.4.rst` |
 | 1.3 | 7e8fdf8 | an ECO on release 1.2's routed database: each memory clock pin gated by its own access enable; `runs/release-1.3.rst` |
 | 1.2 | fd8c400 | the block laid out again as a drop-in replacement for 1.1: the memories clocked ahead of the flip-flops on branches of their own, chains in the clock tree's order, hold repaired with the kit's hold cells; `runs/release-1.2.rst` |
@@ -47,16 +48,48 @@ release 1.3's final DEF and both releases' views still rebuild byte for byte.
 
 ## Speed grades
 
-| grade | core clock | release | sign-off configuration | hand-off views | status (run `release-1.4`) |
+| grade | core clock | release | sign-off configuration | hand-off views | status (run `release-1.5`) |
 |---|---|---|---|---|---|
 | 1.0 GHz | 1,000 ps | 1.3 (ECO on 1.2) | `signoff/evd_eco.toml` (release 1.2: `signoff/evd.toml`) | `views/` (release 1.2: `views/release-1.2/`) | SIGNOFF PASS |
-| 1.1 GHz, `evd_1100` | 909 ps | 1.4 | `signoff/evd_1100.toml` | `views/evd_1100/` | SIGNOFF PASS |
+| 1.1 GHz, `evd_1100_lkg` | 909 ps | 1.5 (leakage recovery on 1.4), the grade's hand-off | `signoff/evd_1100_lkg.toml` | `views/evd_1100/` | SIGNOFF PASS |
+| 1.1 GHz, `evd_1100` | 909 ps | 1.4 | `signoff/evd_1100.toml` | `views/release-1.4/` | SIGNOFF PASS |
 
 Each grade's views hold its LEF, Liberty at SS, TT and FF, pin order and its
 two mode SDCs bound to its period (`evd_func.sdc`, `evd_shift.sdc`). The
-grades' LEF and pin order are equal byte for byte.
+grades' LEF and pin order are equal byte for byte, and release 1.5's
+bound SDCs are release 1.4's.
 
 ## Targets and results
+
+### The 1.1 GHz grade's leakage recovery `evd_1100_lkg` (release 1.5)
+
+Figures come from run `release-1.5` of commit 9a21e3c, recorded in
+`runs/release-1.5.rst`: a clean clone built by one `make signoff
+SIGNOFF_FLAGS=--release` with an empty home folder, which built and signed
+off releases 1.2, 1.3, 1.4 and 1.5 and ran every release check of our own
+on the builds of releases 1.3, 1.4 and 1.5. Run `record-8` wrote
+`evd_1100_lkg`'s record beforehand; runs `confirm-1` and `confirm-2`
+confirmed the guard in sign-off's timing; the prediction is the stage's own
+(run `lkg-3`, equal to the release run's).
+
+| target | limit | release 1.4 (run `release-1.4`) | release 1.5 (run `release-1.5`) | judged by |
+|---|---|---|---|---|
+| cells' leakage at TT | <= 0.20 mW, split by threshold and memories | 0.285 mW (0.185 in SLVT); memories 1.289 | 0.143 mW: LVT 0.116, SLVT 0.027; memories 1.289 (1.432 with them) | sign-off power's instance table, `scripts/leakage.py split` |
+| SLVT share; swaps | reported, with the swap count and the flip-flops | 19.2% (17,032 of 88,712) | 2.2% (1,986); 15,046 swaps, 11 of them flip-flops | own check-layout, the stage's swap list |
+| setup at SS, func, gating checks included | >= +15 ps; TT and FF reported | +32.2 ps; +190.3, +247.5 | +15.5 ps; +182.0 (TT), +247.5 (FF) | sign-off slack |
+| setup at SS into memory inputs | >= +25 ps | 140.2 ps (input buffers' write setup) | +147.1 ps worst (`u_inbuf0` `ce_in`, the stage's timing); input buffers' write setup 140.2 ps | the stage's guard, own report-memory-paths |
+| scan shift setup at SS | >= 0 | +508.7 ps | +508.7 ps | sign-off slack |
+| hold at SS, TT, FF, func and shift | >= +6 ps | +21.1, +19.5, +10.5 ps | +21.1, +19.4, +10.5 ps | sign-off slack |
+| max slew, capacitance, fanout | clean; swapped cells' outputs <= 0.29 ns | clean; worst slew 0.297 ns | clean; worst slew 0.297 ns (`u_eigbank1`'s enable buffer input, not a swapped output); swapped outputs at most 0.206 ns | sign-off electrical, the stage's guard |
+| cells added, removed, moved; nets rerouted; metal and via shapes | 0, 0, 0; 0; unchanged | | 0, 0, 0 (15,046 resized); 0; every layer M1 to M9 and V0 to V9 unchanged | sign-off frozen |
+| insertion, skew, port registers, north and south | within 1 ps of release 1.4's | 325.5, 23.5, 9.1, 6.3 ps | 325.5, 23.5, 9.1, 6.3 ps | own check-clocks |
+| memory clock pins before the flip-flop mean | in release 1.5's own windows at SS, TT, FF | in the grade's windows | 113.8 to 166.6 (SS), 71.8 to 115.7 (TT), 46.4 to 86.6 ps (FF), all in `scripts/memory_windows_1100_lkg.tcl`'s | own check-clocks |
+| hold cells, utilization, IR drop | unchanged | 1,946, 51.4%, 0.30% | 1,946, 51.4%, 0.30% | own count-hold, check-layout, sign-off ir |
+| power at TT, the bench's workload at 909 ps | no higher than release 1.4's | 39.12 mW | 38.88 mW: cells 16.57 (clock 3.33, sequential 6.67, combinational 6.57), memories 22.31 | sign-off power |
+| memory clock pins gated; models; column | 11 of 11; within 10 ps; passes at 909 ps on release 1.5's views | 11 of 11; 1.02 ps; passes | 11 of 11; within 0.99 ps; passes (207.0 ps SS, 115.3 ps FF of inter-copy skew) | own check-gated-clocks, check-models, check-array |
+| LEF, pin order, interface, pin access | byte-equal to release 1.4's; 383 of 383 | release 1.3's; 383 of 383 | byte-equal to release 1.4's (and its bound SDCs); interface passes; 383 of 383 | `cmp`, own check-views, check-interface, check-pin-access |
+| DRC | 0 in the release run's windows and on two more seeds | 0 | 0 judged markers in the release run's 107 windows and in runs `drc-seed11` and `drc-seed12` (run `lkg-3`'s GDS, from the same final DEF) | sign-off drc |
+| bench, cases, range, coverage, mutants, cycle counts | unchanged | 345 / 31,866 / 471; 98.8% / 97.2%; 100% / 95% | unchanged | sign-off bench, coverage, mutants; own check-range, check-throughput |
 
 ### The 1.1 GHz grade `evd_1100` (release 1.4)
 
@@ -135,9 +168,33 @@ unchanged after the release.
 | RTL coverage, patched RTL | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
 | mutants, patched RTL | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
 | synthesized cells | about 50,000 (estimate) | 78,770 (release 1.2's netlist), 79,550 (the patched RTL's), 85,107 placed | synthesis, sign-off placement |
-| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`); with the 1.1 GHz grade's part, 475 s in a fresh clone of 1e2aa37 beside run `release-1.4` (run `ci-12`), and 376 s in a fresh clone of 6aebaa1 alone (run `ci-13`) | `bash .ci/run` |
+| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`); with the 1.1 GHz grade's part, 475 s in a fresh clone of 1e2aa37 beside run `release-1.4` (run `ci-12`), and 376 s in a fresh clone of 6aebaa1 alone (run `ci-13`); with release 1.5's lock and design, 289 s in a fresh clone of 9a21e3c alone (run `ci-14`) | `bash .ci/run` |
 
 ## Status
+
+Run `release-1.5` (a clean clone of commit 9a21e3c, one `make signoff
+SIGNOFF_FLAGS=--release` with an empty home folder) ended in **SIGNOFF
+PASS** for all four configurations with the release bars: `evd` (release
+1.2's build, 31 passed), `evd_eco` (release 1.3's, 32), `evd_1100`
+(release 1.4's, 32) and `evd_1100_lkg` (release 1.5's, 32, faults 6 of 6
+and record 18 of 18 against run `record-8`). Every release check of our own
+passed on the builds of releases 1.3, 1.4 and 1.5, each after its byte
+compare of the committed views. Releases 1.2, 1.3 and 1.4 rebuilt byte for
+byte (`runs/release-1.5.rst`), and the locked files are unchanged.
+
+Release 1.5 is the 1.1 GHz grade's hand-off. Its recovery stage swapped
+15,046 SLVT cells of release 1.4's signed-off final database, 11 of them
+flip-flops, to their LVT twins in place, so the SLVT share fell from 19.2%
+to 2.2% and the cells' leakage at TT from 0.285 to 0.143 mW, under the
+target of 0.20 mW. Setup at SS is +15.5 ps, just above the recovery's guard
+of +15 ps, and nothing moved or was routed again (sign-off `frozen`: 15,046
+resized, 0 added, removed or moved, every metal and via layer unchanged).
+Rows L1 to L5 of `doc/design_review.rst` name the run or check that covers
+each finding of the plan's review of release 1.5.
+
+After release 1.5's commit 9a21e3c, the later commits change documents
+only. The CI of that commit passed in 289 s in a fresh clone (run
+`ci-14`).
 
 Run `release-1.4` ended in **SIGNOFF PASS** for all three configurations
 with the release bars: `evd` (release 1.2's build), `evd_eco` (release
@@ -190,7 +247,9 @@ each finding of the plan's reviews.
 
 After release 1.3's commit, commit b1565fc moved the flip-flop mean of the
 memory path report and of the ECO's prediction into the corner loader that
-both read; run `release-1.4` printed the same figures for release 1.3.After release 1.4's commit 1e2aa37, commit 008d100 changed a comment in
+both read; run `release-1.4` printed the same figures for release 1.3.
+
+After release 1.4's commit 1e2aa37, commit 008d100 changed a comment in
 `.ci/run` and commit b19eddf moved the clock gate ECO's frozen lists into
 one file that `evd_eco` and `evd_1100` include (sign-off `frozen` passed on
 both builds with it); commit 2a31e78 made check-clocks and the ECO's
@@ -201,18 +260,40 @@ later commits change documents only.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
 
-- The 1.1 GHz grade spends its speed in threshold voltage: 17,032 of its
-  88,712 cells (19.2%) are SLVT, against 4.3% at 1.0 GHz, and its leakage
-  at TT is 0.285 mW in the cells against 0.152 mW. Nothing was tried to take SLVT back on
-  paths with slack to spare.
-- The grade's gate enables have less setup in hand than release 1.3's: 54.6
+- Release 1.5 spends the 1.1 GHz grade's setup margin on leakage: setup at
+  SS is +15.5 ps (release 1.4: +32.2), the guard the recovery kept, and
+  hundreds of ends lie within a few ps of it. Its stage times on sign-off's
+  extraction but not in sign-off's own session; the two differ by up to
+  0.8 ps by end (0.06 ps under 20 ps of slack), which the stage's 0.5 ps
+  allowance and the held list cover (runs `confirm-1`, `confirm-2`).
+- Release 1.5's models are written on sign-off's extraction, release 1.4's
+  and every earlier release's on the layout tool's own, which reads the
+  recovered block's setup about 10 ps worse on average; on that one the
+  models' minimum period of `core_clk` at SS was 910.9 ps, above the
+  period. Its clock and memory path checks keep the layout's own
+  extraction, so their figures compare with release 1.4's.
+- The leakage prediction from the kit's Liberty reads the start 24% above
+  sign-off's power (0.354 against 0.285 mW), since it takes each cell's
+  default leakage and not the workload's states; its saving came out 1.27
+  times the measured one.
+- In release 1.5's own windows, the scratch's offset at FF is 1.7 ps above
+  its floor (write hold without hold cells 12.7 ps at FF, the same in
+  release 1.4's final database, whose windows came from the database
+  before the clock gate ECO) and `u_eigbank1`'s 4.4 ps.
+- In a working build, `make eco-views` and `make grade-eco-views` do not
+  make the views again after the ECO's final database changes, since the
+  make on the ECO's results takes its final files as never changing; a
+  clean build, as every release run, is not affected. Release 1.5's make
+  remakes its GDS and views itself.
+- Release 1.4's gate enables have less setup in hand than release 1.3's: 54.6
   ps at SS on `u_inbuf0` (release 1.3: 164.6 ps), and the input buffers'
-  write setup at SS is 140.2 ps (release 1.3: 242.4).
-- The grade's hold cells rose to 1,946 (release 1.3: 1,096), within the
+  write setup at SS is 140.2 ps (release 1.3: 242.4), the same in release
+  1.5.
+- The 1.1 GHz grade's hold cells rose to 1,946 (release 1.3: 1,096), within the
   2,500 bound.
-- In the grade, the input slew of `u_eigbank1`'s gate enable buffer is
+- In the 1.1 GHz grade, the input slew of `u_eigbank1`'s gate enable buffer is
   0.297 ns at SS against the limit of 0.32 ns (sign-off electrical), the
-  closest pin to its limit.
+  closest pin to its limit, in release 1.5 too.
 - Each grade's memory windows rest on its own memory path reports and the
   memories' typical-only views, as release 1.2's did.
 
@@ -252,11 +333,15 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
   and `drc-seed8` judged three draws of 107 windows, which hold the gates at
   the memory root and the enable buffers but not the scratch's two gates.
   On the 1.1 GHz grade's GDS the release run and runs `drc-seed9` and
-  `drc-seed10` judged three draws of 107 windows; which windows they share,
-  and whether they hold the grade's clock gates, was not counted.
+  `drc-seed10` judged three draws of 107 windows, and on release 1.5's the
+  release run and runs `drc-seed11` and `drc-seed12` (on run `lkg-3`'s GDS,
+  merged from the same final DEF as the release run's; runs `drc-seed13`
+  and `drc-seed14` on the release run's own GDS left no verdict that was
+  read); which windows they
+  share, and whether they hold the grade's clock gates, was not counted.
 - The cell count (78,770 synthesized and 85,107 placed at 1.0 GHz; 81,258
-  and 88,712 at 1.1 GHz) is far above the estimate of 50,000, mostly in the
-  Gram-Schmidt unit.
+  and 88,712 at 1.1 GHz, in releases 1.4 and 1.5) is far above the estimate
+  of 50,000, mostly in the Gram-Schmidt unit.
 - The SRAM macros have typical views only, so every figure that involves them
   (memory paths and windows, power, IR drop) is an estimate.
 - Sign-off's rtl check rests 2,341 of about 42,640 compare points on random
@@ -281,20 +366,22 @@ layout, simulation and equivalence tools named in `tools/README.rst`. Only
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` in the checkout |
-| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist, and beside the same for the 1.1 GHz grade at 909 ps |
+| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist, and beside the same for the 1.1 GHz grade at 909 ps with release 1.5's lock and design |
 | `make gds` | release 1.2: synthesis, floorplan, power grid, placement with scan, clock tree, hold, routing, the hold ECO stage, final database, GDS |
 | `make eco-rtl`, `make eco-synth` | release 1.3's RTL: the patch applied to a copy under `build/eco`, and its synthesis |
 | `make eco-predict` | the ECO's edit on release 1.2's final database, with each gate timed on its extracted wires at SS, TT and FF and the netlist difference stated; stops on a memory clock pin foretold outside its window |
 | `make eco-layout`, `make eco-gds`, `make eco-views` | the clock gate ECO on release 1.2's final database, its GDS and its views |
-| `make signoff` | the three builds and their views, then the whole sign-off run on `evd`, `evd_eco` and `evd_1100` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on release 1.3's and on the grade's build; fails if any fails |
+| `make signoff` | the four builds and their views, then the whole sign-off run on `evd`, `evd_eco`, `evd_1100` and `evd_1100_lkg` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on the builds of releases 1.3, 1.4 and 1.5; fails if any fails |
 | `make grade-TARGET` | TARGET in the 1.1 GHz grade's build folder `build/evd_1100`, with its period file, design file, memory windows and views: `grade-synth`, `grade-gds`, `grade-eco-predict`, `grade-eco-views`, `grade-eco-views-commit`, `grade-eco-own-checks`, `grade-check-array` and the rest |
 | `make grade-placement-gate` | the grade's placed database at SS: worst slack against 5% of the period, utilization against 52.5%, the worst paths with their threshold mix |
 | `make grade-windows` | the grade's memory path reports on its final database before the ECO, and its memory windows written to `scripts/memory_windows_1100.tcl` |
-| `make own-checks` | every release check of our own on a build: scan shift, four-state reset, clocks with the memory clock windows, layout, four-lane throughput, hold-cell count, range, models, column, interface, pin access, the memory path report and the gated memory clock check |
+| `make grade-lkg-recover` | release 1.5's recovery in `build/evd_1100_lkg`: the start checked against release 1.4's final DEF (`make grade-lkg-start-check`), sign-off's extraction of it, the func and shift timing sessions, the swap list and the prediction |
+| `make grade-lkg-layout`, `make grade-lkg-views`, `make grade-lkg-windows`, `make grade-lkg-own-checks` | release 1.5's edit, its GDS and views, its memory windows (`scripts/memory_windows_1100_lkg.tcl`) and its own checks; `make grade-lkg-check-swaps` judges a swap list alone in func; `make grade-lkg-do-TARGET` runs any other target on release 1.5's results |
+| `make own-checks` | every release check of our own on a build, after a byte compare of its committed views with the views it built (`make check-views`), which stops them on a difference: scan shift, four-state reset, clocks with the memory clock windows, layout, four-lane throughput, hold-cell count, range, models, column, interface, pin access, the memory path report and the gated memory clock check |
 | `make eco-own-checks` | the same on the ECO's build and the patched RTL |
 | `make check-gated-clocks` | the bench's workload on the final netlist, each memory clock pin's toggles against its enable |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order under `build/views` |
-| `make views-commit COMMITTED_VIEWS=views/release-1.2`, `make eco-views-commit`, `make grade-eco-views-commit` | copies the LEF, Liberty, pin order and bound SDCs of release 1.2's build, of the ECO's or of the grade's, into `views/release-1.2`, `views/` or `views/evd_1100` |
+| `make views-commit COMMITTED_VIEWS=views/release-1.2`, `make eco-views-commit`, `make grade-eco-views-commit`, `make grade-lkg-views-commit` | copies the LEF, Liberty, pin order and bound SDCs of release 1.2's build, of the ECO's, of the grade's or of release 1.5's into `views/release-1.2`, `views/`, `views/release-1.4` or `views/evd_1100` |
 | `make check-models` | each Liberty model against the routed block's own timing |
 | `make check-throughput` | the bench's workload and lone runs with the block at four lanes |
 | `make check-array` | four copies in a column from the committed views alone: twin pins, chain timing, carrier bus route |
@@ -319,9 +406,9 @@ hand-off views are under `views/`.
 | `tb/` | top-level testbench, its four-lane configuration and the four-copy chain bench |
 | `constraints/` | SDC by mode (func, shift), the layout's additions, and each speed grade's period file |
 | `flow/`, `scripts/` | layout scripts by stage, view scripts, and the project's own checks |
-| `views/` | LEF abstract, Liberty models, pin order and bound SDCs of release 1.3; the 1.1 GHz grade's under `views/evd_1100`, release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
-| `eco/` | release 1.3's RTL patch and its make rules |
-| `grade/` | the make rules of the 1.1 GHz grade's build |
+| `views/` | LEF abstract, Liberty models, pin order and bound SDCs of release 1.3; the 1.1 GHz grade's of release 1.5 under `views/evd_1100` and of release 1.4 under `views/release-1.4`, release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
+| `eco/` | release 1.3's RTL patch and its make rules; release 1.5's list of cells kept in SLVT |
+| `grade/` | the make rules of the 1.1 GHz grade's build and of its leakage recovery (release 1.5) |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations of release 1.2 (`evd`), of its ECO (`evd_eco`) and of the 1.1 GHz grade (`evd_1100`), their shared part, each grade's modes, the locked limits, the pending list |
+| `signoff/` | sign-off configurations of release 1.2 (`evd`), of its ECO (`evd_eco`), of the 1.1 GHz grade (`evd_1100`) and of its leakage recovery (`evd_1100_lkg`), their shared parts, each grade's modes, the locked limits, the pending list |
 | `runs/` | run table and records |
