@@ -54,11 +54,11 @@ $(foreach suffix,odb def v spef,$(LKG_START).$(suffix)) &: $(foreach suffix,odb 
 
 # Sign-off's own extraction of the start, from a run of the grade's
 # configuration with its own folder; the wires don't change, so it holds
-# for the recovered block
+# for the recovered block. The run reads the grade's design file too.
 LKG_CORNERS := SS TT FF
 LKG_SPEFS := $(foreach corner,$(LKG_CORNERS),$(LKG_PARASITICS)/$(corner).spef)
 
-$(LKG_SPEFS) &: $(LKG_START).def
+$(LKG_SPEFS) &: $(LKG_START).def $(ECO_DESIGN)
 	signoff run signoff/evd_1100.toml --only parasitics -j $(LKG_SIGNOFF_JOBS) --out $(LKG_BUILD)/signoff_start \
 	  > $(LKG_BUILD)/signoff_start.log 2>&1 || { tail -20 $(LKG_BUILD)/signoff_start.log; exit 1; }
 	@mkdir -p $(LKG_PARASITICS)
