@@ -79,6 +79,9 @@ release-1.5   9a21e3c   sign-off       +15.5  0     +10.5  0        0     26,529
 ci-14         9a21e3c   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.5.rst``
 drc-seed13    9a21e3c   DRC            n/a    n/a   n/a    n/a      none  n/a      ``release-1.5.rst``
 drc-seed14    9a21e3c   DRC            n/a    n/a   n/a    n/a      none  n/a      ``release-1.5.rst``
+lkg-4         44d2866   GDS            n/a    n/a   n/a    n/a      n/a   26,529   ``release-1.5.rst``
+drc-seed15    44d2866   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
+drc-seed16    44d2866   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
@@ -113,7 +116,9 @@ stopped at its failing ``lvs`` (a stale GDS); ``record-8`` and
 judged run ``lkg-3``'s GDS, whose geometry and masters run ``release-1.5``
 reproduced. Runs ``drc-seed13`` and ``drc-seed14`` judged run
 ``release-1.5``'s GDS, but their logs were lost unread, so their DRC cell
-says none. Area is unchanged from release 1.4: each LVT twin has its SLVT
+says none. Run ``lkg-4`` rebuilt release 1.5's GDS from an empty build
+folder (final DEF equal to the release run's), and runs ``drc-seed15`` and
+``drc-seed16`` judged it. Area is unchanged from release 1.4: each LVT twin has its SLVT
 cell's footprint.
 
 The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:

@@ -74,6 +74,16 @@ What ran
   ``--out``, on run ``release-1.5``'s GDS. Both ran to their end (14 and
   15 minutes), but the build folder that held their logs was lost before
   their verdicts were read: they give no figure.
+- Run ``lkg-4``: ``make grade-lkg-gds THREADS=8 SYNTH_THREADS=8
+  LKG_SIGNOFF_JOBS=8`` in the working checkout from an empty build folder
+  (commit 44d2866, whose make fix it needed: the first try stopped at the
+  start's extraction, which reads the grade's design file): release 1.4's
+  final DEF of the grade came out 7a5dd770... and release 1.5's
+  4ca8c21a..., both equal to run ``release-1.5``'s, and its swap list held
+  15,046 swaps.
+- Runs ``drc-seed15`` and ``drc-seed16``: ``signoff run
+  signoff/evd_1100_lkg.toml --only drc --seed N -j 6``, each with its own
+  ``--out``, on run ``lkg-4``'s GDS, side by side.
 
 Where the SLVT came from
 ========================
@@ -545,7 +555,22 @@ windows (1,697 s and 1,744 s; 119,163 and 120,048 markers in rules that
 stock blocks break too, not judged). That GDS was not kept, so it was not
 compared with the release run's beyond the DEF it was merged from. Runs
 ``drc-seed13`` and ``drc-seed14`` on run ``release-1.5``'s own GDS left
-no verdict that was read (see "What ran").
+no verdict that was read (see "What ran"). Runs ``drc-seed15`` and
+``drc-seed16`` judged run ``lkg-4``'s GDS, merged from a final DEF equal
+to the release run's (4ca8c21a...), in two more draws of 107 windows:
+
+.. code-block:: text
+
+   drc-seed15:
+   PASS  drc          3 of 3 items passed, 1118 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 117856 markers lie in 16 rules that stock blocks break too, and are not judged
+   drc-seed16:
+   PASS  drc          3 of 3 items passed, 1175 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 118181 markers lie in 12 rules that stock blocks break too, and are not judged
+
+Each run ended in SIGNOFF PARTIAL, as a run of one check does.
 Which windows the draws share, and whether they hold the swapped cells'
 densest areas, was not counted.
 

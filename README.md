@@ -88,7 +88,7 @@ confirmed the guard in sign-off's timing; the prediction is the stage's own
 | power at TT, the bench's workload at 909 ps | no higher than release 1.4's | 39.12 mW | 38.88 mW: cells 16.57 (clock 3.33, sequential 6.67, combinational 6.57), memories 22.31 | sign-off power |
 | memory clock pins gated; models; column | 11 of 11; within 10 ps; passes at 909 ps on release 1.5's views | 11 of 11; 1.02 ps; passes | 11 of 11; within 0.99 ps; passes (207.0 ps SS, 115.3 ps FF of inter-copy skew) | own check-gated-clocks, check-models, check-array |
 | LEF, pin order, interface, pin access | byte-equal to release 1.4's; 383 of 383 | release 1.3's; 383 of 383 | byte-equal to release 1.4's (and its bound SDCs); interface passes; 383 of 383 | `cmp`, own check-views, check-interface, check-pin-access |
-| DRC | 0 in the release run's windows and on two more seeds | 0 | 0 judged markers in the release run's 107 windows and in runs `drc-seed11` and `drc-seed12` (run `lkg-3`'s GDS, from the same final DEF) | sign-off drc |
+| DRC | 0 in the release run's windows and on two more seeds | 0 | 0 judged markers in the release run's 107 windows and in runs `drc-seed11` and `drc-seed12` (run `lkg-3`'s GDS) and `drc-seed15` and `drc-seed16` (run `lkg-4`'s GDS), both merged from a final DEF equal to the release run's | sign-off drc |
 | bench, cases, range, coverage, mutants, cycle counts | unchanged | 345 / 31,866 / 471; 98.8% / 97.2%; 100% / 95% | unchanged | sign-off bench, coverage, mutants; own check-range, check-throughput |
 
 ### The 1.1 GHz grade `evd_1100` (release 1.4)
@@ -192,7 +192,10 @@ resized, 0 added, removed or moved, every metal and via layer unchanged).
 Rows L1 to L5 of `doc/design_review.rst` name the run or check that covers
 each finding of the plan's review of release 1.5.
 
-After release 1.5's commit 9a21e3c, the later commits change documents
+After release 1.5's commit 9a21e3c, commit 44d2866 makes the grade's
+design file a prerequisite of the recovery stage's start extraction, which
+`make grade-lkg-gds` from an empty build folder needed (run `lkg-4`: final
+DEF equal to the release run's); the other later commits change documents
 only. The CI of that commit passed in 289 s in a fresh clone (run
 `ci-14`).
 
@@ -334,10 +337,10 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
   the memory root and the enable buffers but not the scratch's two gates.
   On the 1.1 GHz grade's GDS the release run and runs `drc-seed9` and
   `drc-seed10` judged three draws of 107 windows, and on release 1.5's the
-  release run and runs `drc-seed11` and `drc-seed12` (on run `lkg-3`'s GDS,
-  merged from the same final DEF as the release run's; runs `drc-seed13`
-  and `drc-seed14` on the release run's own GDS left no verdict that was
-  read); which windows they
+  release run and runs `drc-seed11`, `drc-seed12`, `drc-seed15` and
+  `drc-seed16` (on the GDS of runs `lkg-3` and `lkg-4`, each merged from a
+  final DEF equal to the release run's; runs `drc-seed13` and `drc-seed14`
+  on the release run's own GDS left no verdict that was read); which windows they
   share, and whether they hold the grade's clock gates, was not counted.
 - The cell count (78,770 synthesized and 85,107 placed at 1.0 GHz; 81,258
   and 88,712 at 1.1 GHz, in releases 1.4 and 1.5) is far above the estimate
