@@ -82,6 +82,7 @@ drc-seed14    9a21e3c   DRC            n/a    n/a   n/a    n/a      none  n/a   
 lkg-4         44d2866   GDS            n/a    n/a   n/a    n/a      n/a   26,529   ``release-1.5.rst``
 drc-seed15    44d2866   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
 drc-seed16    44d2866   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
+ci-15         fe1b9f0   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.5.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
@@ -155,6 +156,11 @@ The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 - ``ci-14``: the release 1.5 commit, with ``evd_1100_lkg``'s lock and design
   checks added; passed in 289 s on a quiet machine after run
   ``release-1.5``. The submission of that commit passed CI in 296 s.
+- ``ci-15``: commit fe1b9f0, after the stage's make fix (44d2866); passed
+  in 667 s on a quiet machine, the bench's builds starting cold (bench
+  236 s, coverage 285 s, mutants 476 s). The clone stood where no locked
+  reference lay beside it, so sign-off's lock check said not applicable
+  there in each configuration; the design checks passed.
 
 Run ``gatesim-2`` is ``signoff run --only gatesim`` on the release build with
 the bench of 49bcbb8, after the bench's change (SIGNOFF PARTIAL, gatesim 24 of

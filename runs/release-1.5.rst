@@ -84,6 +84,8 @@ What ran
 - Runs ``drc-seed15`` and ``drc-seed16``: ``signoff run
   signoff/evd_1100_lkg.toml --only drc --seed N -j 6``, each with its own
   ``--out``, on run ``lkg-4``'s GDS, side by side.
+- Run ``ci-15``: ``bash .ci/run`` in a fresh clone of fe1b9f0 with an empty
+  home folder: passed in 667 s (see the run table).
 
 Where the SLVT came from
 ========================

@@ -168,7 +168,7 @@ unchanged after the release.
 | RTL coverage, patched RTL | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
 | mutants, patched RTL | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
 | synthesized cells | about 50,000 (estimate) | 78,770 (release 1.2's netlist), 79,550 (the patched RTL's), 85,107 placed | synthesis, sign-off placement |
-| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`); with the 1.1 GHz grade's part, 475 s in a fresh clone of 1e2aa37 beside run `release-1.4` (run `ci-12`), and 376 s in a fresh clone of 6aebaa1 alone (run `ci-13`); with release 1.5's lock and design, 289 s in a fresh clone of 9a21e3c alone (run `ci-14`) | `bash .ci/run` |
+| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`); with the 1.1 GHz grade's part, 475 s in a fresh clone of 1e2aa37 beside run `release-1.4` (run `ci-12`), and 376 s in a fresh clone of 6aebaa1 alone (run `ci-13`); with release 1.5's lock and design, 289 s in a fresh clone of 9a21e3c alone (run `ci-14`), and 667 s in one of fe1b9f0, with the bench's builds cold (run `ci-15`) | `bash .ci/run` |
 
 ## Status
 
