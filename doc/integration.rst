@@ -28,9 +28,10 @@ changed. What changes for the chip lead:
   ``evd_FF.lib`` (release 1.4's are now under ``views/release-1.4``). They
   are written on sign-off's own extraction of the block, on which the
   recovery was judged (release 1.4's on the layout tool's own, which reads
-  setup about 10 ps worse on average). Against release 1.4's, port arcs move
-  by up to 35.7 ps at SS, 20.2 ps at TT and 12.0 ps at FF, the largest on
-  ``south_ready`` setup (206.9 ps after, at SS), then ``north_valid``
+  setup about 10 ps worse on average). By ``scripts/compare_models.py`` on
+  the committed files, which run release-1.5 rebuilt byte for byte, and
+  against release 1.4's, port arcs move by up to 35.7 ps at SS, 20.2 ps
+  at TT and 12.0 ps at FF, the largest on ``south_ready`` setup (206.9 ps after, at SS), then ``north_valid``
   (up to 18.5 ps), ``south_data`` clock-to-output (up to 18.4 ps later) and
   ``north_data`` setup and hold (up to 15.3 ps). The models' minimum
   period of ``core_clk`` is 893.5 ps at SS (release 1.4: 883.7). ``python3

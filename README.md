@@ -10,14 +10,17 @@ south. The block is flat (`evd`), with three multiply-accumulate lanes and ten
 SRAM macros. It comes in two speed grades in the same outline and pins: the
 1.0 GHz block of release 1.3, and `evd_1100`, the same block closed at 1.1
 GHz (release 1.4), which a chip drops into release 1.3's slot with a faster
-Liberty.
+Liberty. Release 1.5 (`evd_1100_lkg`) is that grade's hand-off: release
+1.4's block with most of its SLVT cells swapped in place to LVT, for lower
+leakage.
 
 ![Routed layout of evd](doc/evd_routed.png)
 
 The picture is the routed block of release 1.3 (run `release-1.3`), 278.64 x
 185.76 um, with the nine 256x128 memories along the north edge and the 64x64
 scratch on the south edge. `doc/evd_1100_routed.png` is the 1.1 GHz grade's
-(the build that run `release-1.4` signed off).
+(the build that run `release-1.4` signed off); release 1.5 has the same
+shapes, since its swaps move no cell and change no wire.
 
 ## Releases
 
@@ -196,8 +199,8 @@ After release 1.5's commit 9a21e3c, commit 44d2866 makes the grade's
 design file a prerequisite of the recovery stage's start extraction, which
 `make grade-lkg-gds` from an empty build folder needed (run `lkg-4`: final
 DEF equal to the release run's); the other later commits change documents
-only. The CI of that commit passed in 289 s in a fresh clone (run
-`ci-14`).
+only. The CI passed in a fresh clone in 289 s on commit 9a21e3c (run
+`ci-14`) and in 667 s on commit fe1b9f0 (run `ci-15`).
 
 Run `release-1.4` ended in **SIGNOFF PASS** for all three configurations
 with the release bars: `evd` (release 1.2's build), `evd_eco` (release
