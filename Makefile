@@ -128,6 +128,9 @@ include eco/eco.mk
 # The 1.1 GHz grade, from the 1.0 GHz build's make only
 ifeq ($(GRADE),1000)
 include grade/evd_1100.mk
+# Release 1.6, spare cells in the 1.0 GHz grade
+include eco/spare.mk
+include eco/metal_trial.mk
 endif
 # Release 1.5, the 1.1 GHz grade's leakage recovery, in the grade's make
 ifeq ($(GRADE),1100)
@@ -147,17 +150,19 @@ views-commit: $(VIEW_HANDOFF)
 
 # Sign-off builds nothing, and compares the committed views with these.
 # It judges release 1.2's build, then the ECO's (release 1.3), then the
-# 1.1 GHz grade's (release 1.4) and its leakage recovery (release 1.5), and
-# the release checks run on the builds of releases 1.3, 1.4 and 1.5.
+# 1.1 GHz grade's (release 1.4), its leakage recovery (release 1.5) and the
+# spare cells of the 1.0 GHz grade (release 1.6), and the release checks run
+# on the builds of releases 1.3 to 1.6.
 # SIGNOFF_FLAGS takes --release or --record for a release run. The checks
 # follow even when a sign-off fails, and the summaries give all. The exit
 # status is that of the first sign-off that failed, else the checks'.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(GRADE_LKG_CONFIG)
+SPARE_CONFIG := signoff/$(TOP)_spare.toml
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(GRADE_LKG_CONFIG) $(SPARE_CONFIG)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views grade-signoff-inputs \
-                grade-lkg-signoff-inputs
+                grade-lkg-signoff-inputs spare-signoff-inputs
 
 signoff: signoff-inputs
 	@mkdir -p $(ECO_DIR)/checks
@@ -172,6 +177,7 @@ signoff: signoff-inputs
 	  echo "own checks of release 1.3"; $(ECO_MAKE) own-checks; checks_status=$$?; \
 	  echo "own checks of $(GRADE_NAME)"; $(MAKE) --no-print-directory grade-eco-own-checks || checks_status=1; \
 	  echo "own checks of $(GRADE_NAME)_lkg"; $(MAKE) --no-print-directory grade-lkg-own-checks || checks_status=1; \
+	  echo "own checks of release 1.6"; $(MAKE) --no-print-directory spare-own-checks || checks_status=1; \
 	  cat $$verdicts; \
 	  if [ $$signoff_status != 0 ]; then exit $$signoff_status; fi; exit $$checks_status
 
@@ -205,6 +211,7 @@ ci-layout:
 ci-eco:
 	$(MAKE) eco-rtl
 	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
+	signoff run $(SPARE_CONFIG) -j $(CI_ECO_THREADS) --only lock,design --out $(BUILD)/signoff/spare_ci
 	$(MAKE) eco-synth SYNTH_THREADS=$(CI_ECO_THREADS)
 	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco_early
 
@@ -229,6 +236,8 @@ help:
 	@echo "     grade-windows | grade-signoff-inputs"
 	@echo "     grade-lkg-TARGET: release 1.5's leakage recovery of the grade (grade-lkg-recover, grade-lkg-layout,"
 	@echo "     grade-lkg-views, grade-lkg-windows, grade-lkg-own-checks, grade-lkg-check-swaps, grade-lkg-start-check)"
+	@echo "     spare-TARGET: release 1.6's spare cells (spare-plan, spare-layout, spare-gds, spare-views, spare-views-commit,"
+	@echo "     spare-own-checks, spare-check-distance, spare-start-check, spare-do-TARGET); metal-trial"
 
 include scripts/checks.mk
 include tests/faults/faults.mk

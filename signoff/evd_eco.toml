@@ -14,31 +14,31 @@ start = "build/layout/evd_final.def"
 
 # Hand-off views of release 1.3
 [[rebuilt]]
-committed = "views/evd.lef"
+committed = "views/release-1.3/evd.lef"
 built = "build/eco/views/work/evd.lef"
 
 [[rebuilt]]
-committed = "views/evd_SS.lib"
+committed = "views/release-1.3/evd_SS.lib"
 built = "build/eco/views/work/evd_SS.lib"
 
 [[rebuilt]]
-committed = "views/evd_TT.lib"
+committed = "views/release-1.3/evd_TT.lib"
 built = "build/eco/views/work/evd_TT.lib"
 
 [[rebuilt]]
-committed = "views/evd_FF.lib"
+committed = "views/release-1.3/evd_FF.lib"
 built = "build/eco/views/work/evd_FF.lib"
 
 [[rebuilt]]
-committed = "views/evd.pins"
+committed = "views/release-1.3/evd.pins"
 built = "build/eco/views/work/evd.pins"
 
 [[rebuilt]]
-committed = "views/evd_func.sdc"
+committed = "views/release-1.3/evd_func.sdc"
 built = "build/eco/views/work/evd_func.sdc"
 
 [[rebuilt]]
-committed = "views/evd_shift.sdc"
+committed = "views/release-1.3/evd_shift.sdc"
 built = "build/eco/views/work/evd_shift.sdc"
 
 # Own check of the gates, seen to fail on a planted fault at a release
