@@ -26,7 +26,11 @@ in which nothing was run. Rows L1 to L5 come from a reading of the release
 1.5 plan, a leakage recovery of the 1.1 GHz grade that swaps SLVT cells back
 to their LVT twins on release 1.4's final database, against the repository,
 the sign-off command's help and the kit's LEF and Liberty, in which no flow
-was run.
+was run. Rows M1 to M4 come from a reading of the release 1.6 plan, spare
+cell groups placed in place on release 1.3's final database and a
+metal-only ECO rehearsed on them, against the repository's records,
+configurations and ECO scripts, the sign-off command's help and the kit's
+LEF and Liberty, in which no flow was run.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +513,55 @@ was run.
        ``evd_1100_lkg`` needs no except list. Flip-flops stay candidates.
      - run frozen-flop-1; sign-off ``frozen`` of ``evd_1100_lkg`` (runs
        record-8 and release-1.5)
+   * - M1
+     - The tie nets were to be routed by the ECO's incremental route and
+       filled afterwards. Release 1.3's ECO routed 28 nets and moved 18
+       neighbours, so about 90 tie nets over the die would move clock nets on
+       M4 to M6 and break the kept layers; ``nets_rerouted`` counts new nets
+       too, and decap added after routing can break spacing to wires.
+     - high
+     - Spares placed and the freed gaps filled before any wire; the tie nets
+       alone routed in a scratch session from the DEF with every other net
+       held as special wiring, and copied back; every metal and via layer
+       kept with only the tie nets excepted.
+     - The first confirmation (run confirm-spare-1: ``routing`` passed and
+       ``frozen`` failed only on the tie net's wires and the spare
+       flip-flop); ``make spare-layout``, which stops unless the final DEF
+       equals the placed DEF with the routes spliced in; sign-off ``frozen``
+       and ``routing`` of ``evd_spare``
+   * - M2
+     - Spares are dont_touch, and the layout tool stops on a changed pin of
+       a dont_touch cell, so the rehearsal would stop at its first edit; its
+       DRC judges about one window in five, so a window with the trial's
+       wires may go unjudged.
+     - high
+     - Ties made before dont_touch is set; the trial's edit clears it on each
+       spare it uses; the rehearsal adds ``routing``, and DRC seeds are run
+       until each window holding a changed shape has been judged, up to six
+       draws.
+     - ``flow/spare_place.tcl``, ``flow/metal_trial_edit.tcl``; the
+       rehearsal's sign-off run and DRC seeds in the release 1.6 record
+   * - M3
+     - A fix that uses a spare flip-flop with its scan pins left on the tie
+       gains a flop that no chain loads or observes, against full scan; a
+       clock from the nearest leaf can be behind another domain's gate.
+     - medium
+     - The integration notes give the rule for a spare flip-flop (scan
+       enable, chain splice with lengths within one and polarity kept,
+       clock from a leaf of the same gated domain, chain report rewritten,
+       check-scan and check-clocks run again).
+     - The integration notes; the rehearsal uses no flip-flop, so the rule
+       is untried (release 1.6 record)
+   * - M4
+     - One group anywhere in each 20 um tile does not bound the distance: a
+       cell at a tile's corner can be about 28 um from its own group, and
+       tiles over the scratch have no usable centre.
+     - medium
+     - Each group at the legal site nearest its tile's centre; Manhattan
+       distance from each standard cell's centre to the nearest spare of each
+       kind at most 25 um, checked on the planned list before the edit, with
+       groups added where it fails.
+     - ``make spare-plan`` (90 groups by tile, 2 added) and ``make
+       spare-check-distance`` on the final block, seen to fail on a list
+       with six groups removed (sign-off fault
+       ``spare_distance_groups_removed``)

@@ -12,6 +12,70 @@ report sink. What each port does is in the Oyapock-EVD interface document.
 These notes give what the views don't say: how to place, clock, reset, power,
 route over and test the column.
 
+Release 1.6: spare cells in the 1.0 GHz grade
+=============================================
+
+Release 1.6 is the 1.0 GHz grade's hand-off from now on. It is release
+1.3's routed block with 92 groups of spare cells placed on fill, so that a
+fix found after a chip commits its base layers can be made in metal alone.
+No cell of release 1.3 moved, only fill and decap gave way, and the only new
+wires are the groups' tie nets. What changes for the chip lead:
+
+* The GDS and netlist hold 1,196 more cells (``spare_*``) and 92 tie nets
+  (``spare_NNN_lo``). Each group is 13 LVT cells in 5.24 um of one row:
+  three ``INVx1``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an
+  ``AOI22x1``, an ``OAI22x1``, an ``XOR2x2``, an ``SDFHx1`` scan flip-flop
+  and the ``TIELOx1`` whose output ties every input of the group, clock,
+  scan enable and scan input included. Outputs are open. Spares and tie
+  nets are dont_touch in the database.
+* The spare list ``views/evd_spares.txt`` gives each cell's group, name,
+  master, place (lower left, um) and orientation. Every standard cell lies
+  within 25 um (Manhattan, centre to centre) of a spare of each kind.
+* The Liberty models are release 1.6's, ``views/evd_SS.lib``, ``evd_TT.lib``
+  and ``evd_FF.lib``; release 1.3's whole set is now under
+  ``views/release-1.3``. The LEF abstract, pin order and bound mode SDCs are
+  release 1.3's byte for byte.
+* The spare flip-flops are in no scan chain and on no clock tree, so the
+  chains and their report are release 1.3's.
+
+Using a spare
+-------------
+
+A fix maps its changed logic onto the nearest spares of the kinds it needs
+and changes only metal and vias. ``make metal-trial`` is a worked example on
+release 1.6's database (the ID register's low byte from 0x31 to 0x32 on one
+XOR2 and three moved pins). The steps are:
+
+1. Clear dont_touch on each spare used, and on its group's tie net while
+   its pins change (``$inst setDoNotTouch 0``). The layout tool stops on a
+   changed pin of a dont_touch cell. Set it back on the tie net for the
+   spares that stay on it.
+2. Take each used input off the tie net and connect it, and the outputs, to
+   the fix's nets. Destroy the wiring of every net whose pins changed, the
+   tie net included.
+3. Route those nets alone in a scratch session read from the DEF, with
+   every other net held as special wiring (``scripts/held_wiring.py
+   hold``, ``flow/held_route.tcl``), and copy the routes into the edited
+   database (``flow/held_wires.tcl``). Its DEF must equal the edited DEF
+   with the routes spliced in (``scripts/held_wiring.py splice``). The
+   router moves neighbouring nets and clock trunks otherwise, whatever
+   their wire type.
+4. Judge the result against release 1.6's final DEF with base layers,
+   placement, clock tree, ports, pins, pin order and outline kept
+   (``signoff/evd_metal_trial.toml`` is the example).
+
+A spare flip-flop must keep full scan. Tie its scan enable to the local
+``scan_en`` net, and splice its scan input and output into the nearest chain
+of its clock domain (chains 0 to 6 carry ``core_clk``'s 13,622 flops, 1,946
+each, and chain 7 the 85 of ``cfg_clk``), so that the domain's chains stay
+within one flop of each other. ``SDFHx1`` has only ``QN``, so each hop
+inverts: splice it with a spare inverter where the chain's polarity past it
+would change. Take its clock from a leaf of the same gated domain as the
+logic it serves, never the nearest leaf of another gate. Then rewrite the
+chain report (``reports/scan_chains.txt``) and run ``make check-scan`` and
+``make check-clocks`` again. The rehearsal used no flip-flop, so this rule
+is untried.
+
 Release 1.5: the 1.1 GHz grade with its leakage recovered, ``evd_1100_lkg``
 ===========================================================================
 

@@ -63,3 +63,19 @@ evd_eco,setup_slack_ns,0.031534
 evd_eco,synth_cells,79550
 evd_eco,timed_endpoints,58010
 evd_eco,wire_length_um,662088
+evd_spare,bench_iteration_cycles,345
+evd_spare,bench_lone_iteration_cycles,471
+evd_spare,bench_report_cycles,31866
+evd_spare,cell_area_um2,13370.8
+evd_spare,core_area_um2,51609.7
+evd_spare,die_area_um2,51760.2
+evd_spare,excepted_endpoints,400
+evd_spare,exceptions,14
+evd_spare,hold_slack_ns,0.009725
+evd_spare,max_delays_ns,1
+evd_spare,period_ns,1
+evd_spare,power_mw,37.1121
+evd_spare,setup_slack_ns,0.031534
+evd_spare,synth_cells,79550
+evd_spare,timed_endpoints,58010
+evd_spare,wire_length_um,662625

@@ -65,7 +65,7 @@ name = "spare_distance_groups_removed"
 build = "python3 tests/faults/spare_groups_removed.py"
 command = "make spare-check-distance"
 says = "cell distances over 25 um"
-needs = ["build/evd_spare/layout/evd_final.def"]
+needs = ["build/evd_spare/layout/evd_final.def", "build/evd_spare/layout/reports/scan_chains.txt"]
 release = true
 
 [[fault]]
