@@ -186,8 +186,8 @@ signoff: signoff-inputs
 # with its own checks, equivalence, early sign-off, the floorplan and scan
 # plan, the model's range study and the committed views' interface, and
 # beside the ECO's patch, its configuration's lock, design and bench, and
-# the early sign-off of its synthesized netlist, each with its own share
-# of the cores
+# the early sign-off of its synthesized netlist, and release 1.6's lock and
+# design, each with its own share of the cores
 CI_SIGNOFF_JOBS ?= 12
 CI_LAYOUT_THREADS ?= 6
 CI_ECO_THREADS ?= 4

@@ -524,7 +524,7 @@ LEF and Liberty, in which no flow was run.
        alone routed in a scratch session from the DEF with every other net
        held as special wiring, and copied back; every metal and via layer
        kept with only the tie nets excepted.
-     - The first confirmation (run confirm-spare-1: ``routing`` passed and
+     - The first confirmation (run confirm-3: ``routing`` passed and
        ``frozen`` failed only on the tie net's wires and the spare
        flip-flop); ``make spare-layout``, which stops unless the final DEF
        equals the placed DEF with the routes spliced in; sign-off ``frozen``

@@ -485,7 +485,7 @@ Speed grades
 ------------
 
 The block has two speed grades with the same RTL, function, outline, pins
-and pin order: the 1.0 GHz grade of releases 1.2 and 1.3, and ``evd_1100``
+and pin order: the 1.0 GHz grade of releases 1.2, 1.3 and 1.6, and ``evd_1100``
 (release 1.4) with ``core_clk`` at 909 ps (1.1 GHz) at SS. Every other
 figure of the table above stands for both. A grade is one file that sets
 ``core_period`` in ps (``constraints/evd_grade_1000.sdc``,
@@ -512,6 +512,21 @@ gates' enable logic are candidates. Twins share their footprint and pins, so
 no cell moves and no wire changes. Release 1.5 has its own memory windows
 (``scripts/memory_windows_1100_lkg.tcl``, from its own memory paths), and its
 models are written on sign-off's extraction, on which the guard was judged.
+
+Release 1.6 (``evd_spare``) is the 1.0 GHz grade's hand-off since: release
+1.3's final database with spare cell groups placed on fill, for metal-only
+fixes. A group holds a ``TIELOx1`` and, in LVT, three ``INVx1``, a
+``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``,
+an ``XOR2x2`` and an ``SDFHx1``, every input on the tie cell's output and
+every output open. Each 20 um tile with rows gets a group at the legal
+empty site nearest its centre, off existing M2 wiring and outside the 7 um
+pin corridor of each memory, and groups are added until every standard
+cell lies within 25 um (Manhattan, centre to centre) of a spare of each
+kind. Only fill and decap give way, no cell moves, and only the tie nets
+are new wires. Spare flip-flops are in no scan chain and on no clock tree.
+Release 1.6 keeps release 1.3's timing, memory windows, LEF, pin order and
+SDCs. Its Liberty models are its own, and ``views/evd_spares.txt`` lists
+its spares.
 
 Memory clocks
 =============

@@ -83,6 +83,26 @@ lkg-4         44d2866   GDS            n/a    n/a   n/a    n/a      n/a   26,529
 drc-seed15    44d2866   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
 drc-seed16    44d2866   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.5.rst``
 ci-15         fe1b9f0   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.5.rst``
+eco-3         work tree GDS            n/a    n/a   n/a    n/a      n/a   26,229   ``release-1.6.rst``
+confirm-3     work tree sign-off       n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.6.rst``
+spare-1       work tree held route     n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.6.rst``
+                        (stopped)
+spare-2       work tree GDS, views,    n/a    n/a   n/a    n/a      n/a   26,359   ``release-1.6.rst``
+                        own checks
+record-9      0d4fa88   sign-off       +31.5  0     +9.7   0        0     26,359   ``release-1.6.rst``
+trial-1       0d4fa88   GDS            n/a    n/a   n/a    n/a      n/a   26,359   ``release-1.6.rst``
+trial-so-1    0d4fa88   sign-off       +31.5  0     +9.7   0        0     26,359   ``release-1.6.rst``
+                        (partial)
+trial-drc1    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
+trial-drc2    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
+trial-drc3    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
+trial-drc4    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
+trial-drc5    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
+trial-sim-1   0d4fa88   gate-level sim n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.6.rst``
+release-1.6   e3a5efa   sign-off       n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.6.rst``
+                        (running)
+drc-seed17    e3a5efa   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
+drc-seed18    e3a5efa   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
@@ -121,6 +141,17 @@ says none. Run ``lkg-4`` rebuilt release 1.5's GDS from an empty build
 folder (final DEF equal to the release run's), and runs ``drc-seed15`` and
 ``drc-seed16`` judged it. Area is unchanged from release 1.4: each LVT twin has its SLVT
 cell's footprint.
+
+The rows of release 1.6 (``evd_spare``, spare cells on release 1.3):
+``eco-3`` rebuilt release 1.3's final database from an empty build folder;
+``confirm-3`` judged one group with ``--only
+frozen,routing,structure,equiv,lvs,clocks`` and its own ``--out``;
+``spare-1`` stopped at the tie nets' route (27 violations) and ``spare-2``
+is the stage after the fix; ``record-9`` and ``release-1.6`` give the
+sign-off command's figures of ``signoff/evd_spare.toml``. The ``trial-``
+rows are the metal-only trial ECO on ``spare-2``'s block, judged by
+``signoff/evd_metal_trial.toml`` with ``--only`` and their own ``--out``.
+Area adds the 1,196 spares (130.1 um2) to release 1.3's.
 
 The CI rows are ``bash .ci/run`` in a fresh clone with an empty home folder:
 

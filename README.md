@@ -8,11 +8,13 @@ orthonormalization. The modem arrays four copies in a north-south column, one
 per component carrier, chained by a report port that enters north and leaves
 south. The block is flat (`evd`), with three multiply-accumulate lanes and ten
 SRAM macros. It comes in two speed grades in the same outline and pins: the
-1.0 GHz block of release 1.3, and `evd_1100`, the same block closed at 1.1
+1.0 GHz block of release 1.3 (with spare cells since release 1.6), and `evd_1100`, the same block closed at 1.1
 GHz (release 1.4), which a chip drops into release 1.3's slot with a faster
 Liberty. Release 1.5 (`evd_1100_lkg`) is that grade's hand-off: release
 1.4's block with most of its SLVT cells swapped in place to LVT, for lower
-leakage.
+leakage. Release 1.6 (`evd_spare`) is the 1.0 GHz grade's hand-off: release
+1.3's block with 92 groups of spare cells placed in place on fill, so that a
+later fix can be made in metal alone.
 
 ![Routed layout of evd](doc/evd_routed.png)
 
@@ -22,10 +24,18 @@ scratch on the south edge. `doc/evd_1100_routed.png` is the 1.1 GHz grade's
 (the build that run `release-1.4` signed off); release 1.5 has the same
 shapes, since its swaps move no cell and change no wire.
 
+![Release 1.6 with its spare groups](doc/evd_spare_routed.png)
+
+Release 1.6's routed block (run `spare-2`, whose final DEF run
+`release-1.6` rebuilt byte for byte), drawn by `make spare-picture`: cells
+in tan, memories in blue, signal wires in grey, and each of the 92 spare
+groups as a red box 3 um larger than the group.
+
 ## Releases
 
 | release | commit | what it is |
 |---|---|---|
+| 1.6 | e3a5efa | `evd_spare`, the 1.0 GHz grade's hand-off: release 1.3's database with 92 spare cell groups (1,196 cells) on fill, inputs tied, only the tie nets new; same LEF, pins and SDC as release 1.3; a metal-only ECO rehearsed on it; `runs/release-1.6.rst` |
 | 1.5 | 9a21e3c | `evd_1100_lkg`, the 1.1 GHz grade's leakage recovery: release 1.4's database with SLVT cells swapped in place to their LVT twins where their paths keep their margin; same LEF, pins and SDC as release 1.4; `runs/release-1.5.rst` |
 | 1.4 | 1e2aa37 | a second speed grade, `evd_1100`: release 1.3's block closed at 909 ps, same outline, pins and LEF; `runs/release-1.4.rst` |
 | 1.3 | 7e8fdf8 | an ECO on release 1.2's routed database: each memory clock pin gated by its own access enable; `runs/release-1.3.rst` |
@@ -51,18 +61,48 @@ release 1.3's final DEF and both releases' views still rebuild byte for byte.
 
 ## Speed grades
 
-| grade | core clock | release | sign-off configuration | hand-off views | status (run `release-1.5`) |
+| grade | core clock | release | sign-off configuration | hand-off views | status |
 |---|---|---|---|---|---|
-| 1.0 GHz | 1,000 ps | 1.3 (ECO on 1.2) | `signoff/evd_eco.toml` (release 1.2: `signoff/evd.toml`) | `views/` (release 1.2: `views/release-1.2/`) | SIGNOFF PASS |
+| 1.0 GHz, `evd_spare` | 1,000 ps | 1.6 (spare cells on 1.3), the grade's hand-off | `signoff/evd_spare.toml` | `views/`, with the spare list `views/evd_spares.txt` | SIGNOFF PASS in run `record-9`; release run below |
+| 1.0 GHz | 1,000 ps | 1.3 (ECO on 1.2) | `signoff/evd_eco.toml` (release 1.2: `signoff/evd.toml`) | `views/release-1.3/` (release 1.2: `views/release-1.2/`) | SIGNOFF PASS |
 | 1.1 GHz, `evd_1100_lkg` | 909 ps | 1.5 (leakage recovery on 1.4), the grade's hand-off | `signoff/evd_1100_lkg.toml` | `views/evd_1100/` | SIGNOFF PASS |
 | 1.1 GHz, `evd_1100` | 909 ps | 1.4 | `signoff/evd_1100.toml` | `views/release-1.4/` | SIGNOFF PASS |
 
 Each grade's views hold its LEF, Liberty at SS, TT and FF, pin order and its
 two mode SDCs bound to its period (`evd_func.sdc`, `evd_shift.sdc`). The
-grades' LEF and pin order are equal byte for byte, and release 1.5's
-bound SDCs are release 1.4's.
+grades' LEF and pin order are equal byte for byte, release 1.5's
+bound SDCs are release 1.4's, and release 1.6's LEF, pin order and bound
+SDCs are release 1.3's.
 
 ## Targets and results
+
+### Spare cells in the 1.0 GHz grade `evd_spare` (release 1.6)
+
+Figures come from run `record-9` (`signoff run signoff/evd_spare.toml
+--record` on the working build of run `spare-2`, commit 0d4fa88) and from
+release 1.6's own checks on that build, recorded in `runs/release-1.6.rst`.
+Run `release-1.6` (a clean clone of commit e3a5efa, one `make signoff
+SIGNOFF_FLAGS=--release` with an empty home folder) rebuilt that build's
+final DEF, netlist, Liberty and spare list byte for byte; its verdicts are
+under "Status". Run `confirm-3` is the first confirmation, and the
+rehearsal's figures come from runs `trial-1`, `trial-so-1`,
+`trial-drc1` to `trial-drc5` and `trial-sim-1`.
+
+| target | limit | release 1.3 (run `release-1.3`, renewed by `release-1.5`) | release 1.6 (run `record-9`, own checks of run `spare-2`) | judged by |
+|---|---|---|---|---|
+| spare groups, cells; farthest standard cell from each kind | one per 20 um tile with rows, count reported; at most 25 um, Manhattan | none | 92 groups (90 by tile, 2 added for distance), 1,196 cells; farthest 24.81 um (from a `BUFx2`) | own spare-check-distance, `make spare-plan` |
+| cells added, removed, moved; nets rerouted | spares and ties; fill and decap only; 0; the tie nets alone | | 1,196 added (the spares, tie cells among them), 0 removed (500 fill and decap cells gave way, not counted), 0 moved; 92 rerouted, the tie nets | sign-off frozen |
+| metal and via shapes | unchanged but for the tie nets | | every layer M1 to M9 and V0 to V9 unchanged but for the 92 excepted tie nets (536.6 um on M1 to M3) | sign-off frozen |
+| setup at SS, func; shift setup at SS | each within 0.5 ps | +31.5 ps; +551.0 ps | +31.5 ps; +551.0 ps | sign-off slack |
+| hold at SS, TT, FF, func and shift | each within 0.5 ps | +18.1, +15.8, +9.7 ps | +18.1, +15.8, +9.7 ps | sign-off slack |
+| insertion, skew, port registers, north and south; memory offsets | within 0.5 ps; memory path reports within 0.1 ps of release 1.3's, offsets in release 1.3's windows | 319.2, 25.8, 5.6, 10.3 ps | equal to release 1.3's at SS, TT and FF; memory path reports within 0.1 ps; every offset in `scripts/memory_windows_1000.tcl`'s windows | own check-clocks, report-memory-paths |
+| utilization, hold cells, IR drop | at most 52%; 1,096; reported | 50.8%, 1,096, 0.30% | 51.1%, 1,096, 0.30% | own check-layout, count-hold, sign-off ir |
+| cells' leakage at TT; power at TT, the bench's workload | reported with the spares' share; at most 0.05 mW higher | 0.152 mW; 37.11 mW | 0.153 mW, of it 0.0011 mW in the spares; 37.11 mW | sign-off power, `scripts/leakage.py split` |
+| scan chains; memory clock pins gated | unchanged, spare flip-flops outside them; 11 of 11 | release 1.3's; 11 of 11 | release 1.3's chain report; 92 spare flip-flops in no chain and on no clock; 11 of 11 | own spare-check-distance, check-scan, check-gated-clocks |
+| models, four-copy column, LEF and pins, pin access | within 10 ps; passes on release 1.6's views; byte-equal to release 1.3's; 383 of 383 | within 0.99 ps; passes; 383 of 383 | within 0.99 ps; passes at 1,000 ps (255.2 ps SS, 127.8 ps FF of inter-copy skew); LEF, pin order and bound SDCs byte-equal to release 1.3's; 383 of 383 | own check-models, check-array, check-views, check-pin-access |
+| DRC | 0 in the release run and two more seeds of release 1.6's own GDS, with the windows that hold groups counted | 0 | 0 judged markers in run `record-9`'s 107 windows and in runs `drc-seed17` and `drc-seed18` on run `release-1.6`'s own GDS; those two draws judged 68 of the 153 windows that hold spare groups, touching 56 of the 92 groups (the release run's own draw not yet counted) | sign-off drc, `scripts/drc_windows.py` |
+| rehearsal | frozen, routing, equiv, lvs, drc, slack, electrical pass; only metal and via shapes changed; changed windows judged or listed | | all seven pass with base layers kept (one XOR2 spare, three moved pins, five nets routed again); 3 of the 4 windows with changed wires judged in six draws, window 1, 9 (9.95 to 19.90, 87.99 to 97.77 um) left unjudged; the gate-level bench fails on the ID reads alone (0x45564432 for 0x45564431), 18 of 24 items passing | sign-off on `evd_metal_trial` |
+| bench, cases, range, coverage, mutants, cycle counts | unchanged | 345 / 31,866 / 471; 98.8% / 97.2%; 100% / 95% | unchanged | sign-off bench, coverage, mutants; own check-range, check-throughput |
 
 ### The 1.1 GHz grade's leakage recovery `evd_1100_lkg` (release 1.5)
 
@@ -175,6 +215,35 @@ unchanged after the release.
 
 ## Status
 
+Run `release-1.6` (a clean clone of commit e3a5efa, one `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` with an empty home folder) rebuilt
+releases 1.2 to 1.6 byte for byte (`runs/release-1.6.rst`) and had ended in
+**SIGNOFF PASS** with the release bars for `evd` (31 passed), `evd_eco`
+(32) and `evd_1100` (32) when this was written; the sign-off of
+`evd_1100_lkg` was running, and those of `evd_spare` and the release checks
+of our own were still to run. So release 1.6 is not yet signed off at a
+release: its configuration passed at a working build (run `record-9`,
+SIGNOFF PASS, 30 passed, faults and record not applicable there), its five
+planted faults failed as listed in fresh clones, and its own checks and
+release 1.3's passed on the working builds, whose final DEF, netlist,
+Liberty and spare list the release run rebuilt byte for byte. The rows
+under "Releases" and "Speed grades" name release 1.6 on that footing.
+
+Release 1.6 is the 1.0 GHz grade's hand-off. Its spare stage
+(`eco/spare.mk`) placed 92 groups of 13 LVT cells on fill in release 1.3's
+signed-off final database: one group per 20 um tile with rows, at the legal
+empty site nearest the tile's centre and off existing M2 wiring, and two
+more where the planned list left a cell over 25 um from a kind. Only fill
+and decap gave way, no cell of release 1.3 moved, and the 92 tie nets were
+routed alone with every other net held as special wiring, so sign-off
+`frozen` finds every layer unchanged but for them, and every timing, clock
+and power figure is release 1.3's. A metal-only trial ECO on the spares
+(the ID register's low byte 0x31 to 0x32 on one XOR2 spare and three moved
+pins, `make metal-trial`) passed frozen with base layers kept, routing,
+equiv, lvs, drc, slack and electrical. Rows M1 to M4 of
+`doc/design_review.rst` name the run or check that covers each finding of
+the plan's review of release 1.6.
+
 Run `release-1.5` (a clean clone of commit 9a21e3c, one `make signoff
 SIGNOFF_FLAGS=--release` with an empty home folder) ended in **SIGNOFF
 PASS** for all four configurations with the release bars: `evd` (release
@@ -265,6 +334,20 @@ predictions byte-equal, every own check passing on both builds); the other
 later commits change documents only.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
+
+- Release 1.6's rehearsal left one window with changed wires unjudged by
+  DRC after six draws (window 1, 9, 9.95 to 19.90 by 87.99 to 97.77 um,
+  which holds part of `_070009_` and of the used group's tie net). The
+  rehearsal used no spare flip-flop, so the integration notes' rule for one
+  is untried. Its gate-level bench is not a release check.
+- In release 1.6, 43 of the 92 groups lie more than 5 um from their tile's
+  centre (28.3 um at most), because spans under existing M2 wiring are
+  refused; the distance target holds (24.81 um farthest). The DRC window of
+  a drawn file is placed on sign-off's grid by the centre of its shapes
+  (`scripts/drc_windows.py`), an inference from the files, not a figure
+  that sign-off prints.
+- Release 1.6 keeps release 1.3's open items below: its timing, clocks,
+  memory windows and hold are release 1.3's.
 
 - Release 1.5 spends the 1.1 GHz grade's setup margin on leakage: setup at
   SS is +15.5 ps (release 1.4: +32.2), the guard the recovery kept, and
@@ -372,12 +455,16 @@ layout, simulation and equivalence tools named in `tools/README.rst`. Only
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` in the checkout |
-| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist, and beside the same for the 1.1 GHz grade at 909 ps with release 1.5's lock and design |
+| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist, and beside the same for the 1.1 GHz grade at 909 ps with release 1.5's lock and design, and release 1.6's lock and design |
 | `make gds` | release 1.2: synthesis, floorplan, power grid, placement with scan, clock tree, hold, routing, the hold ECO stage, final database, GDS |
 | `make eco-rtl`, `make eco-synth` | release 1.3's RTL: the patch applied to a copy under `build/eco`, and its synthesis |
 | `make eco-predict` | the ECO's edit on release 1.2's final database, with each gate timed on its extracted wires at SS, TT and FF and the netlist difference stated; stops on a memory clock pin foretold outside its window |
 | `make eco-layout`, `make eco-gds`, `make eco-views` | the clock gate ECO on release 1.2's final database, its GDS and its views |
-| `make signoff` | the four builds and their views, then the whole sign-off run on `evd`, `evd_eco`, `evd_1100` and `evd_1100_lkg` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on the builds of releases 1.3, 1.4 and 1.5; fails if any fails |
+| `make signoff` | the five builds and their views, then the whole sign-off run on `evd`, `evd_eco`, `evd_1100`, `evd_1100_lkg` and `evd_spare` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on the builds of releases 1.3 to 1.6; fails if any fails |
+| `make spare-plan`, `make spare-layout`, `make spare-gds`, `make spare-views` | release 1.6 in `build/evd_spare`: the start checked against release 1.3's final DEF (`make spare-start-check`), the planned groups with the distance check on them, the placed and tied spares, the tie nets routed in a held-wiring session, the final database, GDS, views and spare list |
+| `make spare-own-checks`, `make spare-check-distance`, `make spare-do-TARGET` | release 1.6's own checks: the spare list's byte compare, the distance and tie check on the final block, then every release check of release 1.3; any other target on release 1.6's results |
+| `make spare-views-commit`, `make spare-except`, `make spare-picture` | release 1.6's views and spare list into `views/`; the frozen exceptions generated from the spare list; the layout picture with the groups marked |
+| `make metal-trial` | the metal-only trial ECO on release 1.6's final database in `build/metal_trial`, judged by `signoff/evd_metal_trial.toml` with `--only frozen,routing,equiv,lvs,drc,slack,electrical`; not a release |
 | `make grade-TARGET` | TARGET in the 1.1 GHz grade's build folder `build/evd_1100`, with its period file, design file, memory windows and views: `grade-synth`, `grade-gds`, `grade-eco-predict`, `grade-eco-views`, `grade-eco-views-commit`, `grade-eco-own-checks`, `grade-check-array` and the rest |
 | `make grade-placement-gate` | the grade's placed database at SS: worst slack against 5% of the period, utilization against 52.5%, the worst paths with their threshold mix |
 | `make grade-windows` | the grade's memory path reports on its final database before the ECO, and its memory windows written to `scripts/memory_windows_1100.tcl` |
@@ -387,7 +474,7 @@ layout, simulation and equivalence tools named in `tools/README.rst`. Only
 | `make eco-own-checks` | the same on the ECO's build and the patched RTL |
 | `make check-gated-clocks` | the bench's workload on the final netlist, each memory clock pin's toggles against its enable |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order under `build/views` |
-| `make views-commit COMMITTED_VIEWS=views/release-1.2`, `make eco-views-commit`, `make grade-eco-views-commit`, `make grade-lkg-views-commit` | copies the LEF, Liberty, pin order and bound SDCs of release 1.2's build, of the ECO's, of the grade's or of release 1.5's into `views/release-1.2`, `views/`, `views/release-1.4` or `views/evd_1100` |
+| `make views-commit COMMITTED_VIEWS=views/release-1.2`, `make eco-views-commit`, `make grade-eco-views-commit`, `make grade-lkg-views-commit` | copies the LEF, Liberty, pin order and bound SDCs of release 1.2's build, of the ECO's, of the grade's or of release 1.5's into `views/release-1.2`, `views/release-1.3`, `views/release-1.4` or `views/evd_1100` |
 | `make check-models` | each Liberty model against the routed block's own timing |
 | `make check-throughput` | the bench's workload and lone runs with the block at four lanes |
 | `make check-array` | four copies in a column from the committed views alone: twin pins, chain timing, carrier bus route |
@@ -412,9 +499,9 @@ hand-off views are under `views/`.
 | `tb/` | top-level testbench, its four-lane configuration and the four-copy chain bench |
 | `constraints/` | SDC by mode (func, shift), the layout's additions, and each speed grade's period file |
 | `flow/`, `scripts/` | layout scripts by stage, view scripts, and the project's own checks |
-| `views/` | LEF abstract, Liberty models, pin order and bound SDCs of release 1.3; the 1.1 GHz grade's of release 1.5 under `views/evd_1100` and of release 1.4 under `views/release-1.4`, release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
-| `eco/` | release 1.3's RTL patch and its make rules; release 1.5's list of cells kept in SLVT |
+| `views/` | LEF abstract, Liberty models, pin order, bound SDCs and spare list of release 1.6, release 1.3's under `views/release-1.3`; the 1.1 GHz grade's of release 1.5 under `views/evd_1100` and of release 1.4 under `views/release-1.4`, release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
+| `eco/` | release 1.3's RTL patch and its make rules; release 1.5's list of cells kept in SLVT; release 1.6's spare group, make rules and metal-only trial |
 | `grade/` | the make rules of the 1.1 GHz grade's build and of its leakage recovery (release 1.5) |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations of release 1.2 (`evd`), of its ECO (`evd_eco`), of the 1.1 GHz grade (`evd_1100`) and of its leakage recovery (`evd_1100_lkg`), their shared parts, each grade's modes, the locked limits, the pending list |
+| `signoff/` | sign-off configurations of release 1.2 (`evd`), of its ECO (`evd_eco`), of the 1.1 GHz grade (`evd_1100`) and of its leakage recovery (`evd_1100_lkg`), of the spare cells (`evd_spare`, with its generated frozen exceptions) and of the metal-only trial (`evd_metal_trial`), their shared parts, each grade's modes, the locked limits, the pending list |
 | `runs/` | run table and records |
