@@ -99,8 +99,7 @@ trial-drc3    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a   
 trial-drc4    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
 trial-drc5    0d4fa88   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
 trial-sim-1   0d4fa88   gate-level sim n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.6.rst``
-release-1.6   e3a5efa   sign-off       n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.6.rst``
-                        (running)
+release-1.6   e3a5efa   sign-off       +31.5  0     +9.7   0        0     26,359   ``release-1.6.rst``
 drc-seed17    e3a5efa   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
 drc-seed18    e3a5efa   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================

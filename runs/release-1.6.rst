@@ -366,9 +366,19 @@ this record was written it had printed:
    SIGNOFF PASS evd_eco: 32 passed; not applicable: antenna, levels
    SIGNOFF PASS evd_1100: 32 passed; not applicable: antenna, levels
 
-and was running ``evd_1100_lkg``'s sign-off, with ``evd_spare``'s and every
-release check of our own still to come; the DRC runs beside it made each
-sign-off take about twice its time in run ``release-1.5``. Run
+and then
+
+.. code-block:: text
+
+   SIGNOFF PASS evd_1100_lkg: 32 passed; not applicable: antenna, levels
+   PASS  faults       5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS evd_spare: 32 passed; not applicable: antenna, levels
+
+for ``evd_spare``, whose other checks all passed as in run ``record-9``.
+The release checks of our own on the builds of releases 1.3 to 1.6 were
+still running when this record was written. The DRC runs beside it made
+each sign-off take about twice its time in run ``release-1.5``. Run
 ``record-9`` is the full sign-off of ``evd_spare`` that has ended, on the
 working build that the release run rebuilt byte for byte:
 

@@ -63,7 +63,7 @@ release 1.3's final DEF and both releases' views still rebuild byte for byte.
 
 | grade | core clock | release | sign-off configuration | hand-off views | status |
 |---|---|---|---|---|---|
-| 1.0 GHz, `evd_spare` | 1,000 ps | 1.6 (spare cells on 1.3), the grade's hand-off | `signoff/evd_spare.toml` | `views/`, with the spare list `views/evd_spares.txt` | SIGNOFF PASS in run `record-9`; release run below |
+| 1.0 GHz, `evd_spare` | 1,000 ps | 1.6 (spare cells on 1.3), the grade's hand-off | `signoff/evd_spare.toml` | `views/`, with the spare list `views/evd_spares.txt` | SIGNOFF PASS (run `release-1.6`) |
 | 1.0 GHz | 1,000 ps | 1.3 (ECO on 1.2) | `signoff/evd_eco.toml` (release 1.2: `signoff/evd.toml`) | `views/release-1.3/` (release 1.2: `views/release-1.2/`) | SIGNOFF PASS |
 | 1.1 GHz, `evd_1100_lkg` | 909 ps | 1.5 (leakage recovery on 1.4), the grade's hand-off | `signoff/evd_1100_lkg.toml` | `views/evd_1100/` | SIGNOFF PASS |
 | 1.1 GHz, `evd_1100` | 909 ps | 1.4 | `signoff/evd_1100.toml` | `views/release-1.4/` | SIGNOFF PASS |
@@ -82,152 +82,15 @@ Figures come from run `record-9` (`signoff run signoff/evd_spare.toml
 --record` on the working build of run `spare-2`, commit 0d4fa88) and from
 release 1.6's own checks on that build, recorded in `runs/release-1.6.rst`.
 Run `release-1.6` (a clean clone of commit e3a5efa, one `make signoff
-SIGNOFF_FLAGS=--release` with an empty home folder) rebuilt that build's
-final DEF, netlist, Liberty and spare list byte for byte; its verdicts are
-under "Status". Run `confirm-3` is the first confirmation, and the
-rehearsal's figures come from runs `trial-1`, `trial-so-1`,
-`trial-drc1` to `trial-drc5` and `trial-sim-1`.
-
-| target | limit | release 1.3 (run `release-1.3`, renewed by `release-1.5`) | release 1.6 (run `record-9`, own checks of run `spare-2`) | judged by |
-|---|---|---|---|---|
-| spare groups, cells; farthest standard cell from each kind | one per 20 um tile with rows, count reported; at most 25 um, Manhattan | none | 92 groups (90 by tile, 2 added for distance), 1,196 cells; farthest 24.81 um (from a `BUFx2`) | own spare-check-distance, `make spare-plan` |
-| cells added, removed, moved; nets rerouted | spares and ties; fill and decap only; 0; the tie nets alone | | 1,196 added (the spares, tie cells among them), 0 removed (500 fill and decap cells gave way, not counted), 0 moved; 92 rerouted, the tie nets | sign-off frozen |
-| metal and via shapes | unchanged but for the tie nets | | every layer M1 to M9 and V0 to V9 unchanged but for the 92 excepted tie nets (536.6 um on M1 to M3) | sign-off frozen |
-| setup at SS, func; shift setup at SS | each within 0.5 ps | +31.5 ps; +551.0 ps | +31.5 ps; +551.0 ps | sign-off slack |
-| hold at SS, TT, FF, func and shift | each within 0.5 ps | +18.1, +15.8, +9.7 ps | +18.1, +15.8, +9.7 ps | sign-off slack |
-| insertion, skew, port registers, north and south; memory offsets | within 0.5 ps; memory path reports within 0.1 ps of release 1.3's, offsets in release 1.3's windows | 319.2, 25.8, 5.6, 10.3 ps | equal to release 1.3's at SS, TT and FF; memory path reports within 0.1 ps; every offset in `scripts/memory_windows_1000.tcl`'s windows | own check-clocks, report-memory-paths |
-| utilization, hold cells, IR drop | at most 52%; 1,096; reported | 50.8%, 1,096, 0.30% | 51.1%, 1,096, 0.30% | own check-layout, count-hold, sign-off ir |
-| cells' leakage at TT; power at TT, the bench's workload | reported with the spares' share; at most 0.05 mW higher | 0.152 mW; 37.11 mW | 0.153 mW, of it 0.0011 mW in the spares; 37.11 mW | sign-off power, `scripts/leakage.py split` |
-| scan chains; memory clock pins gated | unchanged, spare flip-flops outside them; 11 of 11 | release 1.3's; 11 of 11 | release 1.3's chain report; 92 spare flip-flops in no chain and on no clock; 11 of 11 | own spare-check-distance, check-scan, check-gated-clocks |
-| models, four-copy column, LEF and pins, pin access | within 10 ps; passes on release 1.6's views; byte-equal to release 1.3's; 383 of 383 | within 0.99 ps; passes; 383 of 383 | within 0.99 ps; passes at 1,000 ps (255.2 ps SS, 127.8 ps FF of inter-copy skew); LEF, pin order and bound SDCs byte-equal to release 1.3's; 383 of 383 | own check-models, check-array, check-views, check-pin-access |
-| DRC | 0 in the release run and two more seeds of release 1.6's own GDS, with the windows that hold groups counted | 0 | 0 judged markers in run `record-9`'s 107 windows and in runs `drc-seed17` and `drc-seed18` on run `release-1.6`'s own GDS; those two draws judged 68 of the 153 windows that hold spare groups, touching 56 of the 92 groups (the release run's own draw not yet counted) | sign-off drc, `scripts/drc_windows.py` |
-| rehearsal | frozen, routing, equiv, lvs, drc, slack, electrical pass; only metal and via shapes changed; changed windows judged or listed | | all seven pass with base layers kept (one XOR2 spare, three moved pins, five nets routed again); 3 of the 4 windows with changed wires judged in six draws, window 1, 9 (9.95 to 19.90, 87.99 to 97.77 um) left unjudged; the gate-level bench fails on the ID reads alone (0x45564432 for 0x45564431), 18 of 24 items passing | sign-off on `evd_metal_trial` |
-| bench, cases, range, coverage, mutants, cycle counts | unchanged | 345 / 31,866 / 471; 98.8% / 97.2%; 100% / 95% | unchanged | sign-off bench, coverage, mutants; own check-range, check-throughput |
-
-### The 1.1 GHz grade's leakage recovery `evd_1100_lkg` (release 1.5)
-
-Figures come from run `release-1.5` of commit 9a21e3c, recorded in
-`runs/release-1.5.rst`: a clean clone built by one `make signoff
-SIGNOFF_FLAGS=--release` with an empty home folder, which built and signed
-off releases 1.2, 1.3, 1.4 and 1.5 and ran every release check of our own
-on the builds of releases 1.3, 1.4 and 1.5. Run `record-8` wrote
-`evd_1100_lkg`'s record beforehand; runs `confirm-1` and `confirm-2`
-confirmed the guard in sign-off's timing; the prediction is the stage's own
-(run `lkg-3`, equal to the release run's).
-
-| target | limit | release 1.4 (run `release-1.4`) | release 1.5 (run `release-1.5`) | judged by |
-|---|---|---|---|---|
-| cells' leakage at TT | <= 0.20 mW, split by threshold and memories | 0.285 mW (0.185 in SLVT); memories 1.289 | 0.143 mW: LVT 0.116, SLVT 0.027; memories 1.289 (1.432 with them) | sign-off power's instance table, `scripts/leakage.py split` |
-| SLVT share; swaps | reported, with the swap count and the flip-flops | 19.2% (17,032 of 88,712) | 2.2% (1,986); 15,046 swaps, 11 of them flip-flops | own check-layout, the stage's swap list |
-| setup at SS, func, gating checks included | >= +15 ps; TT and FF reported | +32.2 ps; +190.3, +247.5 | +15.5 ps; +182.0 (TT), +247.5 (FF) | sign-off slack |
-| setup at SS into memory inputs | >= +25 ps | 140.2 ps (input buffers' write setup) | +147.1 ps worst (`u_inbuf0` `ce_in`, the stage's timing); input buffers' write setup 140.2 ps | the stage's guard, own report-memory-paths |
-| scan shift setup at SS | >= 0 | +508.7 ps | +508.7 ps | sign-off slack |
-| hold at SS, TT, FF, func and shift | >= +6 ps | +21.1, +19.5, +10.5 ps | +21.1, +19.4, +10.5 ps | sign-off slack |
-| max slew, capacitance, fanout | clean; swapped cells' outputs <= 0.29 ns | clean; worst slew 0.297 ns | clean; worst slew 0.297 ns (`u_eigbank1`'s enable buffer input, not a swapped output); swapped outputs at most 0.206 ns | sign-off electrical, the stage's guard |
-| cells added, removed, moved; nets rerouted; metal and via shapes | 0, 0, 0; 0; unchanged | | 0, 0, 0 (15,046 resized); 0; every layer M1 to M9 and V0 to V9 unchanged | sign-off frozen |
-| insertion, skew, port registers, north and south | within 1 ps of release 1.4's | 325.5, 23.5, 9.1, 6.3 ps | 325.5, 23.5, 9.1, 6.3 ps | own check-clocks |
-| memory clock pins before the flip-flop mean | in release 1.5's own windows at SS, TT, FF | in the grade's windows | 113.8 to 166.6 (SS), 71.8 to 115.7 (TT), 46.4 to 86.6 ps (FF), all in `scripts/memory_windows_1100_lkg.tcl`'s | own check-clocks |
-| hold cells, utilization, IR drop | unchanged | 1,946, 51.4%, 0.30% | 1,946, 51.4%, 0.30% | own count-hold, check-layout, sign-off ir |
-| power at TT, the bench's workload at 909 ps | no higher than release 1.4's | 39.12 mW | 38.88 mW: cells 16.57 (clock 3.33, sequential 6.67, combinational 6.57), memories 22.31 | sign-off power |
-| memory clock pins gated; models; column | 11 of 11; within 10 ps; passes at 909 ps on release 1.5's views | 11 of 11; 1.02 ps; passes | 11 of 11; within 0.99 ps; passes (207.0 ps SS, 115.3 ps FF of inter-copy skew) | own check-gated-clocks, check-models, check-array |
-| LEF, pin order, interface, pin access | byte-equal to release 1.4's; 383 of 383 | release 1.3's; 383 of 383 | byte-equal to release 1.4's (and its bound SDCs); interface passes; 383 of 383 | `cmp`, own check-views, check-interface, check-pin-access |
-| DRC | 0 in the release run's windows and on two more seeds | 0 | 0 judged markers in the release run's 107 windows and in runs `drc-seed11` and `drc-seed12` (run `lkg-3`'s GDS) and `drc-seed15` and `drc-seed16` (run `lkg-4`'s GDS), both merged from a final DEF equal to the release run's | sign-off drc |
-| bench, cases, range, coverage, mutants, cycle counts | unchanged | 345 / 31,866 / 471; 98.8% / 97.2%; 100% / 95% | unchanged | sign-off bench, coverage, mutants; own check-range, check-throughput |
-
-### The 1.1 GHz grade `evd_1100` (release 1.4)
-
-Figures come from run `release-1.4` of commit 1e2aa37, recorded in
-`runs/release-1.4.rst`: a clean clone built by one `make signoff
-SIGNOFF_FLAGS=--release` with an empty home folder, which built and signed
-off release 1.2, release 1.3 and the grade, and ran every release check of
-our own on release 1.3's and on the grade's build. Run `record-6` wrote the
-grade's record beforehand; the placement gate is run `gate-1`.
-
-| target | limit | release 1.3 (run `release-1.3`) | `evd_1100` (run `release-1.4`) | judged by |
-|---|---|---|---|---|
-| core clock at SS | 909 ps, 30 ps setup uncertainty, 5% OCV | 1,000 ps | 909 ps | sign-off sdc, slack |
-| placed timing at SS before the clock tree | within 5% of the period (>= -45.45 ps) | | +44.2 ps at 51.0% (run `gate-1`, the first attempt) | own grade-placement-gate |
-| setup at SS, func | >= 0, worst paths with their threshold mix | +31.5 ps | +32.2 ps; worst path 12 LVT cells (459 ps) and 13 SLVT (331 ps); +190.3 (TT), +247.5 (FF) | sign-off slack, `scripts/worst_paths.py` |
-| hold at SS, TT, FF, func and shift | >= +6 ps | +18.1, +15.8, +9.7 ps | +21.1, +19.5, +10.5 ps | sign-off slack |
-| scan shift setup at SS | >= 0 | +551.0 ps | +508.7 ps | sign-off slack |
-| memory clock pins before the flip-flop mean | in the grade's own windows at SS, TT, FF | in release 1.2's windows | 113.8 to 166.6 ps (SS), 71.8 to 115.7 (TT), 46.4 to 86.6 (FF), all in `scripts/memory_windows_1100.tcl`'s | own check-clocks |
-| insertion, flip-flop skew, port registers, north and south | <= 350, 80, 20, 40 ps at every corner | 319.2, 25.8, 5.6, 10.3 ps | 325.5, 23.5, 9.1, 6.3 ps (worst corner of each) | own check-clocks |
-| SLVT share; leakage at TT | <= 25%; reported | 4.3%; 0.152 mW in the cells (1.441 mW with the memories' view; run `release-1.4`) | 19.2%; 0.285 mW in the cells, 0.185 of it SLVT (1.574 mW with the memories) | own check-layout, sign-off power |
-| hold cells | <= 2,500, none on memory inputs | 1,096, 0 | 1,946, 0 | own count-hold |
-| utilization, same outline | <= 52.5% | 50.8% | 51.4% (88,712 placed cells) | own check-layout |
-| static IR drop | <= 2% | 0.30% | 0.30% | sign-off ir |
-| power at TT, the bench's workload at the grade's clock | reported | 37.11 mW | 39.12 mW: cells 16.82 (clock 3.33, sequential 6.67, combinational 6.82), memories 22.31 | sign-off power |
-| memory clock pins gated | 11 of 11, check passing | 11 of 11 | 11 of 11, 0 wrong cycles in 86,022 | own check-gated-clocks |
-| models against the block | within 10 ps | within 0.99 ps | within 1.02 ps | own check-models |
-| four-copy column | passes at 909 ps on the grade's views | passes at 1,000 ps | passes at 909 ps; 217.8 ps (SS) and 116.5 ps (FF) of inter-copy skew taken | own check-array |
-| LEF, pin order, interface, pin access | equal to release 1.3's; 383 of 383 | 383 of 383 | LEF and pin order byte-equal to release 1.3's; interface passes; 383 of 383 | own check-interface, check-pin-access, `cmp` |
-| DRC | 0 judged markers in the release run's windows and two more seeds | 0 | 0 in the release run's 107 windows and in runs `drc-seed9` and `drc-seed10` | sign-off drc |
-| bench, cases, range table, coverage, mutants, cycle counts | unchanged | 345 / 31,866 / 471 cycles; 98.8% / 97.2%; 100% / 95% | unchanged, at 909 ps | sign-off bench, coverage, mutants; own check-range, check-throughput |
-
-### Release 1.3 at 1.0 GHz
-
-Figures come from run `release-1.3` of commit 7e8fdf8, recorded in
-`runs/release-1.3.rst`: a clean clone built by one `make signoff
-SIGNOFF_FLAGS=--release` with an empty home folder (synthesis and the flow to
-release 1.2's GDS, the patched RTL's synthesis, the ECO's prediction, the ECO,
-the views, the sign-off command with its release bars on release 1.2's build
-and on the ECO's, and then every release check of our own on the ECO's
-build). Run `record-4` (the working build of commit a610414) wrote the ECO's
-record, and run `record-3` release 1.2's, which run `record-5` renewed
-unchanged after the release.
-
-| target | limit | measured (release-1.3) | judged by |
-|---|---|---|---|
-| memory clock pins gated by their own enable | 11 of 11, each toggling twice in every cycle with its enable high in the power workload | 11 of 11, 0 wrong cycles in 85,992 (release 1.2: 0 of 11) | own check-gated-clocks |
-| power at TT, the bench's workload | lower than release 1.2's 64.85 mW | 37.11 mW: 15.02 mW in the cells, 22.09 in the memories (below) | sign-off power |
-| of it in the cells, gates included | <= 15.15 mW (an estimate where the macro pin load enters) | 15.02 mW (release 1.2: 15.30) | sign-off power |
-| core clock, SS 0.63 V 100 C | 1.0 GHz, setup >= +20 ps at SS, gate enables included | setup slack +31.5 ps (func, SS), +270.9 (TT), +337.5 (FF); gate enables +164.6 ps or more at SS | sign-off slack, own report-memory-paths |
-| hold, every corner, beyond the 10 ps uncertainty | >= +6 ps | func and shift +18.1 (SS), +15.8 (TT), +9.7 ps (FF) | sign-off slack |
-| scan shift, 100 MHz | >= 0 | setup +551.0 ps (SS) | sign-off slack |
-| memory clock pins before the flip-flop mean | each within its window at SS, TT and FF | 113.3 to 159.4 ps (SS), 75.5 to 111.3 (TT), 51.0 to 83.6 (FF), all eleven within | own check-clocks |
-| start cells moved by the ECO | 0 | 0; 13 cells added, 10 removed, 1 resized, as stated before the run | sign-off frozen, own eco-predict |
-| core insertion delay | <= 350 ps | 319.2 ps (SS), 242.4 (TT), 200.5 (FF), at a flip-flop | own check-clocks |
-| core skew (flip-flops) | <= 80 ps | 25.8 ps (SS), 23.4 (TT), 22.6 (FF) | own check-clocks |
-| port registers to mean arrival | <= 20 ps | +5.5 ps (SS), +4.8 (TT), +5.6 (FF) | own check-clocks, sign-off clocks |
-| north and south port registers | within 40 ps | 10.3 ps (SS), 6.9 (TT), 8.8 (FF) | own check-clocks |
-| hold cells in the routed block | <= 2,500, none on memory inputs | 1,096, 0 on memory inputs | own count-hold |
-| placed standard cells, without taps | <= 88,000 | 85,107 | sign-off placement, own check-layout |
-| utilization (cells, taps, macros) | as measured, same outline | 50.8% | own check-layout |
-| outline, fixed at RTL freeze | 3:2, long edges N and S; 51,750 to 51,770 um2 | 278.64 x 185.76 um, 51,760 um2 | sign-off goals, own check-layout |
-| SLVT share | <= 25% of cells | 4.3% | own check-layout |
-| signal layers, M7 one track in three free | M1 to M7 | no wire or via on 1,451 reserved tracks | own check-layout |
-| twin pins | exact offset, layer, width | 75 of 75 | own check-layout, check-array |
-| drop-in for release 1.0 | same LEF size, pins, supply pins, M7 tracks, pin order | equal | own check-interface |
-| pin access from a top | every signal pin reached on its own layer, 0 router violations | 383 of 383, 0 violations | own check-pin-access |
-| static IR drop | <= 2% per rail | 0.30% (2.11 mV) on VSS, 0.24% on VDD | sign-off ir, power |
-| sustained iteration (18 subbands, N 64, K 4) | <= 400 cycles | 345 at three lanes, 259 at four | bench, own check-throughput |
-| full report after last beat | <= 80,000 cycles | 31,866 at three lanes, 23,624 at four | bench, own check-throughput |
-| lone subband iteration, four lanes | <= 400 cycles | 384 (471 at three lanes, recorded without a bound) | own check-throughput |
-| weakest of four eigenvalues found, 50 draws | 48 at 1/100, 45 at 1/300, cold and warm | 50 and 49, cold and warm | own check-range |
-| rank-deficient columns flagged | every draw of every control | met but in 12 listed rows (below) | own check-range |
-| model arcs and checks against the routed block | within 10 ps | within 0.99 ps | own check-models |
-| four copies from the views alone | twins meet, chain meets timing with no skew, bus routes clean | pass; 127.8 ps of inter-copy skew taken (FF) | own check-array |
-| DRC | no rule beyond a stock block's | 0 judged markers in the 107 windows of each configuration's run, and in two more draws of 107 on the ECO's GDS (runs `drc-seed7`, `drc-seed8`) | sign-off drc |
-| RTL coverage, patched RTL | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
-| mutants, patched RTL | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 | sign-off mutants |
-| synthesized cells | about 50,000 (estimate) | 78,770 (release 1.2's netlist), 79,550 (the patched RTL's), 85,107 placed | synthesis, sign-off placement |
-| CI | 20 minutes | 846 s in a fresh clone of 7e8fdf8 with an empty home, while run `release-1.3` shared the machine (run `ci-11`); with the 1.1 GHz grade's part, 475 s in a fresh clone of 1e2aa37 beside run `release-1.4` (run `ci-12`), and 376 s in a fresh clone of 6aebaa1 alone (run `ci-13`); with release 1.5's lock and design, 289 s in a fresh clone of 9a21e3c alone (run `ci-14`), and 667 s in one of fe1b9f0, with the bench's builds cold (run `ci-15`) | `bash .ci/run` |
-
-## Status
-
-Run `release-1.6` (a clean clone of commit e3a5efa, one `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` with an empty home folder) rebuilt
-releases 1.2 to 1.6 byte for byte (`runs/release-1.6.rst`) and had ended in
-**SIGNOFF PASS** with the release bars for `evd` (31 passed), `evd_eco`
-(32) and `evd_1100` (32) when this was written; the sign-off of
-`evd_1100_lkg` was running, and those of `evd_spare` and the release checks
-of our own were still to run. So release 1.6 is not yet signed off at a
-release: its configuration passed at a working build (run `record-9`,
-SIGNOFF PASS, 30 passed, faults and record not applicable there), its five
-planted faults failed as listed in fresh clones, and its own checks and
-release 1.3's passed on the working builds, whose final DEF, netlist,
-Liberty and spare list the release run rebuilt byte for byte. The rows
-under "Releases" and "Speed grades" name release 1.6 on that footing.
+releases 1.2 to 1.6 byte for byte (`runs/release-1.6.rst`) and ended in
+**SIGNOFF PASS** with the release bars for all five configurations: `evd`
+(31 passed), `evd_eco` (32), `evd_1100` (32), `evd_1100_lkg` (32) and
+`evd_spare` (32 passed; faults 5 of 5, record 18 of 18 against run
+`record-9`). The release checks of our own on the builds of releases 1.3
+to 1.6 were still running in that run when this was written; on the
+working builds that it rebuilt byte for byte, every one of them passed for
+releases 1.3 and 1.6.
 
 Release 1.6 is the 1.0 GHz grade's hand-off. Its spare stage
 (`eco/spare.mk`) placed 92 groups of 13 LVT cells on fill in release 1.3's
