@@ -376,8 +376,12 @@ and then
    SIGNOFF PASS evd_spare: 32 passed; not applicable: antenna, levels
 
 for ``evd_spare``, whose other checks all passed as in run ``record-9``.
-The release checks of our own on the builds of releases 1.3 to 1.6 were
-still running when this record was written. The DRC runs beside it made
+The release checks of our own then passed on release 1.3's build but
+stopped on release 1.4's at check-views ("OWN CHECKS STOPPED: the committed
+views in views/release-1.3 are not the views built"): the ECO make passed
+``views/release-1.3`` to every grade's ECO build, the 1.1 GHz grade's too.
+Commit c2e4223 makes it follow the grade. Releases 1.5's and 1.6's checks
+were still running when this record was written. The DRC runs beside it made
 each sign-off take about twice its time in run ``release-1.5``. Run
 ``record-9`` is the full sign-off of ``evd_spare`` that has ended, on the
 working build that the release run rebuilt byte for byte:

@@ -87,10 +87,14 @@ releases 1.2 to 1.6 byte for byte (`runs/release-1.6.rst`) and ended in
 **SIGNOFF PASS** with the release bars for all five configurations: `evd`
 (31 passed), `evd_eco` (32), `evd_1100` (32), `evd_1100_lkg` (32) and
 `evd_spare` (32 passed; faults 5 of 5, record 18 of 18 against run
-`record-9`). The release checks of our own on the builds of releases 1.3
-to 1.6 were still running in that run when this was written; on the
-working builds that it rebuilt byte for byte, every one of them passed for
-releases 1.3 and 1.6.
+`record-9`). Its release checks of our own are a miss: on release 1.4's build they
+stopped at check-views, which compared that build with
+`views/release-1.3` (the ECO make's committed views were fixed to release
+1.3's for every grade; commit c2e4223 makes them follow the grade again),
+and releases 1.5's and 1.6's were still running when this was written. On
+the working builds that the run rebuilt byte for byte, every release check
+passed for releases 1.3 and 1.6. A release run of c2e4223 is still to
+run.
 
 Release 1.6 is the 1.0 GHz grade's hand-off. Its spare stage
 (`eco/spare.mk`) placed 92 groups of 13 LVT cells on fill in release 1.3's
