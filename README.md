@@ -202,6 +202,12 @@ later commits change documents only.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
 
+- Run `release-1.6`'s release checks of our own missed: they stopped on
+  release 1.4's build at check-views (mended in c2e4223, not yet run at a
+  release), and releases 1.5's and 1.6's had not ended at this commit.
+- `scripts/drc_windows.py`'s walk over a DEF's NETS section repeats the one
+  in `scripts/spares.py` (`spare_pins`, `Def.m2_shapes`); left as is.
+
 - Release 1.6's rehearsal left one window with changed wires unjudged by
   DRC after six draws (window 1, 9, 9.95 to 19.90 by 87.99 to 97.77 um,
   which holds part of `_070009_` and of the used group's tie net). The
