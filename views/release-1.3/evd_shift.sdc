@@ -22,10 +22,10 @@ set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
 # Test controls
-# Shift runs with scan_mode high, which forces the clock gates open and
-# bypasses the reset synchronizers.
+# Shift runs with scan_mode high, which bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift runs with scan_en high, so every scan flop loads from its chain.
+# Shift runs with scan_en high, which forces the clock gates open, so
+# every scan flop loads from its chain.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

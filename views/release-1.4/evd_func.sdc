@@ -22,10 +22,10 @@ set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
 # Test controls
-# Tied low outside test, so clock gates follow their enables and the
-# reset synchronizers drive the resets.
+# Tied low outside test, so the reset synchronizers drive the resets.
 set_case_analysis 0 [get_ports scan_mode]
-# Tied low outside test, so every scan flop captures its functional input.
+# Tied low outside test, so clock gates follow their enables and every
+# scan flop captures its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
