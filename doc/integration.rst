@@ -489,8 +489,10 @@ Resets
 
 Each copy has its own ``core_rst_n`` and ``cfg_rst_n``, and the top may share
 them or not. At power-up both are applied with both clocks running, for at
-least two cycles of each clock, and their order is free. Each domain runs again
-from the fifth edge of its clock after its reset input rises.
+least two cycles of each clock, and ``core_rst_n`` rises no earlier than the
+third ``cfg_clk`` edge after ``cfg_rst_n`` falls. Outside power-up the two
+resets are independent. Each domain runs again from the fifth edge of its clock
+after its reset input rises.
 
 The first access after reset is a register access. The register port takes a
 request from its first running ``cfg_clk`` edge, and a request that reaches

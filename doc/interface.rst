@@ -165,7 +165,8 @@ on or that an output leaves from.
      - out
      - 64
      - ``core_clk``
-     - not reset, keeps the last word
+     - not reset; it may load the word that was due at the first edge of a
+       core reset, and then keeps it
      - ``u_chain.south_data``
    * - ``south_tag``
      - out
@@ -246,11 +247,12 @@ error bit      set when
 The stager waits for ``ce_first`` after a core reset, and again whenever the
 enable bit is clear between reports (after the last beat of a report has been
 taken and before the first beat of the next). While it waits and the enable bit
-is set, ``ce_ready`` is high and every beat without ``ce_first`` is taken and
-dropped, without an error. A beat with ``ce_first`` starts a report. If the
-enable bit stays set from one report to the next, the stager does not wait, so
-the very next beat starts the next report whether or not it carries
-``ce_first`` (and sets ``FIRST_MISS`` if it does not).
+is set, ``ce_ready`` is high as long as an input buffer is free, and every beat
+without ``ce_first`` is taken and dropped, without an error. A beat with
+``ce_first`` starts a report. If the enable bit stays set from one report to
+the next, the stager does not wait, so the very next beat starts the next
+report whether or not it carries ``ce_first`` (and sets ``FIRST_MISS`` if it
+does not).
 
 ``ce_ready`` is low while the core is in reset and while the enable bit is
 clear, and it follows the bit one edge late. Clearing the bit in the middle of
@@ -333,16 +335,20 @@ The bits of ``STATUS`` mean the following.
 
 * Chain idle is 1 when the chain holds no word (skid buffer empty and
   ``south_valid`` low), no north packet is open on either side of the chain, no
-  abort is pending and the block is not sending a packet of its own.
+  abort is pending and the block is not sending a packet of its own. Chain
+  idle follows the chain's state at the same edge.
 * Busy is 1 while a report is being received, built, iterated or formatted, or
-  a subband waits in an input buffer. After a report it clears at the third
-  edge after the report's last word has entered the south output register,
-  where that word may still wait for the sink.
+  a subband waits in an input buffer. Busy rises at the second edge after the
+  edge A that takes a report's first beat. After a report it clears at the
+  second edge after the report's last word has entered the south output
+  register, where that word may still wait for the sink.
 * Waiting for ``ce_first`` is 1 while the stager drops beats as described under
-  Channel estimates, including while the enable bit is clear.
+  Channel estimates, including while the enable bit is clear between reports.
+  It is 0 while a report is paused. It falls at the edge after A and rises at
+  the edge after the stager starts to wait.
 
-``REPORTS`` counts a report at the second edge after its last word enters the
-south output register.
+``REPORTS`` counts a report at the edge after its last word enters the south
+output register.
 
 A write takes effect at the edge where it lands, with these consequences:
 
@@ -362,11 +368,13 @@ write                                effect
 Report chain
 ============
 
-A north word accepted in cycle t is offered on the south port in cycle t+2 when
-the block is not sending a packet of its own and ``south_ready`` has been high.
-Words keep their order, data and tag. ``south_valid`` stays high with its word
-until the sink takes it, and the south registers change only when a new word is
-loaded.
+A word that is due (a waiting north word, the block's next word or an abort
+word) is loaded at every edge at which the south registers are free, that is
+with ``south_valid`` low or ``south_ready`` high. A north word accepted in
+cycle t is thus offered on the south port in cycle t+2 when the block is not
+sending a packet of its own and ``south_ready`` has been high. Words keep
+their order, data and tag. ``south_valid`` stays high with its word until the
+sink takes it, and the south registers change only when a new word is loaded.
 
 ``north_ready`` is high while the two-word skid buffer can take a word, so it
 stays high under a sink that takes a word every cycle. When ``south_ready``
@@ -388,11 +396,11 @@ stays low for 512 consecutive cycles in which ``north_ready`` is high, the
 block closes the packet with an abort word. A cycle with ``north_ready`` low
 restarts the count, so a stalled sink never makes the block cut a packet. The
 abort word goes south once the words of the open packet have left the skid
-buffer and the block is not sending a packet of its own. With ``south_ready``
-high it is offered in cycle t+514, where t is the cycle of the last accepted
-north word. ``north_ready`` is low in cycles t+513 and t+514. A late word of
-the cut packet that arrives after the abort is passed on as the start of a new
-packet, so the sink drops words until the next header.
+buffer and the block is not sending a packet of its own. With t the cycle of
+the last accepted north word, ``north_ready`` is low from cycle t+513 through
+the first cycle in which the abort word is offered (t+514 with ``south_ready``
+high). A late word of the cut packet that arrives after the abort is passed on
+as the start of a new packet, so the sink drops words until the next header.
 
 Report packet
 =============
@@ -435,7 +443,8 @@ clock. The domain keeps running on the first two edges of its clock after the
 input falls, and its logic is reset from the third edge on. After the input
 rises, the domain stays in reset through the fourth edge and runs again from
 the fifth. A pulse shorter than two cycles still resets the domain for two
-edges. The two resets are independent, and their order is free.
+edges. Outside power-up the two resets are independent, and their order is
+free.
 
 Core reset alone
 ----------------
@@ -449,9 +458,9 @@ port or state               effect of ``core_rst_n``
 ``north_ready``             low during the reset. It rises at the first edge
                             out of reset, so the first north word can be
                             accepted at the edge after it.
-``south_valid``,            low and 0 during the reset. ``south_data`` keeps
-``south_tag``,              its last word.
-``south_last``
+``south_valid``,            low and 0 during the reset. ``south_data`` may
+``south_tag``,              load the word that was due at the first edge of
+``south_last``              the reset, and then keeps it.
 ``cfg_ack``, ``cfg_rdata``  an acknowledge that the core has raised is held
                             with its read data until the request falls. A request that reaches the
                             core during the reset waits, and is served at the
@@ -497,9 +506,12 @@ a host must hold ``cfg_rst_n`` low for at least two ``cfg_clk`` cycles. After a
 shorter pulse it must wait two cycles after the release, and for ``cfg_ack`` to
 be low, before it raises ``cfg_req``.
 
-At power-up both resets are applied with both clocks running. The core's
-acknowledge register has no reset of its own, and it settles only once the
-front end's reset has dropped the request.
+At power-up both resets are applied with both clocks running, and
+``core_rst_n`` rises no earlier than the third ``cfg_clk`` edge after
+``cfg_rst_n`` falls. The core's acknowledge register has no reset of its own,
+and it settles only once the front end's reset has dropped the request. A core
+reset released before the front end's reset has acted can let the core serve a
+stale request from the front end.
 
 Simultaneous requests
 =====================
@@ -532,7 +544,8 @@ edge that takes a report's first beat.
        the report clears the pending bit) the new command stays pending for
        the next report.
    * - a write that clears the enable bit and a beat
-     - A beat at the edge after W is still taken.
+     - A beat at the edge after W is still taken. Between reports it is
+       dropped unless it carries ``ce_first``.
    * - the block's packet ready to start and a north word, in the same cycle
      - The block's packet goes first, unless its previous packet was the last
        one sent and the north word is already in the skid buffer, in which

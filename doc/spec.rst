@@ -47,9 +47,9 @@ copied from the registers when the stager accepts the report's first beat (the
 beat with ``ce_first``). They travel with that report through all three phases,
 so software may write the next report's settings at any time. A change of K
 from the previous report, or a cold-start command pending at that beat, makes
-every subband of the new report start cold. The cold start takes effect when
-the report's phase 2 begins, and it clears all 18 valid bits, those of
-subbands beyond the report's S included.
+every subband of the new report start cold. The report's cold start, from
+either cause, takes effect when its phase 2 begins and clears all 18 valid
+bits, those of subbands beyond the report's S included.
 
 Channel estimates
 =================
@@ -77,7 +77,8 @@ error bit      set when
 
 After a core reset, and whenever the enable bit is clear, ``ce_ready`` is low.
 Once the enable bit is set between reports, the stager drops every beat (with
-``ce_ready`` high) until a beat with ``ce_first``, which starts a report.
+``ce_ready`` high while an input buffer is free) until a beat with
+``ce_first``, which starts a report.
 ``FIRST_MISS`` is not set for dropped beats. Clearing the enable bit in the
 middle of a report only pauses it: ``ce_ready`` is low until the bit is set
 again, and the same report then continues with its next beat.
