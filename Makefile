@@ -136,6 +136,8 @@ endif
 ifeq ($(GRADE),1100)
 include grade/evd_1100_lkg.mk
 endif
+# Release 1.7, the stager mend, in each grade's make
+include eco/stager.mk
 
 .PHONY: views views-commit
 views: $(VIEW_FILES)
@@ -151,18 +153,21 @@ views-commit: $(VIEW_HANDOFF)
 # Sign-off builds nothing, and compares the committed views with these.
 # It judges release 1.2's build, then the ECO's (release 1.3), then the
 # 1.1 GHz grade's (release 1.4), its leakage recovery (release 1.5) and the
-# spare cells of the 1.0 GHz grade (release 1.6), and the release checks run
-# on the builds of releases 1.3 to 1.6.
+# spare cells of the 1.0 GHz grade (release 1.6) and the stager mend in each
+# grade (release 1.7), and the release checks run on the builds of releases
+# 1.3 to 1.7.
 # SIGNOFF_FLAGS takes --release or --record for a release run. The checks
 # follow even when a sign-off fails, and the summaries give all. The exit
 # status is that of the first sign-off that failed, else the checks'.
 SIGNOFF_FLAGS ?=
 SPARE_CONFIG := signoff/$(TOP)_spare.toml
-SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(GRADE_LKG_CONFIG) $(SPARE_CONFIG)
+GRADE_STAGER_CONFIG := signoff/$(TOP)_1100_lkg_stager.toml
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(GRADE_LKG_CONFIG) $(SPARE_CONFIG) $(STAGER_CONFIG) \
+                  $(GRADE_STAGER_CONFIG)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(LAYOUT_DIR)/$(TOP)_final.gds $(VIEW_HANDOFF) $(ECO_NETLIST) eco-views grade-signoff-inputs \
-                grade-lkg-signoff-inputs spare-signoff-inputs
+                grade-lkg-signoff-inputs spare-signoff-inputs stager-signoff-inputs grade-stager-signoff-inputs
 
 signoff: signoff-inputs
 	@mkdir -p $(ECO_DIR)/checks
@@ -178,6 +183,8 @@ signoff: signoff-inputs
 	  echo "own checks of $(GRADE_NAME)"; $(MAKE) --no-print-directory grade-eco-own-checks || checks_status=1; \
 	  echo "own checks of $(GRADE_NAME)_lkg"; $(MAKE) --no-print-directory grade-lkg-own-checks || checks_status=1; \
 	  echo "own checks of release 1.6"; $(MAKE) --no-print-directory spare-own-checks || checks_status=1; \
+	  echo "own checks of release 1.7 at 1.0 GHz"; $(MAKE) --no-print-directory stager-own-checks || checks_status=1; \
+	  echo "own checks of release 1.7 at 1.1 GHz"; $(MAKE) --no-print-directory grade-stager-own-checks || checks_status=1; \
 	  cat $$verdicts; \
 	  if [ $$signoff_status != 0 ]; then exit $$signoff_status; fi; exit $$checks_status
 
@@ -186,8 +193,9 @@ signoff: signoff-inputs
 # with its own checks, equivalence, early sign-off, the floorplan and scan
 # plan, the model's range study and the committed views' interface, and
 # beside the ECO's patch, its configuration's lock, design and bench, and
-# the early sign-off of its synthesized netlist, and release 1.6's lock and
-# design, each with its own share of the cores
+# the early sign-off of its synthesized netlist, release 1.6's lock and
+# design and release 1.7's lock, design and bench, each with its own share
+# of the cores
 CI_SIGNOFF_JOBS ?= 12
 CI_LAYOUT_THREADS ?= 6
 CI_ECO_THREADS ?= 4
@@ -212,16 +220,20 @@ ci-eco:
 	$(MAKE) eco-rtl
 	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
 	signoff run $(SPARE_CONFIG) -j $(CI_ECO_THREADS) --only lock,design --out $(BUILD)/signoff/spare_ci
+	$(MAKE) stager-rtl
+	signoff run $(STAGER_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(BUILD)/signoff/stager_ci
 	$(MAKE) eco-synth SYNTH_THREADS=$(CI_ECO_THREADS)
 	signoff run $(ECO_CONFIG) -j $(CI_ECO_THREADS) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco_early
 
 # The 1.1 GHz grade: its configuration's lock, design and bench at 909 ps,
-# release 1.5's lock and design, the patched RTL synthesized at 909 ps, and
+# the lock and design of releases 1.5 and 1.7, the patched RTL synthesized at 909 ps, and
 # the early sign-off of that netlist
 ci-grade:
 	$(MAKE) grade-eco-rtl
 	signoff run $(GRADE_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(BUILD)/signoff/grade_ci
 	signoff run $(GRADE_LKG_CONFIG) -j $(CI_ECO_THREADS) --only lock,design --out $(BUILD)/signoff/grade_lkg_ci
+	$(MAKE) grade-stager-rtl
+	signoff run $(GRADE_STAGER_CONFIG) -j $(CI_ECO_THREADS) --only lock,design --out $(BUILD)/signoff/grade_stager_ci
 	$(MAKE) grade-eco-synth SYNTH_THREADS=$(CI_ECO_THREADS)
 	signoff run $(GRADE_CONFIG) -j $(CI_ECO_THREADS) --early $(GRADE_BUILD)/eco/synth/$(TOP).v --out $(BUILD)/signoff/grade_early
 

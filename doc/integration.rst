@@ -15,7 +15,7 @@ route over and test the column.
 Release 1.6: spare cells in the 1.0 GHz grade
 =============================================
 
-Release 1.6 is the 1.0 GHz grade's hand-off from now on. It is release
+Release 1.6 was the 1.0 GHz grade's hand-off until release 1.7. It is release
 1.3's routed block with 92 groups of spare cells placed on fill, so that a
 fix found after a chip commits its base layers can be made in metal alone.
 No cell of release 1.3 moved, only fill and decap gave way, and the only new
@@ -28,11 +28,11 @@ wires are the groups' tie nets. What changes for the chip lead:
   and the ``TIELOx1`` whose output ties every input of the group, clock,
   scan enable and scan input included. Outputs are open. Spares and tie
   nets are dont_touch in the database.
-* The spare list ``views/evd_spares.txt`` gives each cell's group, name,
+* The spare list ``views/release-1.6/evd_spares.txt`` gives each cell's group, name,
   master, place (lower left, um) and orientation. Every standard cell lies
   within 25 um (Manhattan, centre to centre) of a spare of each kind.
-* The Liberty models are release 1.6's, ``views/evd_SS.lib``, ``evd_TT.lib``
-  and ``evd_FF.lib``; release 1.3's whole set is now under
+* The Liberty models are release 1.6's, ``views/release-1.6/evd_SS.lib``,
+  ``evd_TT.lib`` and ``evd_FF.lib``; release 1.3's whole set is under
   ``views/release-1.3``. The LEF abstract, pin order and bound mode SDCs are
   release 1.3's byte for byte.
 * The spare flip-flops are in no scan chain and on no clock tree, so the
@@ -88,8 +88,8 @@ changed. What changes for the chip lead:
 * The GDS: the same shapes, with each swapped instance referencing the LVT
   cell. Sign-off ``frozen`` counts 15,046 cells resized and 0 added,
   removed or moved, 0 nets rerouted, every metal and via layer unchanged.
-* The Liberty models, ``views/evd_1100/evd_SS.lib``, ``evd_TT.lib`` and
-  ``evd_FF.lib`` (release 1.4's are now under ``views/release-1.4``). They
+* The Liberty models, ``views/release-1.5/evd_SS.lib``, ``evd_TT.lib`` and
+  ``evd_FF.lib`` (release 1.4's are under ``views/release-1.4``). They
   are written on sign-off's own extraction of the block, on which the
   recovery was judged (release 1.4's on the layout tool's own, which reads
   setup about 10 ps worse on average). By ``scripts/compare_models.py`` on
@@ -100,12 +100,12 @@ changed. What changes for the chip lead:
   ``north_data`` setup and hold (up to 15.3 ps). The models' minimum
   period of ``core_clk`` is 893.5 ps at SS (release 1.4: 883.7). ``python3
   scripts/compare_models.py views/release-1.4/evd_SS.lib
-  views/evd_1100/evd_SS.lib`` gives every group of arcs. The four-copy
+  views/release-1.5/evd_SS.lib`` gives every group of arcs. The four-copy
   column closes at 909 ps on them with 207.0 ps (SS) and 115.3 ps (FF) of
   clock skew between neighbouring copies allowed either way (``make
   grade-lkg-do-check-array``).
 * Unchanged: the LEF abstract, pin order and both bound mode SDCs are
-  release 1.4's byte for byte (``views/evd_1100/evd.lef``, ``evd.pins``,
+  release 1.4's byte for byte (``views/release-1.5/evd.lef``, ``evd.pins``,
   ``evd_func.sdc``, ``evd_shift.sdc``), and so release 1.3's outline, pins,
   supply pins and M7 reservation; the RTL, function, clock gates, scan
   chains, reset scheme and test modes are release 1.4's.
@@ -125,8 +125,8 @@ Release 1.4: the 1.1 GHz grade ``evd_1100``
 Release 1.4 adds a second speed grade of release 1.3's block, ``evd_1100``,
 closed with ``core_clk`` at 909 ps at SS. Release 1.3 stays as it is, at
 1.0 GHz, and a chip takes either grade into the same slot. The grade's LEF
-abstract and pin order are byte-equal to release 1.3's (``views/evd.lef``
-and ``views/release-1.4/evd.lef``, ``views/evd.pins`` and
+abstract and pin order are byte-equal to release 1.3's (``views/release-1.3/evd.lef``
+and ``views/release-1.4/evd.lef``, ``views/release-1.3/evd.pins`` and
 ``views/release-1.4/evd.pins``), so the outline, pins, supply pins, M7
 reservation and the column's abutment are release 1.3's, and ``make
 check-interface`` holds the grade's views to release 1.0's interface too.
@@ -146,15 +146,15 @@ lead:
   ``core_clk`` is 883.7 ps at SS. The longest clock tree path is up to 9.9 ps longer (368.8 ps at SS),
   and the minimum pulse width of ``core_clk`` is up to 207.2 ps at SS,
   inside the grade's half period of 454.5 ps.
-  ``python3 scripts/compare_models.py views/evd_SS.lib
+  ``python3 scripts/compare_models.py views/release-1.3/evd_SS.lib
   views/release-1.4/evd_SS.lib`` gives every group of arcs.
 * The SDC to use is the grade's, bound to its period:
   ``views/release-1.4/evd_func.sdc`` and ``views/release-1.4/evd_shift.sdc``
   (``core_clk`` at 909 ps, and the register port crossing and the raw resets
   bounded to 909 ps). Port delays are absolute and unchanged: 500 ps on the
   channel estimate ports, 350 ps on the report chain, 2,500 ps on the
-  register port, each from the mean clock arrival. ``views/evd_func.sdc`` is
-  release 1.3's, at 1,000 ps. Each file reads on its own.
+  register port, each from the mean clock arrival.
+  ``views/release-1.3/evd_func.sdc`` is release 1.3's, at 1,000 ps. Each file reads on its own.
 * Power at TT for the bench's workload run at 909 ps is 39.12 mW (run
   release-1.4): 16.82 mW in the cells (clock network 3.33, sequential
   6.67, combinational 6.82) and 22.31 mW in the memories, against 37.11 mW

@@ -24,7 +24,7 @@ SPARE_HELD_DIR := $(SPARE_BUILD)/held
 SPARE_LAYOUT_DIR := $(SPARE_BUILD)/layout
 SPARE_FINAL := $(SPARE_LAYOUT_DIR)/$(TOP)_final
 SPARE_LIST := $(SPARE_BUILD)/views/work/$(TOP)_spares.txt
-SPARE_COMMITTED_LIST := views/$(TOP)_spares.txt
+SPARE_COMMITTED_LIST := views/release-1.6/$(TOP)_spares.txt
 # Tile, distance and the pin corridor: half the channel between a pair of
 # memories, outside each memory's pin edge
 SPARE_TILE_UM := 20
@@ -38,8 +38,8 @@ SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR
 spares_py = $(PYTHON) scripts/spares.py $1 --kinds $(SPARE_KINDS) --lef $(SPARE_LEFS) --limit $(SPARE_LIMIT_UM)
 
 # This make again on release 1.6's results, with release 1.3's patched RTL
-# and memory windows, and the committed views of views/
-SPARE_MAKE = $(call eco_make,$(SPARE_BUILD),odb def v spef) COMMITTED_VIEWS=views
+# and memory windows, and the committed views of views/release-1.6
+SPARE_MAKE = $(call eco_make,$(SPARE_BUILD),odb def v spef) COMMITTED_VIEWS=views/release-1.6
 
 ifndef ECO_SUBMAKE
 .PHONY: spare-start-check
@@ -83,26 +83,10 @@ $(SPARE_PLACED).odb $(SPARE_PLACED).def &: $(SPARE_START).odb $(SPARE_PLAN) $(SP
 	  > $(dir $(SPARE_PLACED))logs/spare_place.log 2>&1 || (tail -30 $(dir $(SPARE_PLACED))logs/spare_place.log; exit 1)
 	@grep '^SPARES:' $(dir $(SPARE_PLACED))logs/spare_place.log
 
-# $(call held_route,DIR,DEF,NETS,LAYERS): the listed nets routed in a
-# session where every other net is held as special wiring
-held_route = $(PYTHON) scripts/held_wiring.py hold --route $3 $2 $1/held.def && \
-             EVD_LAYOUT_DIR=$(abspath $1) EVD_HELD_DEF=$(abspath $1/held.def) EVD_ROUTE_NETS=$(abspath $3) \
-             EVD_ROUTED_DEF=$(abspath $1/routed.def) EVD_ROUTE_LAYERS="$4" EVD_ROUTE_REPORT=$(abspath $1/route_drc.rpt) \
-             $(PNR_RUN) flow/held_route.tcl > $1/held_route.log 2>&1 || (tail -30 $1/held_route.log; exit 1)
-
 $(SPARE_HELD_DIR)/routed.def: $(SPARE_PLACED).def $(SPARE_TIE_NETS) scripts/held_wiring.py flow/held_route.tcl
 	@mkdir -p $(SPARE_HELD_DIR)
 	@echo "layout: held_route of the tie nets"
 	$(call held_route,$(SPARE_HELD_DIR),$(SPARE_PLACED).def,$(SPARE_TIE_NETS),$(SPARE_ROUTE_LAYERS))
-
-# $(call held_wires,EDITED,DIR,NETS,LAYOUT): the routes copied into the
-# edited database, which becomes the final one; its DEF must equal the
-# edited DEF with the routes spliced in
-held_wires = $(layout_env) EVD_LAYOUT_DIR=$(abspath $4) EVD_EDITED_DB=$(abspath $1).odb \
-             EVD_ROUTED_DEF=$(abspath $2/routed.def) EVD_ROUTE_NETS=$(abspath $3) \
-             $(PNR_RUN) flow/held_wires.tcl > $4/logs/held_wires.log 2>&1 || (tail -30 $4/logs/held_wires.log; exit 1); \
-             $(PYTHON) scripts/held_wiring.py splice --route $3 --routed $2/routed.def $1.def $2/spliced.def && \
-             cmp $2/spliced.def $4/$(TOP)_final.def && echo "HELD WIRES: $4/$(TOP)_final.def is $1.def with the routes spliced in"
 
 $(SPARE_FINAL).odb $(SPARE_FINAL).def $(SPARE_FINAL).v $(SPARE_FINAL).spef &: $(SPARE_PLACED).odb \
                    $(SPARE_HELD_DIR)/routed.def flow/held_wires.tcl $(LAYOUT_COMMON)

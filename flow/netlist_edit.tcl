@@ -1,18 +1,76 @@
-# Metal-only trial edit on the spare cell groups of the final database
+# Netlist edit on a final database, on spare cells or on new cells
 
-# metal_trial_edit EDIT_FILE SPARE_LIST_FILE: maps the edit onto spares and
-# returns the names of the nets whose pins changed. Every line is checked
-# before the database is touched, so that a bad edit leaves it as it was.
-proc metal_trial_edit {edit_file spare_list_file} {
+# free_spot BLOCK MASTER X Y REACH: the nearest place to X Y in a row where
+# MASTER covers only fill, as {cost x y orient covered}, or {} if none lies
+# within REACH
+proc free_spot {block master x y reach} {
+    global fill_cells
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set near {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x - $reach - $width && [$box xMin] < $x + $reach + $width &&
+            [$box yMax] > $y - $reach - $height && [$box yMin] < $y + $reach + $height} {
+            lappend near $inst
+        }
+    }
+    set best {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set bottom [$row_box yMin]
+        if {[$row_box yMax] - $bottom != $height || abs($bottom - $y) > $reach} {
+            continue
+        }
+        set site_width [[$row getSite] getWidth]
+        set origin_x [lindex [$row getOrigin] 0]
+        set left [expr {max([$row_box xMin], $x - $reach)}]
+        set left [expr {$origin_x + (($left - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+        set last [expr {min([$row_box xMax] - $width, $x + $reach)}]
+        for {} {$left <= $last} {incr left $site_width} {
+            set cost [expr {abs($left + $width / 2 - $x) + abs($bottom + $height / 2 - $y)}]
+            if {$best ne "" && $cost >= [lindex $best 0]} {
+                continue
+            }
+            set covered {}
+            foreach inst $near {
+                set box [$inst getBBox]
+                if {[$box xMax] <= $left || [$box xMin] >= $left + $width ||
+                    [$box yMax] <= $bottom || [$box yMin] >= $bottom + $height} {
+                    continue
+                }
+                if {[[$inst getMaster] getName] ni $fill_cells} {
+                    set covered NULL
+                    break
+                }
+                lappend covered $inst
+            }
+            if {$covered ne "NULL"} {
+                set best [list $cost $left $bottom [$row getOrient] $covered]
+            }
+        }
+    }
+    return $best
+}
+
+# netlist_edit EDIT_FILE SPARE_LIST_FILE: maps the edit onto spares and new
+# cells and returns the names of the nets whose pins changed; the new cells'
+# names are left in ::edit_new_cells. Every line is checked before the
+# database is touched, so that a bad edit leaves it as it was.
+proc netlist_edit {edit_file spare_list_file} {
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set units [$block getDbUnitsPerMicron]
     set box_centre {{box} {
         list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }}
 
-    # Spare list
+    # Spare list, if there is one
     set spares {}
     set tie_net_of {}
+    if {$spare_list_file eq ""} {
+        set spare_list_file /dev/null
+    }
     set channel [open $spare_list_file]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -49,6 +107,7 @@ proc metal_trial_edit {edit_file spare_list_file} {
     # Edit file. Verilog escapes are dropped, since the database keeps
     # names without them.
     set gates {}
+    set cells {}
     set moves {}
     set new_nets {}
     set channel [open $edit_file]
@@ -82,6 +141,56 @@ proc metal_trial_edit {edit_file spare_list_file} {
                     }
                 }
                 lappend gates [list $number [lindex $words 1] [lindex $words 2] $pins]
+            }
+            cell {
+                if {[llength $words] < 5} {
+                    error "edit line $number: bad cell '$line'"
+                }
+                set name [lindex $words 1]
+                set master [$db findMaster [lindex $words 2]]
+                if {$master eq "NULL"} {
+                    error "edit line $number: no cell [lindex $words 2] in the libraries"
+                }
+                if {[$block findInst $name] ne "NULL"} {
+                    error "edit line $number: instance $name is already in the design"
+                }
+                set pins {}
+                foreach word [lrange $words 3 end] {
+                    if {![regexp {^([^=]+)=(.+)$} $word -> pin net_name]} {
+                        error "edit line $number: bad connection '$word'"
+                    }
+                    set net_name [string trimleft $net_name "\\"]
+                    if {[dict exists $pins $pin]} {
+                        error "edit line $number: pin $pin named twice"
+                    }
+                    dict set pins $pin $net_name
+                    if {[$block findNet $net_name] eq "NULL" && $net_name ni $new_nets} {
+                        lappend new_nets $net_name
+                    }
+                }
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $pins [$mterm getName]]} {
+                        error "edit line $number: cell $name leaves pin [$mterm getName] open"
+                    }
+                }
+                dict for {pin net_name} $pins {
+                    set mterm [$master findMTerm $pin]
+                    if {$mterm eq "NULL"} {
+                        error "edit line $number: [$master getName] has no pin $pin"
+                    }
+                    set net [$block findNet $net_name]
+                    if {$net ne "NULL" && [$net isDoNotTouch]} {
+                        error "edit line $number: net $net_name is dont_touch"
+                    }
+                    if {$net ne "NULL" && [$mterm getIoType] eq "OUTPUT"} {
+                        foreach other [$net getITerms] {
+                            if {[$other isOutputSignal]} {
+                                error "edit line $number: net $net_name already has a driver"
+                            }
+                        }
+                    }
+                }
+                lappend cells [list $number $name $master $pins]
             }
             move {
                 if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst_name pin]} {
@@ -137,7 +246,7 @@ proc metal_trial_edit {edit_file spare_list_file} {
     }
     set moved_iterms [lmap moved $moved_pins {lindex $moved 0}]
     set listed {}
-    foreach gate $gates {
+    foreach gate [concat $gates $cells] {
         foreach net_name [dict values [lindex $gate 3]] {
             set net [$block findNet $net_name]
             if {$net eq "NULL" || $net_name in $listed} {
@@ -252,6 +361,41 @@ proc metal_trial_edit {edit_file spare_list_file} {
         }
     }
 
+    # A free place on fill for each new cell, near the pins that it connects
+    set reach [expr {round(15.0 * $units)}]
+    set placed_cells {}
+    foreach cell $cells {
+        lassign $cell number name master pins
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach net_name [dict values $pins] {
+            foreach position [dict get $positions_of $net_name] {
+                set sum_x [expr {$sum_x + [lindex $position 0]}]
+                set sum_y [expr {$sum_y + [lindex $position 1]}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "edit line $number: cell $name connects to no placed pin"
+        }
+        set spot [free_spot $block $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $reach]
+        if {$spot eq ""} {
+            error "edit line $number: no place on fill within 15 um of the pins of cell $name"
+        }
+        foreach other $placed_cells {
+            if {[lindex $other 1] eq [lindex $spot 1] && [lindex $other 2] eq [lindex $spot 2]} {
+                error "edit line $number: cell $name would take the place of an earlier cell"
+            }
+        }
+        lappend placed_cells [concat [list $cell] [lrange $spot 1 end]]
+        set position [list [expr {[lindex $spot 1] + [$master getWidth] / 2}] \
+                          [expr {[lindex $spot 2] + [$master getHeight] / 2}]]
+        foreach net_name [dict values $pins] {
+            dict lappend positions_of $net_name $position
+        }
+    }
+
     # Spares. The tie net gets its dont_touch back for the spares left on it.
     set changed {}
     set tie_flags {}
@@ -277,8 +421,36 @@ proc metal_trial_edit {edit_file spare_list_file} {
             lappend changed $net_name
         }
         lassign [apply $box_centre [$inst getBBox]] x y
-        puts [format "TRIAL SPARE %s %s %.3f %.3f" [$inst getName] $kind \
+        puts [format "EDIT SPARE %s %s %.3f %.3f" [$inst getName] $kind \
                   [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+
+    # New cells, in place of the fill that they cover
+    set ::edit_new_cells {}
+    foreach placed $placed_cells {
+        lassign $placed cell left bottom orient covered
+        lassign $cell number name master pins
+        foreach filler $covered {
+            if {[catch {$filler getName}]} {
+                error "edit line $number: cell $name overlaps an earlier new cell"
+            }
+            odb::dbInst_destroy $filler
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus PLACED
+        dict for {pin net_name} $pins {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+            }
+            [$inst findITerm $pin] connect $net
+            lappend changed $net_name
+        }
+        lappend ::edit_new_cells $name
+        puts [format "EDIT CELL %s %s %.3f %.3f %s" $name [$master getName] \
+                  [expr {double($left) / $units}] [expr {double($bottom) / $units}] $orient]
     }
 
     # Moves

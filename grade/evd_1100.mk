@@ -15,7 +15,8 @@ GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_CONFIG := signoff/$(GRADE_NAME).toml
 # Release 1.5, its leakage recovery, made in its make (grade/evd_1100_lkg.mk)
 GRADE_LKG_CONFIG := signoff/$(GRADE_NAME)_lkg.toml
-# Release 1.4's views; release 1.5's are in views/evd_1100
+# Release 1.4's views; release 1.5's are in views/release-1.5 and release
+# 1.7's, the grade's hand-off, in views/evd_1100
 GRADE_VIEWS := views/release-1.4
 # Layout hooks of the grade: release 1.2's until a setting of the grade's
 # own is needed

@@ -12,7 +12,7 @@
 # The stages redo when their inputs change; the edit is the last of them.
 
 LKG_BUILD ?= build/evd_1100_lkg
-LKG_VIEWS := views/evd_1100
+LKG_VIEWS := views/release-1.5
 LKG_WINDOWS := scripts/memory_windows_1100_lkg.tcl
 # Cells kept in SLVT: those that a confirmation run found below the guard
 LKG_HELD := eco/leakage_held.txt

@@ -47,6 +47,22 @@ evd_1100_lkg,setup_slack_ns,0.01548
 evd_1100_lkg,synth_cells,81254
 evd_1100_lkg,timed_endpoints,58010
 evd_1100_lkg,wire_length_um,662714
+evd_1100_lkg_stager,bench_iteration_cycles,345
+evd_1100_lkg_stager,bench_lone_iteration_cycles,471
+evd_1100_lkg_stager,bench_report_cycles,31866
+evd_1100_lkg_stager,cell_area_um2,13540.7
+evd_1100_lkg_stager,core_area_um2,51609.7
+evd_1100_lkg_stager,die_area_um2,51760.2
+evd_1100_lkg_stager,excepted_endpoints,400
+evd_1100_lkg_stager,exceptions,14
+evd_1100_lkg_stager,hold_slack_ns,0.01047
+evd_1100_lkg_stager,max_delays_ns,0.909
+evd_1100_lkg_stager,period_ns,0.909
+evd_1100_lkg_stager,power_mw,38.8764
+evd_1100_lkg_stager,setup_slack_ns,0.01548
+evd_1100_lkg_stager,synth_cells,81340
+evd_1100_lkg_stager,timed_endpoints,58010
+evd_1100_lkg_stager,wire_length_um,662724
 evd_eco,bench_iteration_cycles,345
 evd_eco,bench_lone_iteration_cycles,471
 evd_eco,bench_report_cycles,31866
@@ -79,3 +95,19 @@ evd_spare,setup_slack_ns,0.031534
 evd_spare,synth_cells,79550
 evd_spare,timed_endpoints,58010
 evd_spare,wire_length_um,662625
+evd_stager,bench_iteration_cycles,345
+evd_stager,bench_lone_iteration_cycles,471
+evd_stager,bench_report_cycles,31866
+evd_stager,cell_area_um2,13370.8
+evd_stager,core_area_um2,51609.7
+evd_stager,die_area_um2,51760.2
+evd_stager,excepted_endpoints,400
+evd_stager,exceptions,14
+evd_stager,hold_slack_ns,0.009725
+evd_stager,max_delays_ns,1
+evd_stager,period_ns,1
+evd_stager,power_mw,37.1123
+evd_stager,setup_slack_ns,0.031534
+evd_stager,synth_cells,78295
+evd_stager,timed_endpoints,58010
+evd_stager,wire_length_um,662681

@@ -14,7 +14,8 @@ gds = "build/evd_1100/eco/layout/evd_final.gds"
 [frozen]
 start = "build/evd_1100/layout/evd_final.def"
 
-# Release 1.4's hand-off views of the grade; release 1.5's are in views/evd_1100
+# Release 1.4's views of the grade; release 1.5's are in views/release-1.5
+# and release 1.7's in views/evd_1100
 [[rebuilt]]
 committed = "views/release-1.4/evd.lef"
 built = "build/evd_1100/eco/views/work/evd.lef"

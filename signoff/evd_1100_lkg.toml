@@ -18,33 +18,33 @@ keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
           "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
-# Release 1.5's hand-off views of the grade
+# Release 1.5's views of the grade
 [[rebuilt]]
-committed = "views/evd_1100/evd.lef"
+committed = "views/release-1.5/evd.lef"
 built = "build/evd_1100_lkg/views/work/evd.lef"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_SS.lib"
+committed = "views/release-1.5/evd_SS.lib"
 built = "build/evd_1100_lkg/views/work/evd_SS.lib"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_TT.lib"
+committed = "views/release-1.5/evd_TT.lib"
 built = "build/evd_1100_lkg/views/work/evd_TT.lib"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_FF.lib"
+committed = "views/release-1.5/evd_FF.lib"
 built = "build/evd_1100_lkg/views/work/evd_FF.lib"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd.pins"
+committed = "views/release-1.5/evd.pins"
 built = "build/evd_1100_lkg/views/work/evd.pins"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_func.sdc"
+committed = "views/release-1.5/evd_func.sdc"
 built = "build/evd_1100_lkg/views/work/evd_func.sdc"
 
 [[rebuilt]]
-committed = "views/evd_1100/evd_shift.sdc"
+committed = "views/release-1.5/evd_shift.sdc"
 built = "build/evd_1100_lkg/views/work/evd_shift.sdc"
 
 # Own checks of release 1.5, each seen to fail on a planted fault at a release
@@ -68,9 +68,9 @@ release = true
 
 [[fault]]
 name = "views_other_release"
-build = "python3 tests/faults/other_grade_inputs.py views views/release-1.4 views/evd_1100"
+build = "python3 tests/faults/other_grade_inputs.py views views/release-1.4 views/release-1.5"
 command = "make grade-lkg-do-check-views"
-says = "VIEWS FAIL: views/evd_1100/evd_SS.lib is not"
+says = "VIEWS FAIL: views/release-1.5/evd_SS.lib is not"
 needs = ["build/evd_1100_lkg/views/work/evd.lef", "build/evd_1100_lkg/views/work/evd_SS.lib",
          "build/evd_1100_lkg/views/work/evd_TT.lib", "build/evd_1100_lkg/views/work/evd_FF.lib",
          "build/evd_1100_lkg/views/work/evd.pins", "build/evd_1100_lkg/views/work/evd_func.sdc",
@@ -87,7 +87,7 @@ release = true
 
 [[fault]]
 name = "array_other_grade_views"
-build = "python3 tests/faults/other_grade_inputs.py views views views/evd_1100"
+build = "python3 tests/faults/other_grade_inputs.py views views views/release-1.5"
 command = "make grade-lkg-do-check-array"
 says = "the views are of the 1000 ps grade"
 release = true

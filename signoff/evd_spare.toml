@@ -18,37 +18,37 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placeme
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
           "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
-# Release 1.6's hand-off views and spare list
+# Release 1.6's views and spare list
 [[rebuilt]]
-committed = "views/evd.lef"
+committed = "views/release-1.6/evd.lef"
 built = "build/evd_spare/views/work/evd.lef"
 
 [[rebuilt]]
-committed = "views/evd_SS.lib"
+committed = "views/release-1.6/evd_SS.lib"
 built = "build/evd_spare/views/work/evd_SS.lib"
 
 [[rebuilt]]
-committed = "views/evd_TT.lib"
+committed = "views/release-1.6/evd_TT.lib"
 built = "build/evd_spare/views/work/evd_TT.lib"
 
 [[rebuilt]]
-committed = "views/evd_FF.lib"
+committed = "views/release-1.6/evd_FF.lib"
 built = "build/evd_spare/views/work/evd_FF.lib"
 
 [[rebuilt]]
-committed = "views/evd.pins"
+committed = "views/release-1.6/evd.pins"
 built = "build/evd_spare/views/work/evd.pins"
 
 [[rebuilt]]
-committed = "views/evd_func.sdc"
+committed = "views/release-1.6/evd_func.sdc"
 built = "build/evd_spare/views/work/evd_func.sdc"
 
 [[rebuilt]]
-committed = "views/evd_shift.sdc"
+committed = "views/release-1.6/evd_shift.sdc"
 built = "build/evd_spare/views/work/evd_shift.sdc"
 
 [[rebuilt]]
-committed = "views/evd_spares.txt"
+committed = "views/release-1.6/evd_spares.txt"
 built = "build/evd_spare/views/work/evd_spares.txt"
 
 # Own checks of release 1.6, each seen to fail on a planted fault at a release
@@ -62,7 +62,7 @@ release = true
 
 [[fault]]
 name = "spare_distance_groups_removed"
-build = "python3 tests/faults/spare_groups_removed.py"
+build = "python3 tests/faults/spare_groups_removed.py views/release-1.6/evd_spares.txt"
 command = "make spare-check-distance"
 says = "cell distances over 25 um"
 needs = ["build/evd_spare/layout/evd_final.def", "build/evd_spare/layout/reports/scan_chains.txt"]
@@ -70,17 +70,17 @@ release = true
 
 [[fault]]
 name = "spare_list_groups_removed"
-build = "python3 tests/faults/spare_groups_removed.py"
+build = "python3 tests/faults/spare_groups_removed.py views/release-1.6/evd_spares.txt"
 command = "make spare-check-list"
-says = "VIEWS FAIL: views/evd_spares.txt is not"
+says = "VIEWS FAIL: views/release-1.6/evd_spares.txt is not"
 needs = ["build/evd_spare/layout/evd_final.def", "build/evd_spare/views/work/evd_spares.txt"]
 release = true
 
 [[fault]]
 name = "views_other_release"
-build = "python3 tests/faults/other_grade_inputs.py views views/release-1.3 views"
+build = "python3 tests/faults/other_grade_inputs.py views views/release-1.3 views/release-1.6"
 command = "make spare-do-check-views"
-says = "VIEWS FAIL: views/evd_SS.lib is not"
+says = "VIEWS FAIL: views/release-1.6/evd_SS.lib is not"
 needs = ["build/evd_spare/views/work/evd.lef", "build/evd_spare/views/work/evd_SS.lib",
          "build/evd_spare/views/work/evd_TT.lib", "build/evd_spare/views/work/evd_FF.lib",
          "build/evd_spare/views/work/evd.pins", "build/evd_spare/views/work/evd_func.sdc",
