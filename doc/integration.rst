@@ -12,6 +12,43 @@ report sink. What each port does is in the Oyapock-EVD interface document.
 These notes give what the views don't say: how to place, clock, reset, power,
 route over and test the column.
 
+Release 1.7: the stager's wait for ``ce_first``, in both grades
+===============================================================
+
+Release 1.7 is the hand-off of both grades. The stager enters its wait
+for ``ce_first`` at the edge that judges a report's last beat, if the enable
+bit is clear then. A write of ``CTRL`` that clears the enable on the edge
+that takes a report's last beat is then followed, as at any later edge, by
+the wait: a beat without ``ce_first`` at the next edge is dropped without an
+error, and ``STATUS`` shows waiting. Earlier releases took that beat as
+the first beat of a report (``FIRST_MISS``, busy) and framed the next report
+one beat off. A source that holds its beats back while the enable is
+cleared never meets the case. What changes for the chip lead:
+
+* 1.0 GHz (``evd_stager``): release 1.6's block with two spares of group
+  058 in use (``spare_058_aoi22_1`` and ``spare_058_inv_1``, near x 28, y
+  94 um) and six nets routed again on M2 to M5, in metal and vias alone. No
+  cell was added, removed, resized or moved, and the scan chains, clock tree
+  and fill are release 1.6's. Setup at SS is +31.5 ps, hold at FF +9.7 ps
+  and power at TT 37.11 mW, as in release 1.6.
+* The spare list ``views/evd_spares.txt`` holds the 1,194 spares left (92
+  groups), and release 1.6's full list is under ``views/release-1.6``. With
+  group 058's AOI22 in use, six standard cells lie between 25 and 25.54 um
+  from the nearest free AOI22; every other kind is within 25 um of every
+  cell.
+* 1.1 GHz (``evd_1100_lkg_stager``): release 1.5's block with one new LVT
+  cell, ``eco_stager_wait`` (``AO21x1``, at x 20.95, y 84.78 um), on fill,
+  and four nets routed again on M3 to M5. No cell of release 1.5 moved.
+  Setup at SS is +15.5 ps, hold at FF +10.5 ps and power at TT 38.88 mW at
+  909 ps, as in release 1.5. Its views are under ``views/evd_1100``, and
+  release 1.5's under ``views/release-1.5``.
+* Both grades' Liberty models are written again from the changed blocks, and
+  no port arc moved by more than 0.8 ps (1.0 GHz, SS) or 0.4 ps (1.1 GHz,
+  SS) from the start's (``python3 scripts/compare_models.py
+  views/release-1.6/evd_SS.lib views/evd_SS.lib``). The LEF abstracts, pin
+  orders and bound mode SDCs are release 1.6's and release 1.5's byte for
+  byte.
+
 Release 1.6: spare cells in the 1.0 GHz grade
 =============================================
 
@@ -79,7 +116,7 @@ is untried.
 Release 1.5: the 1.1 GHz grade with its leakage recovered, ``evd_1100_lkg``
 ===========================================================================
 
-Release 1.5 is the 1.1 GHz grade's hand-off from now on. It is release
+Release 1.5 was the 1.1 GHz grade's hand-off until release 1.7. It is release
 1.4's routed block with 15,046 of its SLVT cells swapped in place to their
 LVT twins, where every path keeps its margin at SS (run release-1.5). The
 twins share their footprint and pins, so no cell moved and no wire or via
@@ -301,6 +338,10 @@ SDC                         ``build/views/evd.sdc``,         ``make views``
                             ``evd_func.sdc``,
                             ``evd_shift.sdc``
 =========================== ================================ ==================
+
+Release 1.7's files come from ``make stager-views`` (``build/evd_stager/views``,
+1.0 GHz) and ``make grade-stager-views`` (``build/evd_1100_lkg_stager/views``,
+1.1 GHz, committed under ``views/evd_1100``).
 
 ``make views-commit`` copies the LEF, Liberty and pin-order files of a build
 into ``views/``. Each committed view starts with a line that names the make

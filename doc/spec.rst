@@ -486,8 +486,8 @@ Speed grades
 ------------
 
 The block has two speed grades with the same RTL, function, outline, pins
-and pin order: the 1.0 GHz grade of releases 1.2, 1.3 and 1.6, and ``evd_1100``
-(release 1.4) with ``core_clk`` at 909 ps (1.1 GHz) at SS. Every other
+and pin order: the 1.0 GHz grade of releases 1.2, 1.3, 1.6 and 1.7, and ``evd_1100``
+(releases 1.4, 1.5 and 1.7) with ``core_clk`` at 909 ps (1.1 GHz) at SS. Every other
 figure of the table above stands for both. A grade is one file that sets
 ``core_period`` in ps (``constraints/evd_grade_1000.sdc``,
 ``constraints/evd_grade_1100.sdc``), read before each mode's SDC. The
@@ -526,8 +526,18 @@ cell lies within 25 um (Manhattan, centre to centre) of a spare of each
 kind. Only fill and decap give way, no cell moves, and only the tie nets
 are new wires. Spare flip-flops are in no scan chain and on no clock tree.
 Release 1.6 keeps release 1.3's timing, memory windows, LEF, pin order and
-SDCs. Its Liberty models are its own, and ``views/evd_spares.txt`` lists
-its spares.
+SDCs. Its Liberty models are its own, and ``views/release-1.6/evd_spares.txt``
+lists its spares.
+
+Release 1.7 is each grade's hand-off since: release 1.6's database changed
+in metal alone on two of its spares at 1.0 GHz (``evd_stager``), and release
+1.5's with one new cell on fill at 1.1 GHz (``evd_1100_lkg_stager``). In both
+the stager enters its wait for ``ce_first`` at the edge that judges a
+report's last beat, if the enable bit is clear then, so a beat without
+``ce_first`` at the edge after a write that cleared the enable on that last
+beat is dropped. Each keeps its start's timing, memory windows, LEF, pin
+order and SDCs, with Liberty models of its own, and ``views/evd_spares.txt``
+lists the 1.0 GHz grade's spares that are left.
 
 Memory clocks
 =============

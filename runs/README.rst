@@ -102,6 +102,16 @@ trial-sim-1   0d4fa88   gate-level sim n/a    n/a   n/a    n/a      n/a   n/a   
 release-1.6   e3a5efa   sign-off       +31.5  0     +9.7   0        0     26,359   ``release-1.6.rst``
 drc-seed17    e3a5efa   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
 drc-seed18    e3a5efa   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.6.rst``
+bench-wait-1  work tree simulation     n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.7.rst``
+bench-wait-2  work tree simulation     n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.7.rst``
+stager-1      work tree GDS, views     n/a    n/a   n/a    n/a      n/a   26,359   ``release-1.7.rst``
+gstager-1     work tree GDS, views     n/a    n/a   n/a    n/a      n/a   26,529   ``release-1.7.rst``
+stg-q1        work tree sign-off       +31.5  0     +9.7   0        n/a   26,359   ``release-1.7.rst``
+g-q1          work tree sign-off       n/a    n/a   n/a    n/a      n/a   26,529   ``release-1.7.rst``
+record-10     work tree sign-off       +31.5  0     +9.7   0        0     26,359   ``release-1.7.rst``
+record-11     work tree sign-off       +15.5  0     +10.5  0        0     26,529   ``release-1.7.rst``
+own-stager-1  work tree own checks     n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.7.rst``
+own-gstager-1 work tree own checks     n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.7.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,

@@ -8,13 +8,14 @@ orthonormalization. The modem arrays four copies in a north-south column, one
 per component carrier, chained by a report port that enters north and leaves
 south. The block is flat (`evd`), with three multiply-accumulate lanes and ten
 SRAM macros. It comes in two speed grades in the same outline and pins: the
-1.0 GHz block of release 1.3 (with spare cells since release 1.6), and `evd_1100`, the same block closed at 1.1
-GHz (release 1.4), which a chip drops into release 1.3's slot with a faster
-Liberty. Release 1.5 (`evd_1100_lkg`) is that grade's hand-off: release
-1.4's block with most of its SLVT cells swapped in place to LVT, for lower
-leakage. Release 1.6 (`evd_spare`) is the 1.0 GHz grade's hand-off: release
-1.3's block with 92 groups of spare cells placed in place on fill, so that a
-later fix can be made in metal alone.
+1.0 GHz block of release 1.3, and `evd_1100`, the same block closed at 1.1
+GHz (release 1.4), which a chip drops into the same slot with a faster
+Liberty. Release 1.7 is both grades' hand-off. At 1.0 GHz (`evd_stager`) it
+is release 1.6's block, release 1.3's with 92 groups of spare cells on fill,
+with the stager's wait for `ce_first` corrected in metal alone on two
+spares. At 1.1 GHz (`evd_1100_lkg_stager`) it is release 1.5's block,
+release 1.4's with most SLVT cells swapped to LVT, with the same correction
+in one new cell.
 
 ![Routed layout of evd](doc/evd_routed.png)
 
@@ -35,7 +36,8 @@ groups as a red box 3 um larger than the group.
 
 | release | commit | what it is |
 |---|---|---|
-| 1.6 | e3a5efa | `evd_spare`, the 1.0 GHz grade's hand-off: release 1.3's database with 92 spare cell groups (1,196 cells) on fill, inputs tied, only the tie nets new; same LEF, pins and SDC as release 1.3; a metal-only ECO rehearsed on it; `runs/release-1.6.rst` |
+| 1.7 | 86d0b4a | the stager enters its wait for `ce_first` at the edge that judges a report's last beat with the enable clear, so a beat without `ce_first` after a write that cleared the enable on that beat is dropped: `evd_stager` (1.0 GHz), release 1.6 changed in metal alone on two spares, and `evd_1100_lkg_stager` (1.1 GHz), release 1.5 with one new cell on fill; same LEF, pins and SDCs; the test in the bench's protocol run; `runs/release-1.7.rst` |
+| 1.6 | e3a5efa | `evd_spare`, the 1.0 GHz grade's spare cells: release 1.3's database with 92 spare cell groups (1,196 cells) on fill, inputs tied, only the tie nets new; same LEF, pins and SDC as release 1.3; a metal-only ECO rehearsed on it; `runs/release-1.6.rst` |
 | 1.5 | 9a21e3c | `evd_1100_lkg`, the 1.1 GHz grade's leakage recovery: release 1.4's database with SLVT cells swapped in place to their LVT twins where their paths keep their margin; same LEF, pins and SDC as release 1.4; `runs/release-1.5.rst` |
 | 1.4 | 1e2aa37 | a second speed grade, `evd_1100`: release 1.3's block closed at 909 ps, same outline, pins and LEF; `runs/release-1.4.rst` |
 | 1.3 | 7e8fdf8 | an ECO on release 1.2's routed database: each memory clock pin gated by its own access enable; `runs/release-1.3.rst` |
@@ -58,25 +60,80 @@ clock gate ECO on that final database. Since release 1.4 both mode SDCs take
 the core period from a grade's file (`constraints/evd_grade_1000.sdc`,
 `constraints/evd_grade_1100.sdc`), and release 1.2's netlist and final DEF,
 release 1.3's final DEF and both releases' views still rebuild byte for byte.
+Releases 1.5, 1.6 and 1.7 are ECOs on the signed-off database before them,
+each with its stage in `eco/` or `grade/` and its own sign-off
+configuration, so every earlier release still rebuilds.
 
 ## Speed grades
 
 | grade | core clock | release | sign-off configuration | hand-off views | status |
 |---|---|---|---|---|---|
-| 1.0 GHz, `evd_spare` | 1,000 ps | 1.6 (spare cells on 1.3), the grade's hand-off | `signoff/evd_spare.toml` | `views/`, with the spare list `views/evd_spares.txt` | SIGNOFF PASS (run `release-1.6`) |
+| 1.0 GHz, `evd_stager` | 1,000 ps | 1.7 (the stager on 1.6's spares), the grade's hand-off | `signoff/evd_stager.toml` | `views/`, with the spares left in `views/evd_spares.txt` | SIGNOFF PASS (run `record-10`); release run below |
+| 1.0 GHz, `evd_spare` | 1,000 ps | 1.6 (spare cells on 1.3) | `signoff/evd_spare.toml` | `views/release-1.6/` | SIGNOFF PASS (run `release-1.6`) |
 | 1.0 GHz | 1,000 ps | 1.3 (ECO on 1.2) | `signoff/evd_eco.toml` (release 1.2: `signoff/evd.toml`) | `views/release-1.3/` (release 1.2: `views/release-1.2/`) | SIGNOFF PASS |
-| 1.1 GHz, `evd_1100_lkg` | 909 ps | 1.5 (leakage recovery on 1.4), the grade's hand-off | `signoff/evd_1100_lkg.toml` | `views/evd_1100/` | SIGNOFF PASS |
+| 1.1 GHz, `evd_1100_lkg_stager` | 909 ps | 1.7 (the stager on 1.5), the grade's hand-off | `signoff/evd_1100_lkg_stager.toml` | `views/evd_1100/` | SIGNOFF PASS (run `record-11`); release run below |
+| 1.1 GHz, `evd_1100_lkg` | 909 ps | 1.5 (leakage recovery on 1.4) | `signoff/evd_1100_lkg.toml` | `views/release-1.5/` | SIGNOFF PASS |
 | 1.1 GHz, `evd_1100` | 909 ps | 1.4 | `signoff/evd_1100.toml` | `views/release-1.4/` | SIGNOFF PASS |
 
 Each grade's views hold its LEF, Liberty at SS, TT and FF, pin order and its
 two mode SDCs bound to its period (`evd_func.sdc`, `evd_shift.sdc`). The
-grades' LEF and pin order are equal byte for byte, release 1.5's
-bound SDCs are release 1.4's, and release 1.6's LEF, pin order and bound
-SDCs are release 1.3's.
+grades' LEF and pin order are equal byte for byte. Release 1.5's and 1.7's
+bound SDCs at 1.1 GHz are release 1.4's, and release 1.6's and 1.7's LEF,
+pin order and bound SDCs at 1.0 GHz are release 1.3's.
 
 ## Targets and results
 
-### Spare cells in the 1.0 GHz grade `evd_spare` (release 1.6)
+### The stager's wait in both grades (release 1.7)
+
+Figures come from runs `record-10` (`signoff run signoff/evd_stager.toml
+--record` on the working build) and `record-11` (the same for
+`signoff/evd_1100_lkg_stager.toml`), run on the work tree just before commit
+86d0b4a, which adds one fault and the distance check's flag, both **SIGNOFF PASS**
+with 31 checks passed, and from each build's own checks, recorded in
+`runs/release-1.7.rst`. The release run of commit 86d0b4a from a clean
+clone (run `release-1.7`) was still running at this commit.
+
+| target | limit | 1.0 GHz, `evd_stager` | 1.1 GHz, `evd_1100_lkg_stager` | judged by |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1,000 ps (the 1.1 GHz grade 909 ps), 30 ps setup and 10 ps hold uncertainty, 5% OCV | 1,000 ps | 909 ps | sign-off sdc, slack |
+| setup at SS, `func`; TT, FF | >= 0 (the 1.1 GHz grade's recovery kept +15 ps) | +31.5 ps; +270.5, +337.1 | +15.5 ps; +182.0, +247.5 | sign-off slack |
+| scan shift setup at SS | >= 0 | +551.0 ps | +508.7 ps | sign-off slack |
+| hold at SS, TT, FF | >= 0 | +18.1, +15.8, +9.7 ps | +21.1, +19.4, +10.5 ps | sign-off slack |
+| insertion, skew, north and south port registers | <= 350, 80, 40 ps at every corner | 319.2, 25.8, 10.3 ps | 325.5, 23.5, 6.3 ps | own check-clocks |
+| utilization; SLVT share | 52%; <= 25% | 51.1%; 4.3% | 51.4%; 2.2% | own check-layout |
+| static IR drop | <= 2% per rail | 0.30% | 0.30% | sign-off ir |
+| power at TT, the bench's workload | reported | 37.11 mW (leakage 1.442 mW with the memories' view) | 38.88 mW (1.432 mW) | sign-off power |
+| models against the routed block | within 10 ps | 0.99 ps | 0.99 ps | own check-models |
+| four-copy column, M7 tracks for the top, twin pins | closes; one in three free; offsets equal | closes at 1,000 ps with 255.2 ps (SS) and 127.8 ps (FF) of skew between copies allowed; 1,451 of 1,451 open | at 909 ps with 207.0 and 115.3 ps; 1,451 of 1,451 | own check-array, check-layout |
+| pin access from a top | every signal pin | 383 of 383 | 383 of 383 | own check-pin-access |
+| iteration, report at four lanes | 400, 80,000 cycles | 259, 23,624 (lone iteration 384) | 259, 23,624 (384) | own check-throughput |
+| cells | about 50,000 (estimate) | 86,303 placed, 1,196 of them spares (2 in use); 78,295 synthesized | 88,713 placed; 81,340 synthesized | own check-layout, sign-off size |
+| the ECO against its start | 1.0 GHz metal only | 0 cells added, removed, resized or moved; 6 nets rerouted, 71 um of wire | 1 cell added, 0 removed, resized or moved; 4 nets rerouted, 17 um | sign-off frozen, the router's log |
+| equivalence with the mended RTL | proved | passes | passes | sign-off equiv |
+| DRC, LVS | 0 judged markers; clean | 0 in 107 windows; passes | 0 in 107 windows; passes | sign-off drc, lvs |
+| bench, coverage, mutants | every run; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs on RTL, 24 gate-level; 98.8% and 97.2%; 100% and 95% | the same at 909 ps | sign-off bench, gatesim, coverage, mutants |
+| the new test | fails without the correction | the bench fails on the RTL without it (fault `stager_wait_unmended`) | the same | sign-off faults |
+
+Release 1.7 corrects the stager's wait for `ce_first`
+(`eco/stager_wait.patch`). The stager entered the wait only at the edge
+after it judged a report's last beat, so a write of `CTRL` that cleared the
+enable on the edge that took that beat let a beat without `ce_first` at the
+next edge start a report, with `FIRST_MISS` set and the next report framed
+one beat off. The bench's protocol run gains trials that clear the enable on
+and after a report's last beat (`eco/stager_wait_bench.patch`); on the RTL
+without the correction they fail at W = B. At 1.0 GHz the change is a
+metal-only ECO on release 1.6's spares (an `AOI22x1` and an `INVx1` of group
+058, `eco/stager_wait_edit.txt`), at 1.1 GHz one `AO21x1` placed on fill in
+release 1.5's block (`eco/stager_wait_edit_1100.txt`). Only the changed nets
+were routed, with every other net held, so every timing, clock and power
+figure equals its start's. The Liberty models' port arcs moved by at most
+0.8 ps. The mode SDCs' comments name `scan_en` for the clock gates and
+`scan_mode` for the reset synchronizers, and every committed bound SDC was
+made again from them (commit 79e9215).
+
+### Earlier releases
+
+#### Spare cells in the 1.0 GHz grade `evd_spare` (release 1.6)
 
 Figures come from run `record-9` (`signoff run signoff/evd_spare.toml
 --record` on the working build of run `spare-2`, commit 0d4fa88) and from
@@ -201,6 +258,22 @@ predictions byte-equal, every own check passing on both builds); the other
 later commits change documents only.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
+
+- Release 1.7: none of the 107 DRC windows that runs `record-10` and
+  `record-11` drew holds a changed wire (4 windows at 1.0 GHz, 2 at 1.1 GHz,
+  by `scripts/drc_windows.py`); further seeds are in `runs/release-1.7.rst`.
+- Release 1.7 at 1.0 GHz: with group 058's AOI22 in use, six standard cells
+  lie 25.0 to 25.54 um from the nearest free AOI22, over release 1.6's
+  25 um. `make stager-check-distance` prints the distances and judges only
+  the list, places and ties.
+- The bench's new trials place the report by the write's latency, learned by
+  the request's phase against `core_clk`. At 909 ps some trials land off the
+  planned edge and are not judged (each case is tried up to six times, and
+  the run fails if one is never judged); at 1,000 ps every trial lands as
+  planned.
+- The frozen exceptions of release 1.7 name the changed nets by hand in each
+  configuration, from the edit's list of nets to route; a change of the edit
+  needs them changed too.
 
 - Run `release-1.6`'s release checks of our own missed: they stopped on
   release 1.4's build at check-views (mended in c2e4223, not yet run at a
@@ -328,15 +401,18 @@ layout, simulation and equivalence tools named in `tools/README.rst`. Only
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` in the checkout |
-| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist, and beside the same for the 1.1 GHz grade at 909 ps with release 1.5's lock and design, and release 1.6's lock and design |
+| `make ci` | lock, design, bench, mutants and coverage beside synthesis, layout through placement with its checks, equivalence, early sign-off, the floorplan check, the range study and the interface check, beside the ECO's patch, its configuration's lock, design and bench, and the early sign-off of its synthesized netlist, and beside the same for the 1.1 GHz grade at 909 ps with the lock and design of releases 1.5 and 1.7, and release 1.6's lock and design and release 1.7's lock, design and bench at 1.0 GHz |
 | `make gds` | release 1.2: synthesis, floorplan, power grid, placement with scan, clock tree, hold, routing, the hold ECO stage, final database, GDS |
 | `make eco-rtl`, `make eco-synth` | release 1.3's RTL: the patch applied to a copy under `build/eco`, and its synthesis |
 | `make eco-predict` | the ECO's edit on release 1.2's final database, with each gate timed on its extracted wires at SS, TT and FF and the netlist difference stated; stops on a memory clock pin foretold outside its window |
 | `make eco-layout`, `make eco-gds`, `make eco-views` | the clock gate ECO on release 1.2's final database, its GDS and its views |
-| `make signoff` | the five builds and their views, then the whole sign-off run on `evd`, `evd_eco`, `evd_1100`, `evd_1100_lkg` and `evd_spare` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on the builds of releases 1.3 to 1.6; fails if any fails |
+| `make signoff` | the seven builds and their views, then the whole sign-off run on `evd`, `evd_eco`, `evd_1100`, `evd_1100_lkg`, `evd_spare`, `evd_stager` and `evd_1100_lkg_stager` (`SIGNOFF_FLAGS=--release` for a release) and every release check of our own on the builds of releases 1.3 to 1.7; fails if any fails |
 | `make spare-plan`, `make spare-layout`, `make spare-gds`, `make spare-views` | release 1.6 in `build/evd_spare`: the start checked against release 1.3's final DEF (`make spare-start-check`), the planned groups with the distance check on them, the placed and tied spares, the tie nets routed in a held-wiring session, the final database, GDS, views and spare list |
 | `make spare-own-checks`, `make spare-check-distance`, `make spare-do-TARGET` | release 1.6's own checks: the spare list's byte compare, the distance and tie check on the final block, then every release check of release 1.3; any other target on release 1.6's results |
 | `make spare-views-commit`, `make spare-except`, `make spare-picture` | release 1.6's views and spare list into `views/`; the frozen exceptions generated from the spare list; the layout picture with the groups marked |
+| `make stager-views`, `make stager-own-checks`, `make stager-do-TARGET` | release 1.7 at 1.0 GHz in `build/evd_stager`: the mended RTL and bench (`make stager-rtl`), its synthesis (`make stager-synth`), the edit on release 1.6's spares, the held-wiring route, GDS, views and the spares left; then its own checks (the spare list's byte compare, every release check of release 1.3, the spares left) |
+| `make grade-stager-views`, `make grade-stager-own-checks`, `make grade-stager-do-TARGET` | release 1.7 at 1.1 GHz in `build/evd_1100_lkg_stager`: the same on release 1.5's final database with one new cell, sign-off's extraction of the result for its models, and its own checks |
+| `make stager-views-commit`, `make grade-stager-views-commit` | release 1.7's views into `views/` (with the spare list) and `views/evd_1100` |
 | `make metal-trial` | the metal-only trial ECO on release 1.6's final database in `build/metal_trial`, judged by `signoff/evd_metal_trial.toml` with `--only frozen,routing,equiv,lvs,drc,slack,electrical`; not a release |
 | `make grade-TARGET` | TARGET in the 1.1 GHz grade's build folder `build/evd_1100`, with its period file, design file, memory windows and views: `grade-synth`, `grade-gds`, `grade-eco-predict`, `grade-eco-views`, `grade-eco-views-commit`, `grade-eco-own-checks`, `grade-check-array` and the rest |
 | `make grade-placement-gate` | the grade's placed database at SS: worst slack against 5% of the period, utilization against 52.5%, the worst paths with their threshold mix |
@@ -372,9 +448,9 @@ hand-off views are under `views/`.
 | `tb/` | top-level testbench, its four-lane configuration and the four-copy chain bench |
 | `constraints/` | SDC by mode (func, shift), the layout's additions, and each speed grade's period file |
 | `flow/`, `scripts/` | layout scripts by stage, view scripts, and the project's own checks |
-| `views/` | LEF abstract, Liberty models, pin order, bound SDCs and spare list of release 1.6, release 1.3's under `views/release-1.3`; the 1.1 GHz grade's of release 1.5 under `views/evd_1100` and of release 1.4 under `views/release-1.4`, release 1.2's under `views/release-1.2`, release 1.0's interface under `views/reference` |
-| `eco/` | release 1.3's RTL patch and its make rules; release 1.5's list of cells kept in SLVT; release 1.6's spare group, make rules and metal-only trial |
+| `views/` | LEF abstract, Liberty models, pin order, bound SDCs and spare list of release 1.7 at 1.0 GHz, and the 1.1 GHz grade's of release 1.7 under `views/evd_1100`; earlier releases' under `views/release-1.2` to `views/release-1.6`; release 1.0's interface under `views/reference` |
+| `eco/` | release 1.3's RTL patch and its make rules; release 1.5's list of cells kept in SLVT; release 1.6's spare group, make rules and metal-only trial; release 1.7's RTL and bench patches, edits and make rules |
 | `grade/` | the make rules of the 1.1 GHz grade's build and of its leakage recovery (release 1.5) |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations of release 1.2 (`evd`), of its ECO (`evd_eco`), of the 1.1 GHz grade (`evd_1100`) and of its leakage recovery (`evd_1100_lkg`), of the spare cells (`evd_spare`, with its generated frozen exceptions) and of the metal-only trial (`evd_metal_trial`), their shared parts, each grade's modes, the locked limits, the pending list |
+| `signoff/` | sign-off configurations of release 1.2 (`evd`), of its ECO (`evd_eco`), of the 1.1 GHz grade (`evd_1100`) and of its leakage recovery (`evd_1100_lkg`), of the spare cells (`evd_spare`, with its generated frozen exceptions) of release 1.7 in each grade (`evd_stager`, `evd_1100_lkg_stager`) and of the metal-only trial (`evd_metal_trial`), their shared parts, each grade's modes, the locked limits, the pending list |
 | `runs/` | run table and records |
