@@ -112,6 +112,10 @@ record-10     work tree sign-off       +31.5  0     +9.7   0        0     26,359
 record-11     work tree sign-off       +15.5  0     +10.5  0        0     26,529   ``release-1.7.rst``
 own-stager-1  work tree own checks     n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.7.rst``
 own-gstager-1 work tree own checks     n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.7.rst``
+drc-seed20    86d0b4a   DRC            n/a    n/a   n/a    n/a      0     n/a      ``release-1.7.rst``
+drc-seed22    86d0b4a   DRC, both      n/a    n/a   n/a    n/a      0     n/a      ``release-1.7.rst``
+                        grades
+trial-2       86d0b4a   GDS            n/a    n/a   n/a    n/a      n/a   26,359   ``release-1.7.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,

@@ -209,7 +209,22 @@ DRC windows
 By ``scripts/drc_windows.py``, four DRC windows hold changed wires at
 1.0 GHz (1,8; 2,8; 2,9; 3,9) and two at 1.1 GHz (1,8; 2,8). None of them was
 among the 107 windows that runs ``record-10`` and ``record-11`` drew, each
-with 0 judged markers.
+with 0 judged markers. A seed's draw is written in the first seconds of a
+run, so seeds 19 and 21 to 26 were started and stopped once their windows
+were listed, and the runs that hold the changed windows were let finish
+(``--only drc``, own ``--out``):
+
+================================ ============ ================= ==============
+run                              block        changed windows   judged markers
+================================ ============ ================= ==============
+``drc-seed20``                   1.0 GHz      1,8; 2,9; 3,9     0
+``drc-seed22`` (``evd_stager``)  1.0 GHz      1,8; 2,8          0
+``drc-seed22`` (1.1 GHz)         1.1 GHz      1,8; 2,8          0
+================================ ============ ================= ==============
+
+So every window that holds a changed wire was judged in both grades, with 0
+markers, beside the stock blocks' rules that sign-off counts and does not
+judge.
 
 Sign-off
 ========
@@ -225,5 +240,10 @@ Not run
 =======
 
 The layout picture is not drawn again: the two blocks differ from
-releases 1.6 and 1.5 by 71 and 17 um of wire. ``make metal-trial`` was not
-run again after its procedure moved to ``flow/netlist_edit.tcl``.
+releases 1.6 and 1.5 by 71 and 17 um of wire. ``make metal-trial`` was
+built again with the procedure in ``flow/netlist_edit.tcl`` (run
+``trial-2``): it took the same spare, ``spare_057_xor2_1``, and routed the
+same five nets as run ``trial-1``. Its sign-off and DRC draws were not run
+again. The same make rebuilt release 1.6's spare stage at four threads, since
+``scripts/spares.py`` had changed, and its final DEF came out equal
+(eb90d644...).

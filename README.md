@@ -110,7 +110,7 @@ clone (run `release-1.7`) was still running at this commit.
 | cells | about 50,000 (estimate) | 86,303 placed, 1,196 of them spares (2 in use); 78,295 synthesized | 88,713 placed; 81,340 synthesized | own check-layout, sign-off size |
 | the ECO against its start | 1.0 GHz metal only | 0 cells added, removed, resized or moved; 6 nets rerouted, 71 um of wire | 1 cell added, 0 removed, resized or moved; 4 nets rerouted, 17 um | sign-off frozen, the router's log |
 | equivalence with the mended RTL | proved | passes | passes | sign-off equiv |
-| DRC, LVS | 0 judged markers; clean | 0 in 107 windows; passes | 0 in 107 windows; passes | sign-off drc, lvs |
+| DRC, LVS | 0 judged markers; clean | 0 in 107 windows and on seeds 20 and 22, which hold every changed window; passes | 0 in 107 windows and on seed 22; passes | sign-off drc, lvs |
 | bench, coverage, mutants | every run; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs on RTL, 24 gate-level; 98.8% and 97.2%; 100% and 95% | the same at 909 ps | sign-off bench, gatesim, coverage, mutants |
 | the new test | fails without the correction | the bench fails on the RTL without it (fault `stager_wait_unmended`) | the same | sign-off faults |
 
@@ -259,9 +259,10 @@ later commits change documents only.
 
 Open, and known weaknesses, found by the model, by probes and by reasoning:
 
-- Release 1.7: none of the 107 DRC windows that runs `record-10` and
-  `record-11` drew holds a changed wire (4 windows at 1.0 GHz, 2 at 1.1 GHz,
-  by `scripts/drc_windows.py`); further seeds are in `runs/release-1.7.rst`.
+- Release 1.7's DRC windows with changed wires (4 at 1.0 GHz, 2 at
+  1.1 GHz) were judged by extra seeds chosen for them (runs `drc-seed20`,
+  `drc-seed22`, 0 markers), not by the record runs' draws; the window of a
+  drawn file is an inference of `scripts/drc_windows.py`.
 - Release 1.7 at 1.0 GHz: with group 058's AOI22 in use, six standard cells
   lie 25.0 to 25.54 um from the nearest free AOI22, over release 1.6's
   25 um. `make stager-check-distance` prints the distances and judges only
