@@ -116,7 +116,12 @@ drc-seed20    86d0b4a   DRC            n/a    n/a   n/a    n/a      0     n/a   
 drc-seed22    86d0b4a   DRC, both      n/a    n/a   n/a    n/a      0     n/a      ``release-1.7.rst``
                         grades
 trial-2       86d0b4a   GDS            n/a    n/a   n/a    n/a      n/a   26,359   ``release-1.7.rst``
+release-1.7   86d0b4a   sign-off       +31.5  0     +9.7   0        0     26,359   ``release-1.7.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
+
+Run ``release-1.7``'s row gives the 1.0 GHz grade's figures; its 1.1 GHz
+block has setup +15.5 ps, hold +10.5 ps and 26,529 um2, as run
+``record-11``.
 
 Slack in the rows ``outline-1``, ``outline-2``, ``grid-2``, ``trials``,
 ``rc-1`` and ``eco-1`` is the flow's own estimate; ``release1``,

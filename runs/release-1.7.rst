@@ -229,6 +229,49 @@ judge.
 Sign-off
 ========
 
+Run ``release-1.7`` (commit 86d0b4a in a clean clone with an empty home
+folder, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 THREADS=8
+SYNTH_THREADS=8``, started 09:02 UTC, ended 12:02 UTC) built releases 1.2 to
+1.7 and ended in ``SIGNOFF PASS`` with the release bars for all seven
+configurations, and every release check of our own passed on the builds of
+releases 1.3 to 1.7 (13 checks each after check-views, and release 1.6's and
+1.7's spare checks), exit status 0::
+
+  signoff signoff/evd.toml: pass, 1298 s
+  signoff signoff/evd_eco.toml: pass, 1280 s
+  signoff signoff/evd_1100.toml: pass, 1154 s
+  signoff signoff/evd_1100_lkg.toml: pass, 1094 s
+  signoff signoff/evd_spare.toml: pass, 1078 s
+  signoff signoff/evd_stager.toml: pass, 1222 s
+  signoff signoff/evd_1100_lkg_stager.toml: pass, 1382 s
+
+``evd`` 31 passed, the six others 32. ``evd_stager`` had faults 5 of 5 and
+record 18 of 18 against run ``record-10``, ``evd_1100_lkg_stager`` faults 5
+of 5 and record 18 of 18 against run ``record-11``. Release 1.6's own checks
+on release 1.4's build, which run ``release-1.6`` stopped at check-views,
+passed here. Its builds against the working builds of runs ``stager-1``,
+``gstager-1`` and the rebuilt earlier releases (first eight hex digits of
+the MD5):
+
+================================================== ======== ============
+file                                               MD5      release
+================================================== ======== ============
+``build/layout/evd_final.def``                     58dc2081 1.2
+``build/eco/layout/evd_final.def``                 58a68bcd 1.3
+``build/evd_1100/eco/layout/evd_final.def``        7a5dd770 1.4
+``build/evd_1100_lkg/layout/evd_final.def``        4ca8c21a 1.5
+``build/evd_spare/layout/evd_final.def``           eb90d644 1.6
+``build/evd_stager/layout/evd_final.def``          836a3323 1.7, 1.0 GHz
+``build/evd_1100_lkg_stager/layout/evd_final.def`` a9847628 1.7, 1.1 GHz
+``build/evd_stager/synth/evd.v``                   5786e8a3 1.7, 1.0 GHz
+``build/evd_1100_lkg_stager/synth/evd.v``          10cf84f0 1.7, 1.1 GHz
+``build/evd_stager/views/work/evd_spares.txt``     7d4f375e 1.7, 1.0 GHz
+================================================== ======== ============
+
+Each equals the working build's, and the DEFs of releases 1.2 to 1.6 equal
+their release runs'. The GDS files differ in their header's time stamp, as
+in every earlier release. Every build's committed views passed check-views.
+
 Runs ``record-10`` and ``record-11`` (``signoff run --record`` on the working
 builds) each ended in ``SIGNOFF PASS``, 31 passed (antenna, levels and
 record not applicable), with ``faults`` 1 of 1 (the stager fault; the faults

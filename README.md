@@ -68,10 +68,10 @@ configuration, so every earlier release still rebuilds.
 
 | grade | core clock | release | sign-off configuration | hand-off views | status |
 |---|---|---|---|---|---|
-| 1.0 GHz, `evd_stager` | 1,000 ps | 1.7 (the stager on 1.6's spares), the grade's hand-off | `signoff/evd_stager.toml` | `views/`, with the spares left in `views/evd_spares.txt` | SIGNOFF PASS (run `record-10`); release run below |
+| 1.0 GHz, `evd_stager` | 1,000 ps | 1.7 (the stager on 1.6's spares), the grade's hand-off | `signoff/evd_stager.toml` | `views/`, with the spares left in `views/evd_spares.txt` | SIGNOFF PASS (run `release-1.7`) |
 | 1.0 GHz, `evd_spare` | 1,000 ps | 1.6 (spare cells on 1.3) | `signoff/evd_spare.toml` | `views/release-1.6/` | SIGNOFF PASS (run `release-1.6`) |
 | 1.0 GHz | 1,000 ps | 1.3 (ECO on 1.2) | `signoff/evd_eco.toml` (release 1.2: `signoff/evd.toml`) | `views/release-1.3/` (release 1.2: `views/release-1.2/`) | SIGNOFF PASS |
-| 1.1 GHz, `evd_1100_lkg_stager` | 909 ps | 1.7 (the stager on 1.5), the grade's hand-off | `signoff/evd_1100_lkg_stager.toml` | `views/evd_1100/` | SIGNOFF PASS (run `record-11`); release run below |
+| 1.1 GHz, `evd_1100_lkg_stager` | 909 ps | 1.7 (the stager on 1.5), the grade's hand-off | `signoff/evd_1100_lkg_stager.toml` | `views/evd_1100/` | SIGNOFF PASS (run `release-1.7`) |
 | 1.1 GHz, `evd_1100_lkg` | 909 ps | 1.5 (leakage recovery on 1.4) | `signoff/evd_1100_lkg.toml` | `views/release-1.5/` | SIGNOFF PASS |
 | 1.1 GHz, `evd_1100` | 909 ps | 1.4 | `signoff/evd_1100.toml` | `views/release-1.4/` | SIGNOFF PASS |
 
@@ -90,8 +90,18 @@ Figures come from runs `record-10` (`signoff run signoff/evd_stager.toml
 `signoff/evd_1100_lkg_stager.toml`), run on the work tree just before commit
 86d0b4a, which adds one fault and the distance check's flag, both **SIGNOFF PASS**
 with 31 checks passed, and from each build's own checks, recorded in
-`runs/release-1.7.rst`. The release run of commit 86d0b4a from a clean
-clone (run `release-1.7`) was still running at this commit.
+`runs/release-1.7.rst`. Run `release-1.7` (a clean clone of commit 86d0b4a,
+one `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` with an empty
+home folder) rebuilt releases 1.2 to 1.7, every final DEF equal to the
+working builds', and ended in **SIGNOFF PASS** with the release bars for all
+seven configurations: `evd` (31 passed), `evd_eco`, `evd_1100`,
+`evd_1100_lkg`, `evd_spare`, `evd_stager` and `evd_1100_lkg_stager` (32
+each; the two new ones with faults 5 of 5 and record 18 of 18 against runs
+`record-10` and `record-11`). Every release check of our own passed on the
+builds of releases 1.3 to 1.7, each after its byte compare of the committed
+views, release 1.4's too, on which run `release-1.6` had stopped. Both grades
+of release 1.7 are signed off, and `signoff/pending` is empty. Later commits
+change documents only.
 
 | target | limit | 1.0 GHz, `evd_stager` | 1.1 GHz, `evd_1100_lkg_stager` | judged by |
 |---|---|---|---|---|
@@ -276,9 +286,6 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
   configuration, from the edit's list of nets to route; a change of the edit
   needs them changed too.
 
-- Run `release-1.6`'s release checks of our own missed: they stopped on
-  release 1.4's build at check-views (mended in c2e4223, not yet run at a
-  release), and releases 1.5's and 1.6's had not ended at this commit.
 - `scripts/drc_windows.py`'s walk over a DEF's NETS section repeats the one
   in `scripts/spares.py` (`spare_pins`, `Def.m2_shapes`); left as is.
 
