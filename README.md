@@ -30,7 +30,9 @@ shapes, since its swaps move no cell and change no wire.
 Release 1.6's routed block (run `spare-2`, whose final DEF run
 `release-1.6` rebuilt byte for byte), drawn by `make spare-picture`: cells
 in tan, memories in blue, signal wires in grey, and each of the 92 spare
-groups as a red box 3 um larger than the group.
+groups as a red box 3 um larger than the group. Release 1.7's blocks differ
+from releases 1.6 and 1.5 by 71 and 17 um of wire (and one cell at 1.1 GHz),
+near x 20 to 30, y 85 to 95 um, too little to show at this scale.
 
 ## Releases
 
