@@ -117,6 +117,7 @@ drc-seed22    86d0b4a   DRC, both      n/a    n/a   n/a    n/a      0     n/a   
                         grades
 trial-2       86d0b4a   GDS            n/a    n/a   n/a    n/a      n/a   26,359   ``release-1.7.rst``
 release-1.7   86d0b4a   sign-off       +31.5  0     +9.7   0        0     26,359   ``release-1.7.rst``
+ci-16         a53c929   CI             n/a    n/a   n/a    n/a      n/a   n/a      ``release-1.7.rst``
 ============= ========= ============== ====== ===== ====== ======== ===== ======== ==========================
 
 Run ``release-1.7``'s row gives the 1.0 GHz grade's figures; its 1.1 GHz

@@ -279,6 +279,11 @@ of our own checks are planted only at a release). Setup at TT reads 0.4 ps
 below release 1.6's (+270.5 against +270.9 ps) and at FF 0.1 ps above; the
 other timing figures are equal.
 
+Run ``ci-16`` (``bash .ci/run`` in a fresh clone of commit a53c929 with an
+empty home folder) passed in 277 s: ``ci: 1 passed, 0 failed``, with
+``evd_stager``'s lock, design and bench and ``evd_1100_lkg_stager``'s lock
+and design beside the earlier configurations' steps.
+
 Not run
 =======
 

@@ -103,7 +103,9 @@ each; the two new ones with faults 5 of 5 and record 18 of 18 against runs
 builds of releases 1.3 to 1.7, each after its byte compare of the committed
 views, release 1.4's too, on which run `release-1.6` had stopped. Both grades
 of release 1.7 are signed off, and `signoff/pending` is empty. Later commits
-change documents only.
+change documents only. The CI (`bash .ci/run` in a fresh clone with an empty
+home folder) passed in 277 s on commit a53c929 (run `ci-16`), with release
+1.7's lock, design and bench at 1.0 GHz and its lock and design at 1.1 GHz.
 
 | target | limit | 1.0 GHz, `evd_stager` | 1.1 GHz, `evd_1100_lkg_stager` | judged by |
 |---|---|---|---|---|
