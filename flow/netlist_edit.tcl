@@ -53,6 +53,47 @@ proc free_spot {block master x y reach} {
     return $best
 }
 
+# edit_connections BLOCK NUMBER WORDS NEW_NETS_VAR: the PIN=NET words of an
+# edit line as a dict, each net not in the design added to NEW_NETS_VAR.
+# Verilog escapes are dropped, since the database keeps names without them.
+proc edit_connections {block number words new_nets_var} {
+    upvar $new_nets_var new_nets
+    set pins {}
+    foreach word $words {
+        if {![regexp {^([^=]+)=(.+)$} $word -> pin net_name]} {
+            error "edit line $number: bad connection '$word'"
+        }
+        set net_name [string trimleft $net_name "\\"]
+        if {[dict exists $pins $pin]} {
+            error "edit line $number: pin $pin named twice"
+        }
+        dict set pins $pin $net_name
+        if {[$block findNet $net_name] eq "NULL" && $net_name ni $new_nets} {
+            lappend new_nets $net_name
+        }
+    }
+    return $pins
+}
+
+# pins_centre POSITIONS_OF PINS WHAT: the mean of the placed pin positions
+# of the nets that PINS names
+proc pins_centre {positions_of pins what} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach net_name [dict values $pins] {
+        foreach position [dict get $positions_of $net_name] {
+            set sum_x [expr {$sum_x + [lindex $position 0]}]
+            set sum_y [expr {$sum_y + [lindex $position 1]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "$what connects to no placed pin"
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 # netlist_edit EDIT_FILE SPARE_LIST_FILE: maps the edit onto spares and new
 # cells and returns the names of the nets whose pins changed; the new cells'
 # names are left in ::edit_new_cells. Every line is checked before the
@@ -126,20 +167,7 @@ proc netlist_edit {edit_file spare_list_file} {
                 if {[llength $words] < 5} {
                     error "edit line $number: bad gate '$line'"
                 }
-                set pins {}
-                foreach word [lrange $words 3 end] {
-                    if {![regexp {^([^=]+)=(.+)$} $word -> pin net_name]} {
-                        error "edit line $number: bad connection '$word'"
-                    }
-                    set net_name [string trimleft $net_name "\\"]
-                    if {[dict exists $pins $pin]} {
-                        error "edit line $number: pin $pin named twice"
-                    }
-                    dict set pins $pin $net_name
-                    if {[$block findNet $net_name] eq "NULL" && $net_name ni $new_nets} {
-                        lappend new_nets $net_name
-                    }
-                }
+                set pins [edit_connections $block $number [lrange $words 3 end] new_nets]
                 lappend gates [list $number [lindex $words 1] [lindex $words 2] $pins]
             }
             cell {
@@ -154,20 +182,7 @@ proc netlist_edit {edit_file spare_list_file} {
                 if {[$block findInst $name] ne "NULL"} {
                     error "edit line $number: instance $name is already in the design"
                 }
-                set pins {}
-                foreach word [lrange $words 3 end] {
-                    if {![regexp {^([^=]+)=(.+)$} $word -> pin net_name]} {
-                        error "edit line $number: bad connection '$word'"
-                    }
-                    set net_name [string trimleft $net_name "\\"]
-                    if {[dict exists $pins $pin]} {
-                        error "edit line $number: pin $pin named twice"
-                    }
-                    dict set pins $pin $net_name
-                    if {[$block findNet $net_name] eq "NULL" && $net_name ni $new_nets} {
-                        lappend new_nets $net_name
-                    }
-                }
+                set pins [edit_connections $block $number [lrange $words 3 end] new_nets]
                 foreach mterm [$master getMTerms] {
                     if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $pins [$mterm getName]]} {
                         error "edit line $number: cell $name leaves pin [$mterm getName] open"
@@ -272,21 +287,7 @@ proc netlist_edit {edit_file spare_list_file} {
     set used {}
     foreach gate $gates {
         lassign $gate number name kind pins
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach net_name [dict values $pins] {
-            foreach position [dict get $positions_of $net_name] {
-                set sum_x [expr {$sum_x + [lindex $position 0]}]
-                set sum_y [expr {$sum_y + [lindex $position 1]}]
-                incr count
-            }
-        }
-        if {$count == 0} {
-            error "edit line $number: gate $name connects to no placed pin"
-        }
-        set centroid_x [expr {$sum_x / $count}]
-        set centroid_y [expr {$sum_y / $count}]
+        lassign [pins_centre $positions_of $pins "edit line $number: gate $name"] centroid_x centroid_y
 
         set best ""
         foreach spare $spares {
@@ -366,20 +367,8 @@ proc netlist_edit {edit_file spare_list_file} {
     set placed_cells {}
     foreach cell $cells {
         lassign $cell number name master pins
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach net_name [dict values $pins] {
-            foreach position [dict get $positions_of $net_name] {
-                set sum_x [expr {$sum_x + [lindex $position 0]}]
-                set sum_y [expr {$sum_y + [lindex $position 1]}]
-                incr count
-            }
-        }
-        if {$count == 0} {
-            error "edit line $number: cell $name connects to no placed pin"
-        }
-        set spot [free_spot $block $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $reach]
+        lassign [pins_centre $positions_of $pins "edit line $number: cell $name"] centre_x centre_y
+        set spot [free_spot $block $master $centre_x $centre_y $reach]
         if {$spot eq ""} {
             error "edit line $number: no place on fill within 15 um of the pins of cell $name"
         }

@@ -427,7 +427,8 @@ def check(args):
     kind_of = {master: kind for kind, master in cells}
     listed = read_list(args.list, units)
     placed = {name: (master, x, y, orient) for name, master, x, y, orient, status in layout.components}
-    used = used_spares(args.block)
+    pins = spare_pins(args.block)
+    used = used_spares(pins)
     groups = []
     faults = 0
     for index, members in sorted(listed.items()):
@@ -452,7 +453,7 @@ def check(args):
     if unlisted:
         print(f"SPARE CHECK FAIL: {len(unlisted)} spare cells of the block are not listed, such as {unlisted[0]}")
         faults += 1
-    faults += check_ties(args.block, listed, args.chains)
+    faults += check_ties(pins, listed, args.chains)
     points, names = standard_cells(layout, sizes)
     print(f"{len(groups)} groups, {sum(len(g['cells']) for g in groups)} cells in {args.list}, "
           f"{len(used)} in use and not listed")
@@ -496,20 +497,19 @@ def spare_pins(path):
     return pins
 
 
-def used_spares(path):
+def used_spares(pins):
     """Spare cells that an ECO has taken: a pin on another net than its group's tie net."""
     used = set()
-    for (inst, pin), net in spare_pins(path).items():
+    for (inst, pin), net in pins.items():
         if net != "_".join(inst.split("_")[:2]) + "_lo":
             used.add(inst)
     return used
 
 
-def check_ties(block, listed, chains):
+def check_ties(pins, listed, chains):
     """Every spare input on its group's tie net, the tie cell driving it,
     no output used, and no spare flip-flop in a scan chain."""
     faults = 0
-    pins = spare_pins(block)
     for index, members in sorted(listed.items()):
         tie_net = f"spare_{index:03d}_lo"
         names = {name for name, *_ in members}
@@ -539,7 +539,7 @@ def hand_off(args):
     sizes = read_sizes(args.lef)
     cells = read_kinds(args.kinds)
     kind_of = {master: kind for kind, master in cells}
-    used = used_spares(args.block)
+    used = used_spares(spare_pins(args.block))
     groups = defaultdict(list)
     for name, master, x, y, orient, status in layout.components:
         match = re.match(r"spare_(\d+)_", name)
