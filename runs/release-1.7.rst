@@ -284,6 +284,14 @@ empty home folder) passed in 277 s: ``ci: 1 passed, 0 failed``, with
 ``evd_stager``'s lock, design and bench and ``evd_1100_lkg_stager``'s lock
 and design beside the earlier configurations' steps.
 
+Commit 90362db shares the edit's repeated steps (the connection parsing and
+the pins' centre in ``flow/netlist_edit.tcl``, the edit's make recipe, one
+read of the DEF's nets in ``scripts/spares.py check``). Rebuilt after it on
+the working builds, the edited and final DEFs of both grades and of the
+metal trial were byte-equal to before (836a3323... and a9847628... final),
+and the spare checks gave the same results, on the block and on the planted
+list.
+
 Not run
 =======
 

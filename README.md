@@ -103,7 +103,10 @@ each; the two new ones with faults 5 of 5 and record 18 of 18 against runs
 builds of releases 1.3 to 1.7, each after its byte compare of the committed
 views, release 1.4's too, on which run `release-1.6` had stopped. Both grades
 of release 1.7 are signed off, and `signoff/pending` is empty. Later commits
-change documents only. The CI (`bash .ci/run` in a fresh clone with an empty
+change documents, but for commit 90362db, which shares the edit's repeated
+steps in one piece of code each; both grades' edited and final DEFs and the
+metal trial's came out byte-equal after it, on the working builds (not in a
+release run). The CI (`bash .ci/run` in a fresh clone with an empty
 home folder) passed in 277 s on commit a53c929 (run `ci-16`), with release
 1.7's lock, design and bench at 1.0 GHz and its lock and design at 1.1 GHz.
 
@@ -286,6 +289,9 @@ Open, and known weaknesses, found by the model, by probes and by reasoning:
   planned edge and are not judged (each case is tried up to six times, and
   the run fails if one is never judged); at 1,000 ps every trial lands as
   planned.
+- `free_spot` in `flow/netlist_edit.tcl` repeats the search of the locked
+  `flow/clock_gate_edit.tcl`, which runs release 1.3's edit when sourced, so
+  it cannot be called from there.
 - The frozen exceptions of release 1.7 name the changed nets by hand in each
   configuration, from the edit's list of nets to route; a change of the edit
   needs them changed too.
